@@ -64,7 +64,9 @@ Port                    Dir   Description
 ======================= ===== =============================================================
 
 Commands use valid and ready. A command is taken when ``ing_cmd_valid`` and
-``ing_cmd_ready`` are both 1. The engine stamps the next sequence number on every
+``ing_cmd_ready`` are both 1. Once ``ing_cmd_valid`` is 1 it must stay 1, with the
+command unchanged, until the command is taken. The same rule holds for the read
+request towards the fabric and for ``ctr_req_*``. The engine stamps the next sequence number on every
 taken command, legal or not. A legal length is 64 to 4,096 bytes in steps of 64. For
 a legal command the engine issues exactly one read request, in command order, with
 the lane ``lane(page)`` below. An illegal command issues no read and gets an error
@@ -250,8 +252,9 @@ taken after the write may go on meanwhile.
 
 A core reset clears the committed key and READY, invalidates every cache entry and drops
 every dirty counter. Software must never commit again a key that was in use at a core
-reset. A commit that the register block has accepted but the core has not yet taken is
-cancelled by a reset of either domain, and COMMIT_PENDING falls.
+reset. A core reset cancels a pending commit whether or not the core has taken it, and an
+AXI4-Lite reset cancels one that the core has not yet taken. COMMIT_PENDING then falls,
+and no commit follows without a new write of COMMIT.
 
 ``mee_lane`` ports
 ------------------

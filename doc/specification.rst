@@ -1,0 +1,702 @@
+Biskra-MEE specification
+========================
+
+Biskra-MEE encrypts and authenticates the memory pages and device-state records that a
+confidential VM migrates out through one 100 Gb/s port of the DPU. The engine
+(``mee_engine``) contains eight copies of one hardened lane partition (``mee_lane``) and
+the common logic on a spine between them. It runs at 1.1 GHz (909 ps) in ASAP7 at SS,
+0.63 V and 100 C.
+
+Each record (a 4 KiB page, or a device-state record of 64 B to 4 KiB) is encrypted in
+AES-128 counter mode and tagged with a GHASH over its header and ciphertext. The counter
+of a page comes from a counter cache in its lane and is incremented on every use, so a
+page that is dirtied again never reuses a pad. Ciphertext leaves as soon as it is made,
+and the trailers (tag, sequence, page number) leave in sequence order.
+
+What is seen at the ports and registers, with every bit layout, is given in the
+interface specification. This note gives the design behind it and derives its sizes and
+margins. Figures marked as estimates rest on cell-count estimates or on the kit's
+abstract SRAM views, and none of them has been measured yet.
+
+Record flow
+-----------
+
+A record passes through the engine in these steps.
+
+1. The migration controller offers a command (page number, length, kind) on
+   ``ing_cmd_*``. The ``dispatcher`` checks the length, hashes the page number to a
+   lane, stamps the next 64-bit sequence number and counts the record in flight for its
+   lane. It queues a descriptor for the lane and a read request for the memory fabric.
+2. The descriptor crosses the lane's input bus. The lane's ``counter_unit`` reads the
+   page's entry from the counter cache, compares the tag, increments the counter and
+   writes the entry back dirty before any pad from it is used. On a miss it first writes
+   back a dirty victim and waits for the acknowledgement, then reads the page's counter
+   from the counter table through the top's ``counter_table_port``.
+3. The ``pad_generator`` builds one seed for each block of the record and one for the tag
+   mask. The ``aes_core`` encrypts them at 10 cycles a block, ahead of the data.
+4. The fabric returns the record's data on the 256-bit ingress stream under two credits
+   a lane. The dispatcher sends each beat to its lane as two 128-bit halves, with strict
+   priority over every other message on that lane's bus.
+5. Each plaintext block is XORed with its pad. The ciphertext block waits in
+   ``lane_output`` until the ``egress_merger`` grants it a slot, and it then reaches the
+   egress port a fixed 3 cycles after the lane's output register. The ``ghash_unit``
+   absorbs the two header blocks and then each ciphertext block.
+6. The tag is the GHASH result XOR the tag-mask pad. The trailer waits in the lane's tag
+   buffer, and the lane advertises the low 10 bits of its oldest finished trailer's
+   sequence number. The merger grants trailer slots only to the lane that holds the next
+   sequence number, so trailers leave in order whatever the path delays (R1).
+7. When the trailer leaves at the egress port, the record is no longer in flight and the
+   dispatcher's count for its lane falls.
+
+Construction
+------------
+
+The construction follows counter-mode memory encryption with a seed built from the
+block's address and a per-page counter (An Analysis of Secure Processor Architectures,
+section 4.2), and a Galois-field tag over the ciphertext with the message header as
+authenticated data (the same paper, section 5.2). Bit layouts are given in the interface
+specification, section Construction. In words:
+
+* A seed contains the counter after the increment, the record identifier, the engine ID,
+  the kind, a tag-mask flag and the block offset. No two pads under one key share a seed
+  because the counter of an identifier changes on every use and the other fields tell
+  blocks, masks, kinds and engines apart.
+* The counter used is at least 1, so no seed is zero. The GHASH key is H = AES_K(0) and
+  is computed by every lane whenever a key is loaded.
+* The header is two blocks. The first holds the identifier and the counter, the second
+  the sequence number, the kind and the length. Because the length is in the header,
+  there is no separate length block, and a record of n blocks costs n + 2 multiplies
+  (R13).
+* The multiply uses the bit order and reduction polynomial of GCM (NIST SP 800-38D,
+  section 6.3).
+
+Units
+-----
+
+Lane
+~~~~
+
+=================== =================================================================
+Unit                Job
+=================== =================================================================
+``lane_input``      Input bus receiver for DESC, DATA, CTR_RSP and KEY, and the
+                    lane's credits
+``counter_unit``    Counter cache lookup, miss and eviction, flush, purge and
+                    invalidation
+``pad_generator``   Seeds, tag-mask block, H at key load, pad FIFO
+``aes_core``        AES-128 at one round a cycle
+``ghash_unit``      Digit-serial GF(2^128) multiplier and the tag
+``trailer_queue``   Tag buffer as a FIFO of finished trailers, head advertised
+``lane_output``     Output stage, egress requests and grants, counter-table requests
+=================== =================================================================
+
+``lane_input`` registers every input at the lane's edge and sorts messages by kind.
+DATA halves are assembled into two 256-bit beat buffers, which match the lane's two data
+credits. A buffer is freed, and its credit returned, once the second block of its beat
+has been XORed with its pad. DESC messages enter a four-entry descriptor FIFO, and KEY
+goes to the ``pad_generator``. A CTR_RSP goes to the ``counter_unit`` through one
+register. It can always be taken because the lane has at most one request outstanding.
+The unit holds the initial credits until it is out of reset and sees ``in_up``. The
+descriptor credits wait further until the cache has been written invalid.
+
+``counter_unit`` owns the 256 x 128 counter cache, direct mapped on page bits 7:0. An
+entry holds a valid bit, a dirty bit, the 52-bit page number as its tag and the 64-bit
+counter. The unit runs one operation at a time (lookup, one step of a miss, one entry of
+a flush or purge, one entry of invalidation) with no bypass, so no operation reads an
+entry that another has read and not yet written (R18). A lookup takes four stages:
+
+* the SRAM read of the entry
+* a register on the SRAM output, which keeps the macro's output delay off the compare
+* the tag compare, the all-ones check and the 64-bit increment, side by side
+* the write of the entry and the hand-off of the counter to the ``pad_generator``
+
+With the AES round, these stages hold the hardest paths inside the lane, and each ends
+in a register. A miss sends a write-back of a dirty victim through
+``lane_output``, waits for its acknowledgement, sends the read and installs the answer
+``t`` as ``t + 1``, dirty. The unit compares every response's tag with the one request it
+has outstanding and drops any other.
+
+``pad_generator`` takes looked-up records from the record queue behind the counter unit
+and issues the seeds of each record's data blocks in order, then the tag-mask seed. A pad FIFO of four entries
+holds pads ahead of the data, and the tag-mask pad goes to a register of its own until
+the record's GHASH is done. At a KEY message it loads the key and the engine ID, runs the
+zero block through the ``aes_core`` and hands H to the ``ghash_unit``, and only then
+returns the key credit.
+
+``aes_core`` computes one round a cycle and expands the round keys on the fly, one cycle
+ahead of the state. The next seed, already XORed with the key, is loaded at the edge that
+ends the last round, so a block takes 10 cycles (R12). The state and key registers carry
+no reset, because the busy and round registers qualify them.
+
+``ghash_unit`` keeps the accumulator Y, the operand and H, and multiplies
+``GHASH_DIGIT_BITS`` bits of the operand each cycle with a reduction folded into every
+step. The parameter is 32 (16 is allowed) and is set inside ``mee_lane``, never on an
+instance. It takes the two header blocks, built from the descriptor and the counter, and
+then the ciphertext blocks, in the order that ``lane_output`` sequences them.
+
+``trailer_queue`` writes each finished trailer (good or error) into the 64 x 256 tag
+buffer as a FIFO. Whenever its head register is empty and the buffer holds a trailer, it
+reads the oldest one into the head register. The single port serves both by giving writes
+the first free cycle and letting the prefetch follow, which costs at most a cycle a
+trailer. ``trl_ready`` rises only once every ciphertext block of the head's record has
+been granted.
+
+``lane_output`` holds ciphertext blocks in a four-entry FIFO ahead of the output
+register and pulses ``out_cipher_req`` for each. A grant registered at edge t puts a block,
+or a trailer's first half, in the output register at edge t + 1. A counter-table request
+takes a cycle that no grant claims and needs the lane's one request credit.
+
+Top
+~~~
+
+====================== ==============================================================
+Unit                   Job
+====================== ==============================================================
+``ingress_port``       Port registers of ``ing_``, credit return to the fabric
+``dispatcher``         Length check, lane hash, sequence stamp, in-flight counts,
+                       command queue, lane bus arbiters, 256-to-128 split
+``lane_dock``          First register of a lane's output bus, egress beats east and
+                       counter-table requests west
+``counter_table_port`` Westbound request chain, address, the ``ctr_`` port, responses
+                       to the lanes
+``egress_merger``      Egress grants and credits, trailer order, trailer assembly,
+                       ``egr_`` port registers
+``axil_regs``          AXI4-Lite slave and the registers on ``axil_clk``
+``key_commit``         Staging registers on ``clk``, the commit and flush sequences
+====================== ==============================================================
+
+``ingress_port`` registers every ``ing_`` port. It keeps a count of credits owed to the
+fabric for each lane (at most two), adds the lane's credit pulses to it, and pulses
+``ing_credit[L]`` while the count is above zero and ``ing_up`` is 1 (S4).
+
+``dispatcher`` stamps each taken command and hashes its page. The lane is the XOR fold
+of the page number described in the interface specification, section Ingress. Commands
+wait in a four-entry command queue in command order. The head of the queue is sent to
+its lane as a descriptor and, if it is legal, issued as a read on ``ing_rd_*`` in the
+same cycle. An illegal command is sent as a refused record and issues no read. Each lane
+has a 7-bit in-flight count, raised when a command is taken and lowered when the merger
+reports that lane's trailer at the egress port.
+
+``ing_cmd_ready`` comes from a register. It is set when every lane has room for the
+commands that may still be taken before the counts are updated and the queue has room
+for them, or when the command held at the pins fits in the queue and its lane is not
+full. The second term relies on the controller holding an offered command while ready is
+0.
+
+For every lane the dispatcher has a beat register, a counter-response register and the
+lane bus register that drives the lane's input bus. A beat that follows another to the
+same lane in the next cycle waits one cycle in one wait register common to all lanes. The
+two data credits of a lane allow no third beat within that time. The bus arbiter gives
+DATA halves strict priority, then CTR_RSP, DESC and KEY. The dispatcher drives every
+lane's ``in_up`` from the core's reset state.
+
+``lane_dock`` sits in the spine at its lane's output pins. It registers every output
+half. CIPHER and TRAILER halves go east to the merger, and CTR_REQ enters the request
+chain.
+
+``counter_table_port`` runs a chain of registers from the docks of column 3 west to the
+port. Each station passes the request that is already on the chain before taking one
+from its own two lanes. A lane has at most one request outstanding, so no lane waits
+behind more than seven others. The port adds the table base to the entry offset in a
+stage before the ``ctr_req_*`` registers and returns the lane's request credit when the
+table takes the request. A response is registered at the port and routed by tag bits
+54:52 to that lane's counter-response register in the dispatcher. The port also sets
+TABLE_ERROR for every response with ``ctr_rsp_error``. It grants a lane's first request
+credit once it sees that lane's ``out_up``.
+
+``egress_merger`` keeps a count of ungranted ciphertext blocks for each lane, a registered
+copy of every lane's ``trl_ready`` and ``trl_seq``, the next sequence number (64 bits) and
+the egress credit count (0 to 63). It issues at most one grant a cycle and only with a
+credit in hand. A trailer grant is given only to the lane whose ``trl_seq`` equals the
+low 10 bits of the next sequence number and takes priority over ciphertext. A trailer
+grant at edge t claims the port slot of a ciphertext grant at t + 1, so no ciphertext
+grant is given in the cycle after a trailer grant. The merger joins the two trailer
+halves into one beat, reports the trailer's lane to the dispatcher and sets
+COUNTER_EXHAUSTED for a trailer with status 3. It drives ``egr_up`` from the core's reset
+state.
+
+``axil_regs`` is the AXI4-Lite slave with the register map of the interface specification.
+It keeps the key, table base and sequence start registers, the WRITTEN flags and the
+sticky status bits on ``axil_clk``, and it raises the commit and flush requests toward
+the core.
+
+``key_commit`` owns the core's staging registers for the key, table base and sequence
+start from the moment it takes a commit until every lane has its key (R8). It runs the
+commit and flush sequences described under Keys, flushes and errors.
+
+Wrappers and models
+~~~~~~~~~~~~~~~~~~~
+
+SRAMs, clock gates and synchronizers are instantiated only behind these wrappers.
+
+======================== ===================== ==========================================
+Wrapper                  Cell                  Note
+======================== ===================== ==========================================
+``counter_cache_ram``    ``fakeram_256x128``   Single port, one per lane
+``tag_buffer_ram``       ``fakeram7_64x256``   Single port, one per lane
+``clock_gate``           ``ICGx1_ASAP7_75t_R`` ``SE`` on ``scan_en``, reset ORed into the
+                                               enable
+``reset_synchronizer``   flops                 Two stages, asserted asynchronously,
+                                               released on the clock
+======================== ===================== ==========================================
+
+The ``clock_gate`` wrapper opens the gate while its reset is asserted, so that a
+synchronous reset reaches every register behind it (R17).
+
+We write our own behavioral model of each SRAM, because the kit's 256 x 128 model ORs a
+write into the old word and its 64 x 256 model is an empty stub (R19). A write replaces
+the word, a read returns the word after the clock edge, and the contents are not reset.
+Our simulations and the gate-level simulations use these models.
+
+Floorplan
+---------
+
+Lane
+~~~~
+
+The lane has one abstract. It is placed ``N`` in the north row, with its spine edge to
+the south, and ``MX`` in the south row. The first guess for the core is 90 x 135 um.
+
+* The counter cache (16.72 x 84.0 um) stands against the west edge in the north part,
+  placed ``MY`` so that its pins face east.
+* The tag buffer (33.25 x 46.8 um) stands against the east edge in the north part, placed
+  ``N`` so that its pins face west. The fakeram pins are all on one edge on M4, so neither
+  macro is rotated.
+* Every macro has a 2 um halo free of cells.
+* The data flows west to east as it does along the spine. The input logic and the
+  counter unit sit near the counter cache, the AES core and the pad generator in the
+  middle, and the output stage, the GHASH unit and the trailer queue near the tag buffer.
+
+The outline is re-derived from the placed lane (R21). After the first placement with
+scan flops, hold buffers, taps and repair growth in place, we take the cell area A_cells
+and set
+
+    A_core = (A_cells + A_macros) / 0.52,  W = sqrt(A_core / 1.5),  H = 1.5 W
+
+with A_macros = 1,404.5 + 1,556.1 = 2,960.6 um2. The first guess of 12,150 um2 leaves
+0.52 x 12,150 - 2,960.6 = 3,357 um2 for cells, an average of 0.124 um2 for each of
+27,000 cells (an estimate). The routed lane must stay at 52% ((cells + macros) / core)
+with height / width = 1.5.
+
+Pins are on M5 along the spine edge. The input bus (``in_``) takes the western half and
+the output bus (``out_``, ``trl_``) the eastern half, with ``clk``, ``rst_n`` and scan
+between them. That is 291 pins on about 1,875 M5 tracks.
+
+Top
+~~~
+
+The first estimate of the die is 444 x 310 um. It is redone from the lane's real size.
+
+================= ====================== =============================================
+Zone              Extent (um)            Contents
+================= ====================== =============================================
+West zone         x 0 to 30, full height ``ingress_port``, ``dispatcher``,
+                                         ``counter_table_port``, ``axil_regs``,
+                                         ``key_commit``, reset synchronizers
+South row         y 0 to 135             Four lanes, ``MX``
+Spine             y 135 to 175           Docks, request chain stations, repeaters
+North row         y 175 to 310           Four lanes, ``N``
+East zone         x 414 to 444           ``egress_merger``, ``egr_`` port registers
+================= ====================== =============================================
+
+The lane columns start at x = 30, 128, 226 and 324, with plain 8 um channels between
+them that hold no cells. The requirement allows 10 um.
+
+The top keeps every track on grid with both orientations of the lane (R10):
+
+* every column's x is a multiple of 0.048 um, so the lane's M5 pins fall on the top's M5
+  tracks
+* a north-row lane's y is a multiple of 0.064 um, so its M6 tracks fall on the top's
+* a south-row lane's top edge (y plus its height) is 0.032 um above a multiple of
+  0.064 um, which puts its mirrored M6 tracks on the top's
+
+The estimate above breaks these rules (y = 175 is 0.024 um off, x = 128 and 226 are 0.032
+and 0.016 um off) and is snapped when the top is redone. ``make lane-check`` holds the
+placed design to them.
+
+Reserved M6 tracks and bus routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every third M6 track is kept free across each lane by routing blockages, and the
+abstract leaves those tracks open for the top. The lane's own M6 straps lie only between
+reserved tracks. A lane of 135 um has about 2,109 M6 tracks, of which 703 are reserved.
+
+At the middle of the spine about 1,250 signals cross every x: the input buses to columns
+2 and 3 (4 x 136), the output buses from columns 0 and 1 (4 x 148) and the counter
+request chain (about 120). The 40 um spine has 833 M4 and 625 M6 tracks, of which about
+1,100 are usable after pin access and power. The buses to the two far columns therefore
+take the reserved M6 tracks over the nearer lanes, with M7 for the drops to the spine
+(R11). Over a lane of column 1 that is 272 input and 148 output signals on 703 tracks.
+The spine keeps the near buses and the request chain. Its cells are fed by via stacks,
+not by M6 straps. The spine height is confirmed at global route from the congestion map.
+
+Repeaters sit in the spine and the zones. A 400 um hop with repeaters takes about 0.3 ns
+at SS (an estimate), so no bus needs a station in the middle of the spine. A bus on
+reserved tracks comes down to a spine repeater once a column (about 98 um). For each bus
+the bus plan records its layers, stations, repeater spacing, feedthroughs and worst stage
+slack.
+
+Top pins
+~~~~~~~~
+
+===== ==========================================================================
+Edge  Ports
+===== ==========================================================================
+west  ``ing_*``, ``ctr_*``, ``s_axil_*``, ``clk``, ``axil_clk``, ``rst_n``,
+      ``axil_rst_n``, ``engine_id``, ``scan_en``, ``scan_in``
+east  ``egr_*``, ``scan_out``
+===== ==========================================================================
+
+The west edge carries 846 pins and the east edge 281, on the horizontal layers M4 and
+M6. The power pins are the top's M9 straps.
+
+Power grid
+~~~~~~~~~~
+
+The lane has M1 and M2 rails, M5 straps and M6 straps between the reserved tracks, with
+its power pins on M6. The top has an M8 and M9 mesh, M7 straps down to the lanes' M6
+pins, and the standard-cell grid of the spine and zones.
+
+Clocking
+--------
+
+=============== =============== ======== ========
+Clock           Port            func     shift
+=============== =============== ======== ========
+``clk``         ``clk``         909 ps   5 ns
+``axil_clk``    ``axil_clk``    1,818 ps 5 ns
+=============== =============== ======== ========
+
+``axil_clk`` is the DPU's divide-by-two of the core clock, delivered with its rising edges
+aligned to those of ``clk`` at our boundary. The two are one synchronous pair, and no
+synchronizer sits between them. Paths between them are timed like any other, so a path
+from one to the other has one ``clk`` period. Only ``axil_regs`` and the AXI4-Lite slave
+use ``axil_clk``.
+
+The modes are ``func`` and ``shift``. In ``shift`` the scan enable is 1 and both clock
+ports run at 200 MHz. Setup uncertainty is 25 ps and hold uncertainty 8 ps in both modes.
+
+================= ========================== ========================
+Top ports         Budget outside the engine  Against
+================= ========================== ========================
+``ing_*``         400 ps in and out          ``clk``
+``egr_*``         400 ps in and out          ``clk``
+``ctr_*``         450 ps in and out          ``clk``
+``s_axil_*``      900 ps in and out          ``axil_clk``
+all others        40% of the period          their clock
+================= ========================== ========================
+
+Budgets count from the mean clock arrival at the port registers. The lane's port budgets
+come from the bus plan. The first setting is 545 ps (60% of the period) outside the lane
+on every lane port, in and out, which leaves the lane 339 ps between a pin and its port
+register and the top about 190 ps of slack on a 400 um hop (estimates). They are set
+again from the bus plan after the top's global route.
+
+Clock tree
+~~~~~~~~~~
+
+* In the lane, the tree is built from the ``clk`` pin in the middle of the spine edge.
+  The port registers of ``lane_input`` and ``lane_output`` are kept within 45 ps (5% of
+  the period) of their mean arrival.
+* The top's ``clk`` tree is a trunk rooted at the middle of the spine, with equal
+  branches to the two zones and a tap at each lane column (R20). A trunk rooted at the
+  west edge would put the east zone's port registers about 150 ps late against 45 ps
+  allowed.
+* The docks and the dispatcher's lane bus registers are clocked near the lanes' own
+  port-register latency, which the lane's timing view gives.
+* The ``axil_clk`` tree stays in the west zone and is balanced to the ``clk`` arrival
+  there, because the paths between the two clocks have one ``clk`` period.
+
+Sizes and margins
+-----------------
+
+Throughput
+~~~~~~~~~~
+
+A 4 KiB page is 256 blocks and one tag-mask block. At 10 cycles a block a lane takes
+2,570 cycles a page, so eight lanes carry 8 x 32,768 bits every 2,570 cycles, which is
+112 Gb/s at 1.1 GHz. The target is 102 Gb/s. At 11 cycles a block the same count gives
+102.0 Gb/s with no margin (R12).
+
+The data has to keep up. A lane consumes one beat every 20 cycles. The credit loop of a
+lane is 31 cycles at most:
+
+======================================================== ======
+Step                                                     Cycles
+======================================================== ======
+lane's credit register to the fabric sampling the pulse  3
+fabric, credit pulse to the beat (the stated bound)      24
+ingress port register to the lane's input register       4
+total                                                    31
+======================================================== ======
+
+With two credits a lane receives two beats in every 31 cycles at least, which is within
+the 40 cycles that two beats take to consume (S5). Because the pad FIFO holds pads ahead
+of the data, the AES core does not wait in that loop. With one credit the loop would
+have to be 20 cycles, which would depend on the fabric's response time.
+
+The workload run measures ``FIGURE throughput_gbps`` at the 24-cycle bound, with 4 KiB
+pages, every counter hitting and every lane loaded.
+
+Latency
+~~~~~~~
+
+The bounds are 5 cycles on both paths. The ingress path is counted from the ingress port
+register to the lane's input register holding the last half of a beat.
+
+==================================== =========== ===========================
+Register                             One beat    Second of two beats
+==================================== =========== ===========================
+ingress port register                0           1
+dispatcher beat register             1           3 (wait register at 2)
+lane bus register, first half        2           4
+lane bus register, second half       3           5
+lane input register, second half     4           6
+cycles after the port register       4           5
+==================================== =========== ===========================
+
+A counter response or a descriptor never enters between the halves of a beat, because
+DATA has strict priority and each lane's counter response waits in its own register (R3).
+
+The egress path is counted from the lane's output register to the egress port register.
+Every half passes the dock, the merger register and the port register, so the path is 3
+cycles for a ciphertext block and for a trailer's second half. The merger's grant rules
+keep it fixed under contention (R2). Counter-table requests have no bound.
+
+``make latency`` measures both paths for every lane.
+
+GHASH
+~~~~~
+
+A multiply takes 128 / ``GHASH_DIGIT_BITS`` cycles.
+
+============ ============ ============================ ====================
+Digit width  Multiply     4 KiB page (258 multiplies)  64 B record (6)
+============ ============ ============================ ====================
+32 bits      4 cycles     1,032 cycles                 24 cycles
+16 bits      8 cycles     2,064 cycles                 48 cycles
+============ ============ ============================ ====================
+
+The AES core takes 2,570 cycles for the page and 50 for the 64 B record (five blocks),
+so either width keeps up. The width is set after the first synthesis to bring the lane
+nearest 27,000 cells.
+
+IR drop
+~~~~~~~
+
+The limit is 3% per rail. The drops of the two levels add, so we share it out as 2.0%
+inside a lane (12.6 mV at 0.63 V) and 1.0% at the top (6.3 mV). The lane takes the larger
+share because its M6 straps are thinned by the reserved tracks. Each counter-cache macro
+counts 5 mW and each tag-buffer macro 4 mW at full activity.
+
+Scan
+~~~~
+
+Clock gates use the ICG cell with ``SE`` on ``scan_en``. The lane has two chains. The
+top has 17:
+
+* 16 chains, each through the top's ``clk`` flops along one lane bus (8 input and 8
+  output buses) and one lane chain. An input-bus chain runs from ``scan_in`` through the
+  dispatcher's flops for that lane into the lane. An output-bus chain runs from the lane
+  through its dock and the merger to ``scan_out``. The other top ``clk`` flops are divided
+  among these chains by position.
+* one chain of the ``axil_clk`` flops
+
+No chain crosses between the two clocks (R22). The synchronizer flops are not on any chain,
+and no chain ends on a synchronizer's first stage.
+
+Cell mix
+~~~~~~~~
+
+SLVT cells are at most 35% of the cells at each level, and LVT is unrestricted.
+
+Keys, flushes and errors
+------------------------
+
+Commit
+~~~~~~
+
+A commit replaces the key, the table base and the sequence start.
+
+1. ``axil_regs`` accepts a COMMIT write only with all six WRITTEN flags set, the core out
+   of reset and no commit pending. It raises the commit request.
+2. ``key_commit`` takes the request when no commit is in progress. It copies the key,
+   table base and sequence start into its staging registers and acknowledges. READY and
+   ``ing_cmd_ready`` fall.
+3. Once every lane's in-flight count is 0, the dispatcher sends a purge descriptor to
+   every lane. The counter unit walks all 256 entries. It writes each dirty entry back to
+   the old table, waits for the acknowledgement and writes the entry invalid (S1). The
+   purge's descriptor credit returns when the walk is done. A flush still walking
+   finishes first, because the purge queues behind it.
+4. When all eight purge credits are back, the counter-table port takes the new table
+   base and the dispatcher sends the new key to every lane. Each lane computes H and
+   returns its key credit.
+5. When all eight key credits are back, the dispatcher's sequence counter and the
+   merger's next sequence number take the sequence start, and READY rises with
+   ``ing_cmd_ready``.
+
+A table error during the purge sets TABLE_ERROR, and that entry's counter is lost when it
+is invalidated.
+
+Flush
+~~~~~
+
+The dispatcher puts a flush descriptor into every lane's queue behind the descriptors
+already there. The counter unit walks all 256 entries, writes each dirty one back, waits
+for the acknowledgement and clears its dirty bit. Later descriptors of that lane wait
+until the walk is done. FLUSH_BUSY falls when all eight flush credits are back, so every
+counter used by a record taken before the FLUSH write is in the table by then.
+
+Errors and refusals
+~~~~~~~~~~~~~~~~~~~
+
+The rules that verification needs are given in the interface specification, sections
+Ingress, Counter table and AXI4-Lite registers. The design places them as follows.
+
+* An illegal length is refused in the dispatcher. The command is stamped, no read is
+  issued, and a refused-record descriptor makes the lane write an error trailer with
+  status 1 (R15). The dispatcher sets LENGTH_ERROR.
+* A counter of all ones is never incremented. The counter unit leaves the entry as it was
+  and the record gets status 3.
+* An error response from the counter table ends the operation with the entry as it was.
+  A victim stays valid and dirty, and error data is never installed. The record gets
+  status 2 (R9).
+* A record with an error trailer sends no ciphertext, and the lane drops its data beats
+  while returning their credits.
+* ``axil_regs`` answers SLVERR by the rules of the interface specification, section
+  AXI4-Lite registers (R7, R8).
+
+Resets
+------
+
+Each clock domain has its own reset, and the two can be asserted and released in any
+order. ``rst_n`` and ``axil_rst_n`` are asserted asynchronously and each passes a
+two-stage ``reset_synchronizer`` in its own domain. All flops reset synchronously, because
+no ASAP7 scan flop has an asynchronous reset. Control state (valid bits, counters, state
+machines, credit counts and pointers) is reset, and datapath registers are qualified by
+it. While a domain is in reset, no port behind it accepts a transfer. Both clocks must
+run during either reset, which is an integration requirement.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+* Every ``clk`` flop is reset. Records in flight, queued descriptors, credits, the staged
+  key, the lanes' keys and READY are lost. ``egr_up``, ``in_up`` and ``out_up`` fall.
+* The fabric, the counter table and the packet engine are reset with the core and drop
+  transfers in flight (an integration requirement). The lane's tag check drops a stale
+  counter-table response for another page, or one that comes while nothing is
+  outstanding. It cannot tell a stale write acknowledgement for page P from the answer to
+  a new read of P, so the counter table's reset with the core is what excludes that
+  case (R6).
+* ``axil_regs`` sees the core in reset within 3 ``axil_clk`` cycles. It then shows
+  CORE_RESET, answers SLVERR to every write, cancels a commit or flush request, clears
+  COMMIT_PENDING and clears WRITTEN. The register values stay, but they must be written
+  again before a commit (R5).
+* After the release each counter unit writes all 256 entries invalid before it grants
+  its first descriptor credit, because the SRAM holds no reset state. Every credit count
+  starts at zero, and each receiver grants its credits once it sees its sender's level
+  (``ing_up``, ``in_up``, ``out_up``, ``egr_up``).
+* ``ing_cmd_ready`` stays 0 until a new key has been committed and every lane holds H (R4).
+
+AXI4-Lite reset alone
+~~~~~~~~~~~~~~~~~~~~~
+
+* Every ``axil_clk`` flop is reset. The key, table base and sequence start registers,
+  WRITTEN, the sticky bits and any request not yet taken by the core are cleared.
+* The core is not disturbed. Its staged key stays in use, and a commit that
+  ``key_commit`` has already taken runs to the end.
+* The AXI4-Lite master must be reset with ``axil_rst_n``.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+``rst_n`` is asserted for at least 300 ``clk`` cycles. The logic needs at most 8, along
+two paths that run side by side:
+
+============================================================================ =======
+Step                                                                         Cycles
+============================================================================ =======
+synchronizer output falls, its first sampling edge may resolve late           2
+reset pipeline to the lanes                                                  4
+lane's own input register on ``rst_n``                                       1
+every lane and top flop resets, gated ones too because the gate opens        1
+**core logic, total**                                                        **8**
+core reset level registered for the register block                           2
+sampled on the next ``axil_clk`` edge                                        2
+request cancelled and CORE_RESET shown on the following edge                 2
+**register block, total (3** ``axil_clk`` **cycles)**                        **6**
+============================================================================ =======
+
+The bus stations and credit counts at the top reset from the same synchronized reset
+within the core's 8 cycles. No pipeline has to drain. The AES, GHASH and lookup
+pipelines, the credit links and the handshakes to ``axil_clk`` all lose their state at
+the reset edges above, because their valid bits and counts are reset. The counter caches
+are written invalid after the release, so they add nothing here. The remaining margin
+covers the peers that are reset with the core and an AXI4-Lite transaction in flight,
+which the register block answers with SLVERR.
+
+``axil_rst_n`` is asserted for at least 16 ``axil_clk`` cycles. The logic needs at most 4:
+2 for the synchronizer and its first sampling edge, 1 for every ``axil_clk`` flop and the
+slave's channel outputs to reset, and 1 for the core to see the register block in reset
+and cancel a request that it has not taken.
+
+Signalling between the clocks
+-----------------------------
+
+The pair is synchronous, so the signals between the domains are timed paths. Each is a
+level, held until acknowledged where it carries an event, so no pulse is lost or doubled
+(R16).
+
+================== ============ =====================================================
+Signal             Direction    Scheme
+================== ============ =====================================================
+commit request     to ``clk``   level, four-phase with the core's acknowledge
+flush request      to ``clk``   level, four-phase, acknowledged when the flush is done
+key, base, start   to ``clk``   held stable while a commit is pending
+AXI reset state    to ``clk``   level
+error events       to AXI       level, four-phase with the register block's acknowledge
+READY              to AXI       level
+core reset state   to AXI       level
+================== ============ =====================================================
+
+The rules for a reset of one domain are these (S2):
+
+* Each domain sees the other's reset state as a registered level.
+* While either domain is in reset, a requester drops every request not yet taken, and a
+  receiver treats the request as low.
+* While a receiver is in reset, its acknowledge follows the request. The handshake is
+  therefore at rest when both are out of reset, and no event is seen.
+* The minimum lengths above let each side see the other's reset before it ends.
+
+No false commit follows a reset of one domain:
+
+============== ============================ ================================================
+Reset          Commit state                 Outcome
+============== ============================ ================================================
+AXI4-Lite      requested, not taken         request cleared, core never takes it
+AXI4-Lite      taken by the core            commit completes from the staging registers
+core           requested, not taken         request cancelled, WRITTEN cleared
+core           taken by the core            staged key lost, request cancelled, WRITTEN
+                                            cleared, COMMIT_PENDING cleared
+both           any                          everything cleared
+============== ============================ ================================================
+
+In every case the request is low and WRITTEN is clear when both domains are out of reset,
+so no commit starts until software has written all six registers and COMMIT again.
+
+Counter table layout for software
+---------------------------------
+
+The counter table holds one 64-bit counter for each identifier, the last value used. Its
+address includes the engine ID, so each of the four engines of the DPU has its own
+2**55 bytes of the table behind one table base, and engines never overwrite each other's
+counters (S3). The fabric can map that space sparsely. The address formula is given in the
+interface specification, section Counter table.
+
+* Software must zero the table of a key before the key is first committed.
+* Page numbers and device-state record identifiers share entries. That is safe because
+  the counter is incremented on every use and the kind is part of the seed.
+* A key that was in use at a core reset must never be committed again, because its dirty
+  counters were lost. The same holds for a key whose purge reported TABLE_ERROR.
+* A flush makes the table current for every record taken before it, and the entries stay
+  cached and clean.
