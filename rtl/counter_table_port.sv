@@ -1,0 +1,164 @@
+// Counter-table request port shared by the eight lanes, and the response register.
+module counter_table_port (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic [1:0]       engine_id,
+  input  logic [63:0]      table_base,
+
+  // DOCK REQUESTS
+  input  logic [7:0]       request_valid,
+  input  logic [7:0]       request_write,
+  input  logic [7:0][51:0] request_page,
+  input  logic [7:0][63:0] request_counter,
+  output logic [7:0]       request_taken,
+
+  // PINS
+  output logic             ctr_req_valid,
+  input  logic             ctr_req_ready,
+  output logic             ctr_req_write,
+  output logic [54:0]      ctr_req_tag,
+  output logic [63:0]      ctr_req_addr,
+  output logic [63:0]      ctr_req_data,
+  input  logic             ctr_rsp_valid,
+  input  logic [54:0]      ctr_rsp_tag,
+  input  logic [63:0]      ctr_rsp_data,
+  input  logic             ctr_rsp_error,
+
+  // RESPONSE TO THE DISPATCHER
+  output logic             rsp_valid,
+  output logic [54:0]      rsp_tag,
+  output logic [63:0]      rsp_data,
+  output logic             rsp_error,
+  output logic             table_error
+);
+
+  logic [7:0]  request_seen;
+  logic [2:0]  round_robin;
+  logic        pick_found;
+  logic [2:0]  pick_lane;
+  logic        pick;
+  logic        stage_valid;
+  logic [2:0]  stage_lane;
+  logic        stage_write;
+  logic [51:0] stage_page;
+  logic [63:0] stage_counter;
+  logic        stage_move;
+  logic        stage_clk;
+  logic        output_clk;
+  logic        response_clk;
+
+  // REQUEST VIEW
+  // The dock's valid is copied here so that the round robin runs on local flops. A
+  // picked lane is masked for two cycles until its dock has dropped the request.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_seen <= 8'd0;
+    end else begin
+      request_seen <= request_valid & ~request_taken & ~({7'd0, pick} << pick_lane);
+    end
+  end
+
+  // ROUND ROBIN
+  always_comb begin
+    logic [2:0] candidate;
+    pick_found = 1'b0;
+    pick_lane  = 3'd0;
+    for (int offset = 0; offset < 8; offset++) begin
+      candidate = round_robin + 3'(offset);
+      if (!pick_found && request_seen[candidate]) begin
+        pick_found = 1'b1;
+        pick_lane  = candidate;
+      end
+    end
+  end
+
+  assign stage_move = stage_valid && !ctr_req_valid;
+  assign pick       = pick_found && (!stage_valid || stage_move);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      round_robin   <= 3'd0;
+      request_taken <= 8'd0;
+      stage_valid   <= 1'b0;
+    end else begin
+      request_taken <= {7'd0, pick} << pick_lane;
+      if (pick) begin
+        round_robin <= pick_lane + 3'd1;
+      end
+      if (pick) begin
+        stage_valid <= 1'b1;
+      end else if (stage_move) begin
+        stage_valid <= 1'b0;
+      end
+    end
+  end
+
+  // PICK STAGE
+  clock_gate u_stage_gate (
+    .clk       (clk),
+    .enable    (pick),
+    .scan_en   (scan_en),
+    .rst_n     (rst_n),
+    .gated_clk (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    stage_lane    <= pick_lane;
+    stage_write   <= request_write[pick_lane];
+    stage_page    <= request_page[pick_lane];
+    stage_counter <= request_counter[pick_lane];
+  end
+
+  // REQUEST PORT REGISTER
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ctr_req_valid <= 1'b0;
+    end else if (stage_move) begin
+      ctr_req_valid <= 1'b1;
+    end else if (ctr_req_ready) begin
+      ctr_req_valid <= 1'b0;
+    end
+  end
+
+  clock_gate u_output_gate (
+    .clk       (clk),
+    .enable    (stage_move),
+    .scan_en   (scan_en),
+    .rst_n     (rst_n),
+    .gated_clk (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    ctr_req_write <= stage_write;
+    ctr_req_tag   <= {stage_lane, stage_page};
+    ctr_req_addr  <= table_base + {6'd0, engine_id, stage_page, 3'd0};
+    ctr_req_data  <= stage_counter;
+  end
+
+  // RESPONSE PORT REGISTER
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rsp_valid   <= 1'b0;
+      table_error <= 1'b0;
+    end else begin
+      rsp_valid   <= ctr_rsp_valid;
+      table_error <= ctr_rsp_valid && ctr_rsp_error;
+    end
+  end
+
+  clock_gate u_response_gate (
+    .clk       (clk),
+    .enable    (ctr_rsp_valid),
+    .scan_en   (scan_en),
+    .rst_n     (rst_n),
+    .gated_clk (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    rsp_tag   <= ctr_rsp_tag;
+    rsp_data  <= ctr_rsp_data;
+    rsp_error <= ctr_rsp_error;
+  end
+
+endmodule
