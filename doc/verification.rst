@@ -1,0 +1,165 @@
+Biskra-MEE verification
+=======================
+
+The top-level testbench ``mee_engine_tb`` (``tb/mee_engine_tb.sv``) drives
+``mee_engine`` through its ports alone and checks it against behavioral models
+written from the interface specification. It reaches nothing inside the design,
+uses no DPI and writes no files. A separate latency run (``tb/latency_tb.sv``)
+taps the lane ports inside the engine to measure the bus latencies.
+
+Testbench
+---------
+
+``clk`` takes its period from ``+period_ns`` and ``axil_clk`` toggles on every rising
+edge of ``clk``, so the two rise together. The bench drives every input on a falling
+edge of ``clk`` and samples every output on the rising edge, in one monitor process,
+so the models see each cycle in a fixed order.
+
+The models are:
+
+* AES-128 and multiplication in GF(2^128) in the GCM bit order. At time 0 of every run
+  they are checked against the AES standard (FIPS-197), Appendix C.1, and against test
+  case 2 of the GCM specification (McGrew and Viega, The Galois/Counter Mode of
+  Operation): H, the ciphertext block and the GHASH value.
+* The construction of the specification: seeds, the two header blocks, the tag, the
+  trailer, the lane hash and the counter-table address with the engine ID.
+* The memory fabric. It takes read requests with random backpressure, returns each
+  lane's data in request order and spends one credit a beat. Each credit becomes usable
+  a set or random number of cycles (1 to 24) after its pulse. ``ing_up`` rises a set
+  number of cycles after ``rst_n``.
+* The counter table, a sparse memory with random ready and random response delay. It
+  can fail the next read or write-back of a lane, and can keep the responses pending at a
+  core reset to deliver them afterwards as stale responses.
+* The packet engine. It grants egress credits only after it has seen ``egr_up``, holds
+  at most a set number outstanding (1 to 63), and can withhold credits or trickle them.
+* An AXI4-Lite master on ``axil_clk`` with independent read and write channels.
+
+The bench keeps its own model of the committed key, the table base, the next sequence
+number and the last counter used for every page under the current key. The expected
+counter of a record is the last one used, or the table's value on first use, plus one.
+A commit takes effect in the model when ``ing_cmd_ready`` rises after it.
+
+Checks on every run
+-------------------
+
+* Every ciphertext block and every tag equals the model's, so the counter, key, sequence
+  number and header are those the specification requires.
+* Trailers leave in strictly increasing sequence order, each with the expected fields
+  and status, on the record's lane, after all of its ciphertext.
+* Ciphertext of a lane leaves in record order and block order, with ``egr_last`` on the
+  last block.
+* No pad seed (key, counter, identifier, engine ID, kind) is used twice in a run,
+  across commits and resets.
+* Read requests match the legal commands in order. An illegal length issues none.
+* Counter-table requests carry the right lane and page, the address
+  ``TABLE_BASE + (engine_id * 2**52 + P) * 8``, at most one outstanding a lane, and
+  write-backs never lower the table's value.
+* At a commit, every record of the old key has left and the old table holds every last
+  counter before ``ing_cmd_ready`` rises.
+* No command is taken before a commit has completed, and ``ing_cmd_ready`` falls during
+  every commit.
+* During a reset no transfer is offered or accepted: ``ing_cmd_ready``, ``ing_rd_valid``,
+  ``ing_credit``, ``ctr_req_valid``, ``egr_valid`` and ``egr_up`` are 0 from the second
+  edge of ``rst_n``, and every ready and response of the AXI4-Lite slave is 0 from the
+  second edge of ``axil_rst_n``.
+* No data credit is granted while ``ing_up`` is 0, a lane never holds more than two,
+  and every lane is back at two when the engine is idle.
+* No egress beat leaves without a credit, and no lane takes a command beyond 64
+  records in flight.
+* A watchdog ends every run.
+
+Runs
+----
+
+Signoff appends ``+period_ns``. ``tb/run_bench.sh`` builds the bench and runs the list
+below.
+
+========================================= ==========================================================
+Plusargs                                  Content
+========================================= ==========================================================
+``+test=workload``                        4 KiB pages, one per lane, all eight lanes loaded, counter
+                                          hits after the first round, credits answered after 24
+                                          cycles, prints ``FIGURE throughput_gbps`` (fails below 102)
+``+test=mixed +engine_id=2``              64 B to 4 KiB, misses and dirty evictions, the same page
+                                          twice in flight, flush under traffic and a clean flush,
+                                          commits under traffic, keys A, B, A, B with their tables
+``+test=resets +seed=1``                  core reset alone mid-traffic with AXI writes in every cycle,
+                                          command and commit refused after it (R4, R5, R7), AXI4-Lite
+                                          reset alone with a write offered from its first cycle,
+                                          both resets at minimum length from random states, no commit
+                                          after a one-sided reset
+``+test=resets +seed=2 +engine_id=3``     the same with other reset points and orders
+``+test=sweep``                           core reset and AXI4-Lite reset in each of 16 cycles of a
+                                          commit write and its transfer to the core, key write during
+                                          a pending commit after the AXI4-Lite reset (R8, R16)
+``+test=axi``                             register map, WRITTEN, two writes back to back, read taken
+                                          with a write, COMMIT and FLUSH rules, writes while a commit
+                                          is pending, W1C, STATUS during a core reset
+``+test=errors +engine_id=1``             illegal lengths (R15), counters at all ones and one below,
+                                          table errors on a read and on a dirty write-back with
+                                          recovery (R9), stale responses after a core reset (R6)
+``+test=credits``                         one egress credit at a time, egress withheld past 64
+                                          records on a lane and restored, adjacent sequence numbers
+                                          on far and near lanes (R1), credit trickle, ``ing_up``
+                                          1,500 cycles after each core reset
+========================================= ==========================================================
+
+The reset runs start from the state that random traffic leaves, and from the
+simulator's random initial state where the run enables it. The sweep fails unless the
+AXI4-Lite reset both cancels some commits and meets others already taken by the core,
+so both outcomes are checked.
+
+Latency run
+-----------
+
+``tb/run_latency.sh`` builds ``latency_tb``, which adds monitors on the ``in_*`` and
+``out_*`` ports of ``u_lane_0`` to ``u_lane_7``. Ingress latency runs from the edge at
+which the ingress port register takes a beat to the edge at which the lane's input
+register takes its last half. Egress latency runs from the lane's output register
+(the last half of a trailer) to the egress port register. The run loads all lanes
+together with back-to-back beats, mixes counter responses and descriptors with data,
+withholds egress credits and restores them, and sends egress credits in bursts. It
+prints ``LATENCY lane=<l> ingress=<n> egress=<n>`` and fails above 5 cycles.
+
+Results
+-------
+
+Results on the RTL in the working tree, Verilator 5.046, ``+period_ns=0.909``:
+
+========================================= ======== ==========================================
+Run                                       Time (s) Result
+========================================= ======== ==========================================
+``+test=workload``                        1.4      pass, 112.09 Gb/s
+``+test=mixed +engine_id=2``              2.9      pass
+``+test=resets +seed=1``                  1.1      pass
+``+test=resets +seed=2 +engine_id=3``     1.2      pass
+``+test=sweep``                           2.7      pass (AXI4-Lite reset: 14 taken, 2 cancelled)
+``+test=axi``                             0.6      pass
+``+test=errors +engine_id=1``             0.8      pass (8 stale responses dropped)
+``+test=credits``                         1.5      pass
+latency run                               1.9      pass, ingress 5 and egress 3 on every lane
+========================================= ======== ==========================================
+
+The eight bench runs take 12 to 14 s together, depending on the load of the machine. We also ran them from random initial
+state (``+verilator+rand+reset+2``, two seeds) on a build without assertions, and all
+passed. With assertions, assertions in ``trailer_queue``, ``counter_unit`` and
+``lane_output`` fire at time 0 from random state, before the reset has reached the lanes,
+so those runs fail.
+
+Each main check was seen to fail on a faulty design: trailer order ignored in the
+merger, the engine ID left out of the table address, and a counter not incremented.
+These were private copies of the RTL and are not kept. The latency run was seen to fail
+with its bound set to 4. Mutation testing by signoff was
+not run.
+
+Not covered
+-----------
+
+* The 64 B record rate (R13) has no check, because the specification gives no figure
+  for it. The workload run covers R12.
+* Scan shift is not exercised (``scan_en`` is 0).
+* The counter-cache index is not given at the ports, so evictions are provoked with
+  pages that share their low 12 bits. The mixed run fails if no dirty write-back occurs.
+* Three readings of the specification are built into the checks: the trailer of an
+  illegal command leaves on ``lane(page)``, ``FLUSH_BUSY`` reads 1 from the accepted
+  FLUSH write, and a read taken after a write of the same register returns the new value.
