@@ -115,7 +115,13 @@ Port                      Dir   Description
 Every request gets exactly one response, a write too. Responses may come in any order
 and at any time after the request. The engine has at most one request outstanding a
 lane, so at most eight in all. A response whose tag does not match the lane's
-outstanding request (a stale response from before a core reset, say) is dropped.
+outstanding request is dropped. The tag cannot tell a stale response for the same page
+from a fresh one, so the counter table must be reset with the core and drop every
+request and response in flight at a core reset (an integration requirement).
+
+Each lane caches counters direct mapped on page bits 7:0, so a write-back of a dirty
+counter appears when a page of the same lane and the same low byte replaces it.
+Device-state records share the entry of the page with the same number.
 
 The entry of page P is a 64-bit counter, the last value used for P, at
 
@@ -243,12 +249,14 @@ apply, each lane computes ``H``, and READY rises with ``ing_cmd_ready``. The nex
 gets the new sequence start. COMMIT_PENDING reads 1 from the accepted write until READY
 rises. A counter-table error during the write-back sets TABLE_ERROR and leaves the entry
 dirty in the old table's cache until it is invalidated, so its counter is lost: software
-must then not commit the old key again.
+must then not commit the old key again. Software must never commit the key that is in
+use, because a failed write-back during that commit would lose a counter of it.
 
 A flush writes every dirty counter of every lane back to the table and leaves the
 entries valid and clean. It is ordered with the traffic of each lane: every counter used
-by a record taken before the FLUSH write is in the table when FLUSH_BUSY falls. Records
-taken after the write may go on meanwhile.
+by a record taken before the FLUSH write is in the table when FLUSH_BUSY falls, unless
+TABLE_ERROR was set meanwhile (a failed write-back leaves its entry dirty, and the flush
+goes on). Records taken after the write may go on meanwhile.
 
 A core reset clears the committed key and READY, invalidates every cache entry and drops
 every dirty counter. Software must never commit again a key that was in use at a core
