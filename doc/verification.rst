@@ -102,7 +102,22 @@ Plusargs                                  Content
                                           records on a lane and restored, adjacent sequence numbers
                                           on far and near lanes (R1), credit trickle, ``ing_up``
                                           1,500 cycles after each core reset
+``+test=races``                           COMMIT written 0 to 2 AXI4-Lite cycles after FLUSH with a
+                                          command offered as ready returns, a write acknowledgement
+                                          of a flush on lane 4 timed against the purge descriptor,
+                                          a stale response on lane 3 timed against the key message
+                                          after a core reset, then a record on every lane
 ========================================= ==========================================================
+
+A command taken while ``ing_cmd_ready`` is still 1 in the six cycles after the response to a
+COMMIT write belongs to the old key, because the core has not yet copied the new one. The bench
+models it so, and the races run relies on it.
+
+The races run places a counter response on a lane's bus in a set cycle after the COMMIT write.
+The lane bus must then send the response and the purge descriptor, or the response and both
+halves of the key message, one after the other. Each window is five cycles wide and centred
+on the collision measured on the RTL in the working tree, because the cycle is not seen at the
+ports.
 
 The reset runs start from the state that random traffic leaves, and from the
 simulator's random initial state where the run enables it. The sweep fails unless the
@@ -137,11 +152,12 @@ Run                                       Time (s) Result
 ``+test=axi``                             0.6      pass
 ``+test=errors +engine_id=1``             0.8      pass (8 stale responses dropped)
 ``+test=credits``                         1.5      pass
+``+test=races``                           1.8      pass
 latency run                               1.9      pass, ingress 5 and egress 3 on every lane
 ========================================= ======== ==========================================
 
-The eight bench runs take 12 to 14 s together, depending on the load of the machine. We also ran them from random initial
-state (``+verilator+rand+reset+2``, two seeds) on a build without assertions, and all
+The nine bench runs take 13 to 15 s together, depending on the load of the machine. We also ran
+the first eight from random initial state (``+verilator+rand+reset+2``, two seeds) on a build without assertions, and all
 passed. With assertions, assertions in ``trailer_queue``, ``counter_unit`` and
 ``lane_output`` fire at time 0 from random state, before the reset has reached the lanes,
 so those runs fail.
@@ -149,8 +165,22 @@ so those runs fail.
 Each main check was seen to fail on a faulty design: trailer order ignored in the
 merger, the engine ID left out of the table address, and a counter not incremented.
 These were private copies of the RTL and are not kept. The latency run was seen to fail
-with its bound set to 4. Mutation testing by signoff was
-not run.
+with its bound set to 4.
+
+Mutation testing by signoff (``signoff run signoff/mee_engine.toml --only mutants``) caught
+46 of 50 mutants, and the races run caught three of them. The four survivors change nothing
+that the ports can show, so no test can catch them:
+
+* The purge case match of lane 7's ``counter_unit`` stuck at 1 in the logic of ``desc_done``
+  changes only the answer to operation codes 4 to 7, which the dispatcher never sends.
+* Bit 20 of the merger's ``next_seq`` stuck at 0 is never read, because the merger compares
+  and counts only bits 9:0 and a carry never runs downward.
+* The reset no longer opens lane 3's key clock gate. The key register has no reset, and after
+  a core reset every lane loads a new key before it makes a pad. The races run checks a
+  record on every lane after that key.
+* ``key_credit[4]`` stuck at 1 in the dispatcher. The key credit of every lane is back long
+  before a purge ends, and a lane takes its KEY ahead of every later descriptor, so neither
+  the missing wait before sending nor the missing wait before READY changes an output.
 
 Not covered
 -----------

@@ -25,6 +25,7 @@ module mee_engine_tb;
       "axi":      test_axi();
       "errors":   test_errors();
       "credits":  test_credits();
+      "races":    test_races();
       default: begin
         bench_fail($sformatf("unknown test %s", test_name));
         $finish;

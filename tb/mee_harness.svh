@@ -328,6 +328,8 @@
   longint unsigned table_writes_total;
   longint unsigned table_errors_total;
   int              stale_delivered;
+  bit              hold_next_write [8];
+  table_response   held_response [8];
 
   function automatic logic [63:0] table_read(input logic [63:0] address);
     if (table_mem.exists(address)) return table_mem[address];
@@ -426,6 +428,8 @@
       table_outstanding[lane] = 1'b0;
       inject_read_error[lane] = 1'b0;
       inject_write_error[lane] = 1'b0;
+      hold_next_write[lane] = 1'b0;
+      held_response[lane] = null;
     end
     if (keep_stale_at_reset) begin
       while (table_pending.size() > 0) begin
@@ -697,7 +701,36 @@
         mark_table_error(int'(lane));
       end
     end
+    if (ctr_req_write && hold_next_write[lane]) begin
+      hold_next_write[lane] = 1'b0;
+      held_response[lane] = response;
+      return;
+    end
     table_pending.push_back(response);
+  endfunction
+
+  // A held write acknowledgement, or a stale response of one lane, goes out in the next cycle
+  function automatic void release_held(input int lane);
+    if (held_response[lane] == null) begin
+      bench_fail($sformatf("bench: no held response for lane %0d", lane));
+      return;
+    end
+    held_response[lane].due = cycle;
+    table_pending.push_front(held_response[lane]);
+    held_response[lane] = null;
+  endfunction
+
+  function automatic void release_stale_lane(input int lane);
+    foreach (table_stale[i]) begin
+      if (int'(table_stale[i].tag[54:52]) == lane) begin
+        table_stale[i].due = cycle;
+        table_stale[i].data = 64'h5a5a_0000_0000_0003;
+        table_pending.push_front(table_stale[i]);
+        table_stale.delete(i);
+        return;
+      end
+    end
+    bench_fail($sformatf("bench: no stale response for lane %0d", lane));
   endfunction
 
   function automatic void release_stale(input int count);
@@ -858,7 +891,9 @@
         end
       end
       if (ing_cmd_valid && ing_cmd_ready === 1'b1) begin
-        if (!epoch_valid || pending_valid)
+        // A command taken while ready is still 1 in the grace cycles after a COMMIT write
+        // belongs to the old key
+        if (!epoch_valid || (pending_valid && cycle > pending_grace_end))
           bench_fail($sformatf("command page %h taken before READY", ing_cmd_page));
         if (command_queue.size() == 0) bench_fail("bench: command taken with an empty queue");
         else take_command(command_queue.pop_front());

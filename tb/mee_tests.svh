@@ -675,3 +675,144 @@
     ing_up_delay = 8;
     finish_run();
   endtask
+
+  // RACES AROUND A COMMIT
+
+  // Offsets in clk cycles from the COMMIT write. On the RTL in the working tree the response meets
+  // the purge descriptor of lane 4 at 3 and the key of lane 3 at 1550, and the windows keep a
+  // margin of two cycles either side.
+  localparam int RACE_GAPS = 3;
+  localparam int PURGE_OFFSET_FIRST = 1;
+  localparam int PURGE_OFFSET_LAST = 5;
+  localparam int KEY_OFFSET_FIRST = 1548;
+  localparam int KEY_OFFSET_LAST = 1552;
+
+  task automatic wait_flush_idle(input string label);
+    logic [31:0] status;
+    longint unsigned start;
+    start = cycle;
+    read_status(status);
+    while (status[STATUS_FLUSH_BUSY]) begin
+      read_status(status);
+      if (cycle - start > 40000) begin
+        bench_fail($sformatf("%s: FLUSH_BUSY stuck", label));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_lane_request(input int lane, input bit held, input string label);
+    longint unsigned start;
+    start = cycle;
+    while ((held ? held_response[lane] == null : !table_outstanding[lane]) && cycle - start < 20000) @(negedge clk);
+    if (held ? held_response[lane] == null : !table_outstanding[lane])
+      bench_fail($sformatf("bench: %s, lane %0d made no counter request", label, lane));
+  endtask
+
+  // COMMIT written a set number of AXI4-Lite cycles after FLUSH. A command is offered once the
+  // flush has dropped ready, so it is taken in the first cycle ready is 1 again, which with the
+  // right distance is the cycle the core takes the commit.
+  task automatic flush_commit_race(input int gap);
+    int flush_fires;
+
+    program_key(fresh_key(), fresh_table_base(), fresh_sequence());
+    hold_commands = 1'b1;
+    push_command(pool_page(random_range(0, 7), 2 * gap + 1), 13'd128, 1'(gap % 2));
+    wait_cycles(4);
+    flush_fires = axi_w_fires;
+    fork
+      begin
+        write_expect(REG_CTRL, 32'h2, RESP_OKAY, "FLUSH ahead of a commit");
+        repeat (gap) axil_slot();
+        commit_watch = 1'b1;
+        commit_watch_low = 1'b0;
+        commit_outcome_open = 1'b0;
+        write_expect(REG_CTRL, 32'h1, RESP_OKAY, "COMMIT during a flush");
+      end
+      begin
+        while (axi_w_fires == flush_fires) @(negedge clk);
+        while (ing_cmd_ready === 1'b1) @(negedge clk);
+        hold_commands = 1'b0;
+      end
+    join
+    wait_ready(20000);
+    wait_drain(20000);
+    wait_flush_idle("flush ahead of a commit");
+  endtask
+
+  // A flush of lane 4 waits for a write acknowledgement while a commit sends the purge. The
+  // acknowledgement reaches the lane bus in a set cycle after the COMMIT write.
+  task automatic purge_response_race(input int offset);
+    int commit_fires;
+
+    one_record(in_lane(52'h0_0b00_0000_0080 + (52'(offset) << 20), 4), 13'd64);
+    program_key(fresh_key(), fresh_table_base(), fresh_sequence());
+    hold_next_write[4] = 1'b1;
+    write_expect(REG_CTRL, 32'h2, RESP_OKAY, "FLUSH with a held write-back");
+    wait_lane_request(4, 1'b1, "flush");
+    commit_fires = axi_w_fires;
+    commit_watch = 1'b1;
+    commit_watch_low = 1'b0;
+    commit_outcome_open = 1'b0;
+    fork
+      write_expect(REG_CTRL, 32'h1, RESP_OKAY, "COMMIT with a write-back outstanding");
+      begin
+        while (axi_w_fires == commit_fires) @(negedge clk);
+        wait_cycles(offset);
+        release_held(4);
+      end
+    join
+    wait_ready(20000);
+    wait_flush_idle("flush with a held write-back");
+  endtask
+
+  // A stale response of lane 3 from before a core reset reaches the lane bus in a set cycle of the
+  // first commit after it, around the cycle the key is sent
+  task automatic key_response_race(input int offset);
+    int commit_fires;
+
+    table_delay_min = 5000;
+    table_delay_max = 5000;
+    push_command(in_lane(52'h0_0c00_0000_0000 + (52'(offset) << 20), 3), 13'd64, 1'b0);
+    wait_lane_request(3, 1'b0, "before the reset");
+    keep_stale_at_reset = 1'b1;
+    core_reset(300);
+    table_delay_min = 1;
+    table_delay_max = 20;
+    wait_cycles(400);
+    program_key(fresh_key(), fresh_table_base(), fresh_sequence());
+    commit_fires = axi_w_fires;
+    commit_watch = 1'b1;
+    commit_watch_low = 1'b0;
+    commit_outcome_open = 1'b0;
+    fork
+      write_expect(REG_CTRL, 32'h1, RESP_OKAY, "COMMIT after a core reset");
+      begin
+        while (axi_w_fires == commit_fires) @(negedge clk);
+        wait_cycles(offset);
+        release_stale_lane(3);
+      end
+    join
+    wait_ready(20000);
+
+    // every lane encrypts under the new key
+    for (int lane = 0; lane < 8; lane++) push_command(in_lane(52'h0_0c80_0000_0000 + 52'(lane), lane), 13'd64, 1'b0);
+    wait_drain(20000);
+  endtask
+
+  task automatic test_races();
+    fabric_delay_min = 1;
+    fabric_delay_max = 8;
+    table_delay_min = 1;
+    table_delay_max = 20;
+    watchdog_cycles = 150000;
+    power_on();
+    start_fresh_key();
+    push_random(24, 8);
+    wait_drain(40000);
+
+    for (int gap = 0; gap < RACE_GAPS; gap++) flush_commit_race(gap);
+    for (int offset = PURGE_OFFSET_FIRST; offset <= PURGE_OFFSET_LAST; offset++) purge_response_race(offset);
+    for (int offset = KEY_OFFSET_FIRST; offset <= KEY_OFFSET_LAST; offset++) key_response_race(offset);
+    finish_run();
+  endtask

@@ -12,7 +12,8 @@ RUNS="+test=workload
 +test=sweep
 +test=axi
 +test=errors +engine_id=1
-+test=credits"
++test=credits
++test=races"
 
 # BUILD
 mkdir -p "$build"

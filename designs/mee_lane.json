@@ -1,0 +1,83 @@
+{
+  "top": "mee_lane",
+  "files": [
+    "rtl/clock_gate.sv",
+    "rtl/counter_cache_ram.sv",
+    "rtl/tag_buffer_ram.sv",
+    "rtl/aes_core.sv",
+    "rtl/ghash_unit.sv",
+    "rtl/lane_input.sv",
+    "rtl/counter_unit.sv",
+    "rtl/pad_generator.sv",
+    "rtl/trailer_queue.sv",
+    "rtl/lane_output.sv",
+    "rtl/mee_lane.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "mee_engine_tb",
+    "files": [
+      "rtl/reset_synchronizer.sv",
+      "rtl/ingress_port.sv",
+      "rtl/dispatcher.sv",
+      "rtl/lane_dock.sv",
+      "rtl/counter_table_port.sv",
+      "rtl/egress_merger.sv",
+      "rtl/axil_regs.sv",
+      "rtl/key_commit.sv",
+      "rtl/mee_engine.sv",
+      "tb/mee_engine_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "instance": "dut.u_lane_0",
+    "plusargs": [
+      "+test=workload",
+      "+test=mixed +engine_id=2",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2 +engine_id=3",
+      "+test=sweep",
+      "+test=axi",
+      "+test=errors +engine_id=1",
+      "+test=credits",
+      "+test=races"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": null,
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x256"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/lane/config.mk",
+    "sdc": [
+      "constraints/mee_lane.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "the AES standard (FIPS-197)",
+      "NIST SP 800-38D (GCM and GMAC)"
+    ]
+  }
+}
