@@ -382,15 +382,17 @@ module aes_core (
   // ROUND KEY
   // The key for the next round is expanded one cycle ahead, so the state path sees a settled register.
   // While ready is 1 the register is loaded with the first round key of the input key, whether or not a block starts.
+  // Both expansions run in parallel and ready selects after them, because ready drives about 260 loads and
+  // its buffer tree would otherwise sit in front of the key S-boxes.
   logic [127:0] round_key;
-  logic [127:0] expansion_base;
-  logic [7:0]   expansion_constant;
+  logic [127:0] first_round_key;
+  logic [127:0] following_round_key;
 
-  assign expansion_base = ready ? key : round_key;
-  assign expansion_constant = ready ? 8'h01 : round_constant(round);
+  assign first_round_key = next_round_key(key, 8'h01);
+  assign following_round_key = next_round_key(round_key, round_constant(round));
 
   always_ff @(posedge clk) begin
-    round_key <= next_round_key(expansion_base, expansion_constant);
+    round_key <= ready ? first_round_key : following_round_key;
   end
 
   // STATE

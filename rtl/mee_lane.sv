@@ -1,6 +1,6 @@
 // Lane partition of the engine: counter cache, pad generation, AES, GHASH, tag buffer and lane buses.
 module mee_lane #(
-  parameter int GHASH_DIGIT_BITS = 32
+  parameter int GHASH_DIGIT_BITS = 16
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -31,12 +31,21 @@ module mee_lane #(
   output logic [9:0]   trl_seq
 );
 
+  // RESET
+  // The reset is registered at the lane's edge like every other input, so the top's last reset stage
+  // needs no special placement.
+  logic lane_rst_n;
+
+  always_ff @(posedge clk) begin
+    lane_rst_n <= rst_n;
+  end
+
   // SCAN AND STATUS
   // The scan chains are stitched by the flow, so the RTL only ties off their outputs.
   assign scan_out = 2'b00;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!lane_rst_n) begin
       out_up <= 1'b0;
     end else begin
       out_up <= 1'b1;
@@ -59,7 +68,7 @@ module mee_lane #(
 
   lane_input u_input (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (lane_rst_n),
     .scan_en        (scan_en),
     .in_up          (in_up),
     .in_valid       (in_valid),
@@ -107,7 +116,7 @@ module mee_lane #(
 
   counter_unit u_counter (
     .clk                      (clk),
-    .rst_n                    (rst_n),
+    .rst_n                    (lane_rst_n),
     .scan_en                  (scan_en),
     .cache_ready              (cache_ready),
     .desc_valid               (desc_valid),
@@ -151,7 +160,7 @@ module mee_lane #(
 
   pad_generator u_pads (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (lane_rst_n),
     .scan_en           (scan_en),
     .key_load          (key_load),
     .engine_id_load    (engine_id_load),
@@ -178,7 +187,7 @@ module mee_lane #(
 
   aes_core u_aes (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (lane_rst_n),
     .key       (aes_key),
     .start     (aes_start),
     .block_in  (aes_block_in),
@@ -198,7 +207,7 @@ module mee_lane #(
     .GHASH_DIGIT_BITS (GHASH_DIGIT_BITS)
   ) u_ghash (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (lane_rst_n),
     .hash_key     (hash_key),
     .clear        (hash_clear),
     .absorb_valid (hash_absorb_valid),
@@ -216,7 +225,7 @@ module mee_lane #(
 
   lane_output u_output (
     .clk                   (clk),
-    .rst_n                 (rst_n),
+    .rst_n                 (lane_rst_n),
     .scan_en               (scan_en),
     .record_valid          (cipher_record_valid),
     .record_sequence       (cipher_record_sequence),
@@ -260,7 +269,7 @@ module mee_lane #(
   // TRAILERS
   trailer_queue u_trailers (
     .clk                   (clk),
-    .rst_n                 (rst_n),
+    .rst_n                 (lane_rst_n),
     .scan_en               (scan_en),
     .push                  (trailer_push),
     .push_data             (trailer_data),

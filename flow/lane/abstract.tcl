@@ -1,0 +1,56 @@
+# One corner a session: with several corners loaded, every view gets the slow clock-to-output.
+set corner $::env(LANE_CORNER)
+set views $::env(LANE_VIEWS)
+set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set corner_tag [dict get {slow SS typical TT fast FF} $corner]
+
+# LIBRARIES
+foreach group {AO INVBUF OA SIMPLE SEQ} {
+  foreach flavor {LVT RVT SLVT} {
+    foreach file [glob $library_dir/asap7sc7p5t_${group}_${flavor}_${corner_tag}_nldm_*.lib*] {
+      read_liberty $file
+    }
+  }
+}
+read_liberty $library_dir/fakeram_256x128.lib
+read_liberty $library_dir/fakeram7_64x256.lib
+
+# DESIGN
+read_db $::env(LANE_ODB)
+read_sdc $::env(LANE_SDC)
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# TIMING VIEW
+write_timing_model -library_name mee_lane_$corner -cell_name mee_lane $views/mee_lane_$corner.lib
+report_checks -path_delay max -format end > $views/mee_lane_$corner.checks
+
+# LAYOUT VIEW
+# Written once, from the slow session. The obstructions are the whole lane on M1 to M5 (M5 clear of the
+# pins at the south edge) and each M6 track the lane may use, so the reserved M6 tracks stay open.
+if {$corner eq "slow"} {
+  source $::env(LANE_FLOW)/tracks.tcl
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  foreach obstruction [$block getObstructions] {
+    odb::dbObstruction_destroy $obstruction
+  }
+  foreach layer {M1 M2 M3 M4} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+  }
+  odb::dbObstruction_create $block [$tech findLayer M5] [$die xMin] [expr {round(0.5 * $dbu)}] [$die xMax] [$die yMax]
+  set m6 [$tech findLayer M6]
+  set half_width [expr {[$m6 getWidth] / 2}]
+  set reserved [lane_reserved_tracks]
+  for {set index 0} {$index <= [lane_m6_tracks]} {incr index} {
+    if {$index in $reserved} {
+      continue
+    }
+    set center [expr {round([lane_track_y $index] * $dbu)}]
+    odb::dbObstruction_create $block $m6 [$die xMin] [expr {$center - $half_width}] [$die xMax] [expr {$center + $half_width}]
+  }
+  write_abstract_lef -bloat_factor 0 $views/mee_lane.lef
+}

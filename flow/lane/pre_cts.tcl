@@ -1,0 +1,13 @@
+# SRAM CLOCKS
+# The tree builder would give both SRAMs a macro tree of their own, clocked well ahead of the flops.
+# Their clock pins come off the net here, and post_cts.tcl hangs them on the register tree.
+set ::lane_sram_clocks {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  set clock_pin [$inst findITerm clk]
+  dict set ::lane_sram_clocks [$inst getName] [[$clock_pin getNet] getName]
+  $clock_pin disconnect
+}
+utl::info FLW 950 "SRAM clock pins taken off the tree: [dict keys $::lane_sram_clocks]"

@@ -1,0 +1,8 @@
+# TAPS
+# Taps every 25 um in a row, offset in alternate rows, keep every cell within 13 um of a tap along both wells.
+tapcell \
+  -distance 25 \
+  -tapcell_master $::env(TAP_CELL_NAME) \
+  -endcap_master $::env(TAP_CELL_NAME) \
+  -halo_width_x $::env(MACRO_ROWS_HALO_X) \
+  -halo_width_y $::env(MACRO_ROWS_HALO_Y)
