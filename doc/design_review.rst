@@ -1,10 +1,15 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work. Each finding
-below was shown with a failing case, and the plan was fixed for every one. No
-requirement was eased. The covering runs are bench runs (``+test=...``), make targets,
-layout runs and sign-off checks. A run that does not exist yet is marked planned.
+The findings below are cases in which the plan failed a requirement, found before any
+design work, each with the fix made to the plan. No requirement was eased.
+
+The last column names the run that covers each case on the present RTL: a bench run
+(``+test=...``), ``make latency``, ``make lane-check``, the Murphi models (``make model``),
+or a layout or sign-off run. A run is named only where it drives the case and checks the
+outcome, and it passes. Where a run covers part of a case, the part left open is named too.
+A case with no covering run is marked planned, and a layout or sign-off run that has not
+been made yet is marked not run yet.
 
 First review
 ------------
@@ -25,9 +30,9 @@ First review
      - Each lane advertises the low 10 bits of its oldest finished trailer's sequence
        number, and the merger grants trailer slots only to the lane that holds the next
        one.
-     - Trailer-order assertion in every bench run. ``+test=mixed`` with adjacent
-       sequence numbers on a far and a near lane while the near lane's output bus is
-       busy (planned).
+     - The bench's trailer-order check in every run. ``+test=credits`` gives adjacent
+       sequence numbers to a far and a near lane in each of four column pairs, with a long
+       record keeping one of the two busy and egress credits at half rate.
    * - R2
      - Eight lanes each sent a beat in consecutive cycles. The last block waited 7 cycles
        in the merger and reached the port 11 cycles after its lane's output register.
@@ -35,8 +40,9 @@ First review
      - Beats wait inside the lane until the merger grants a slot, at most one grant a
        cycle and only with an egress credit. The path after the output register is a
        fixed 3 cycles.
-     - ``make latency`` with all lanes launching together and with egress credits
-       withheld and restored. Every beat of every lane within 5 (planned).
+     - ``make latency`` with all lanes launching together, egress credits withheld and
+       restored, and credits in bursts. Egress takes 3 cycles on every lane, against a bound
+       of 5.
    * - R3
      - Two beats back to back to a column-3 lane, or a counter response between the
        halves of a beat, put the last half in the lane register 6 or 7 cycles after the
@@ -45,16 +51,21 @@ First review
      - No station in the middle of the spine, strict priority for DATA halves, and a
        counter-response register per lane. The path is 4 cycles, and 5 for the second of
        two beats back to back.
-     - ``make latency`` with counter responses and descriptors colliding with data
-       halves, and a fabric that returns beats at once (planned).
+     - ``make latency`` with back-to-back beats, fabric credits usable one cycle after the
+       pulse, and misses among the data. Ingress takes 5 cycles on every lane. The run does
+       not count the collisions. A probe of the dispatcher, not kept, found descriptors
+       waiting behind data on every lane, and counter responses on lanes 0 to 5 but none on
+       lanes 6 and 7.
    * - R4
      - A command arrived after a core reset and before the first commit. The lanes ran
        with key 0 and H = 0.
      - serious
      - ``ing_cmd_ready`` stays 0 from reset until a key is committed and every lane
        holds H.
-     - ``+test=resets``, a command offered in the first cycle after each reset and
-       before the commit (planned).
+     - Every core reset in ``+test=resets``, ``sweep``, ``axi``, ``errors`` and ``credits``
+       is followed by a command offered from the release. The bench fails on
+       ``ing_cmd_ready`` before the commit and checks the first records after it, which need
+       the key and H.
    * - R5
      - The counter cache's SRAM came up with about a quarter of its entries valid and
        dirty. The first miss wrote a random counter over another page's table entry.
@@ -62,8 +73,11 @@ First review
      - After every core reset the counter unit writes all 256 entries invalid before its
        first descriptor credit. A core reset clears the key and WRITTEN, and a key in use
        at a core reset is never committed again.
-     - Signoff gatesim from random and all-ones SRAM contents. ``+test=resets``, a core
-       reset in mid-traffic and then a commit without rewriting the key (SLVERR) (planned).
+     - ``+test=resets``: a core reset in mid-traffic leaves valid, dirty entries, and the
+       next records must use the new table's counters. COMMIT without a new key, or with one
+       key word, answers SLVERR. The pipeline model (``make model``) reads the SRAM as
+       undefined after each reset. The bench's SRAM models start at zero, and sign-off
+       gatesim from random and all-ones contents is not run yet.
    * - R6
      - Lane 2 read page P, a core reset came, and lane 2 then missed on page Q. The late
        answer for P was taken as Q's counter. Credits across the reset were lost or
@@ -72,121 +86,159 @@ First review
      - Credit counts start at zero and receivers grant after reset. The peers are reset
        with the core. ``ctr_rsp`` returns the request's tag (lane and page), and a lane
        drops a response it did not ask for.
-     - ``+test=resets``, a stale counter-table response delivered after a core reset (planned).
+     - ``+test=errors``: responses held across a core reset are delivered after it, each
+       while its lane waits for another page, and must be dropped. ``+test=races`` delivers
+       one against the key message. Data and egress credits are counted through every core
+       reset. The protocol model (``make model``) covers the stale response.
    * - R7
      - A table base written during a core reset got OKAY and was dropped. The first miss
        then read the wrong address.
      - serious
      - Configuration registers are on ``axil_clk``, and every write answers SLVERR while
        the core is in reset.
-     - ``+test=resets``, an AXI4-Lite write in each cycle of a core reset and in the first
-       cycle after it (planned).
+     - ``+test=resets`` and ``+test=axi`` write TABLE_BASE_LO back to back through a core
+       reset and right after it. A write taken from the sixth cycle of the reset must answer
+       SLVERR, and the last OKAY value must be read back. The writes come one every few
+       AXI4-Lite cycles at a fixed phase, not in each cycle. ``+test=sweep`` moves a COMMIT
+       write over 16 cycles of the start of a core reset, but not of its release.
    * - R8
      - An AXI4-Lite reset during the drain zeroed the key waiting for the lanes, which
        then loaded key 0 or none.
      - serious
      - The commit copies key, table base and sequence start into staging registers on
        ``clk``. Writes and commits while a commit is pending answer SLVERR.
-     - ``+test=resets``, an AXI4-Lite reset during a pending commit. ``+test=axi``, a key
-       write during a pending commit (planned).
+     - ``+test=sweep``: an AXI4-Lite reset in each of 16 cycles of a COMMIT while the old
+       key drains. Both outcomes occur, a commit taken runs with its key, and a KEY0 write
+       during it answers SLVERR. ``+test=axi``: key, table base, sequence start, COMMIT and
+       FLUSH written during a pending commit answer SLVERR.
    * - R9
      - A victim's write-back failed and the miss still installed the new page, so the
        victim's counter existed nowhere. A read error installed 0.
      - serious
      - An error ends the operation with the entry unchanged, the record gets an error
        trailer and a sticky status bit is set.
-     - ``+test=errors``, an error on a write-back and on a read (planned).
+     - ``+test=errors``: a read error and an error on a dirty write-back, each with an
+       error trailer and TABLE_ERROR, then records on both pages, so a lost victim counter
+       repeats a pad. The read error is on a page whose table entry is 0, so an entry
+       installed as 0 would go unseen. Both models (``make model``) include table errors.
    * - R10
      - With the north row at y = 175 the lane's M6 tracks sat 0.024 um off the top's.
        Columns at x = 128 and 226 put about 1,100 M5 pins off track.
      - serious
      - The outline and every placement keep the lane's M5 pins and M6 tracks on the top's
        tracks in both orientations.
-     - ``make lane-check``, seen to fail once on a lane moved off grid (planned).
+     - ``make lane-check`` on the placed lane (outline, M5 and M6 tracks, reserved M6
+       tracks in both orientations, pins), and ``make lane-check-fails`` fails on a lane
+       0.024 um too tall, as it must. The lane positions in the top follow from the lane's
+       size by construction, and no check reads them back (planned).
    * - R11
      - About 1,250 wires cross every x of the spine against about 1,100 usable M4 and M6
        tracks.
      - serious
      - The far columns' buses take the reserved M6 tracks over the nearer lanes. Spine
        cells are fed by via stacks. The spine height is confirmed at global route.
-     - Top global route with no overflow, with the congestion map and the bus plan
-       recorded (later).
+     - The top's global route, with the congestion map and the bus plan (not run yet).
+       The top has been taken to placement only.
    * - R12
      - At 11 cycles a block the engine carries 102.0 Gb/s with no margin, and one lost
        cycle a page gives 101.97.
      - minor
      - The next seed is loaded at the edge that ends the last round, so a block takes 10
        cycles (112 Gb/s).
-     - ``+test=workload``, ``FIGURE throughput_gbps`` (planned).
+     - ``+test=workload`` prints ``FIGURE throughput_gbps`` and fails below 102. It gives
+       112.09 Gb/s, and the sign-off bench check reads the same figure.
    * - R13
      - With 16-bit digits a 64 B record needed 7 multiplies (56 cycles) against 55 for AES.
      - minor
      - The length is in the header, so a record of n blocks costs n + 2 multiplies.
-     - ``+test=mixed``, back-to-back 64 B records on one lane at the AES rate (planned).
+     - No run measures the 64 B record rate, because the specification gives no figure
+       for it (planned). ``+test=credits`` sends 70 records of 64 B to one lane but checks
+       no rate.
    * - R14
      - A window of 64 records for the whole engine left seven lanes idle behind one
        4 KiB page.
      - minor
      - At most 64 records in flight a lane (the tag buffer), with no order FIFO.
-     - ``+test=mixed``, one lane busy with pages while the others take small records (planned).
+     - Every bench run fails if a lane takes a command with 64 records in flight, and
+       ``+test=credits`` fills lane 4 to that limit with egress credits withheld. One lane
+       busy with pages while the others take small records is not run (planned).
    * - R15
      - A 4,160 B command wrapped the 8-bit block offset and reused pads 0 to 3.
      - minor
      - Illegal lengths are refused with an error trailer and no read.
-     - ``+test=errors``, illegal lengths including 4,160 B (planned).
+     - ``+test=errors``: lengths of 0, 32, 65, 4,160 and 8,191 B among legal records.
+       Each gets a length-error trailer and no read request, and LENGTH_ERROR is set.
    * - R16
      - One-cycle pulses between ``clk`` and ``axil_clk`` were lost or doubled.
      - minor
      - Every signal between the clocks is a level held until acknowledged, or a toggle.
-     - ``+test=resets``, each reset in each cycle of a transfer between the clocks (planned).
+     - ``+test=sweep``: a core reset and an AXI4-Lite reset each started in each of 16
+       cycles of a COMMIT write and its transfer to the core. ``+test=resets`` places both
+       resets at random points of traffic. FLUSH and the status bits are not swept against
+       a reset (planned).
    * - R17
      - A synchronous reset did not reach registers behind a closed clock gate.
      - minor
      - The ``clock_gate`` wrapper ORs the reset into the enable.
-     - Four-state simulation after reset, no control output unknown (planned).
+     - Not covered (planned). Verilator has two states, so an unknown register is not
+       seen, and a mutant in which the reset no longer opens lane 3's key clock gate
+       survives. Sign-off gatesim from random and all-ones starts is not run yet.
    * - R18
      - A flush could race a hit between reading an entry and clearing its dirty bit.
      - minor
      - The flush is a counter-unit operation like any other, one at a time.
-     - ``+test=axi``, a flush while records hit the entries being flushed (planned).
+     - ``+test=mixed``: a flush under random traffic on pages already in the cache, after
+       which the table must hold every counter used before the FLUSH. ``+test=races`` sets a
+       flush against a commit and a flush's write-back against the purge. The pipeline model
+       (``make model``) runs the flush as one operation among the others.
    * - R19
      - The kit's 256 x 128 model ORs writes, and its 64 x 256 model is an empty stub.
      - minor
      - Our own behavioral models of both macros.
-     - Every bench run and signoff gatesim (planned).
+     - Every bench run and ``make latency`` use our models. Sign-off gatesim is not run
+       yet.
    * - R20
      - A clock trunk rooted at the west edge put the east zone's port registers about
        150 ps late against 45 ps allowed.
      - minor
      - The trunk is rooted at the middle of the spine, with equal branches.
-     - Signoff clocks check at the top (planned).
+     - The sign-off clocks check at the top (not run yet). The top has no clock tree
+       yet.
    * - R21
      - Sizing the lane from synthesis alone leaves out scan, hold buffers, taps and
        repair, about 8 to 13 points of utilization.
      - minor
      - The outline is re-derived from the placed lane.
-     - ``make lane-check``, utilization of the placed lane (planned).
+     - ``make lane-check`` holds the placed lane's utilization between 40 and 52%. Lane
+       run 2 re-derived the outline from the utilization after global route, and run 3
+       used it. The present outline (102.384 x 153.632 um) has no run record, and the
+       routed lane is not run yet.
    * - R22
      - The plan gave 17 scan ports without saying which flops each chain holds.
      - minor
      - 16 chains each through the top's ``clk`` flops along one lane bus and one lane
        chain, and one ``axil_clk`` chain. No chain crosses clocks or ends on a
        synchronizer's first stage.
-     - ``make lane-check`` for the chains, and the scan shift simulation through every
-       chain (planned).
+     - ``make lane-check`` finds both lane chains holding every scan flop, with SE from
+       ``scan_en``. The top's chains are not in the flow yet, and the scan shift simulation
+       does not exist (planned).
    * - R23
      - ``in_kind`` has room for four kinds only, with no code left for flush or for the
        lane's answers.
      - minor
      - A flush travels as a descriptor operation, and the lane reports H and a finished
        flush by returning that message's credit.
-     - ``+test=axi``, FLUSH_BUSY and READY against the lanes' credits (planned).
+     - ``+test=mixed`` and ``+test=axi``: FLUSH_BUSY reads 1 from the FLUSH, and when it
+       falls the table holds every counter used before the FLUSH. At every commit
+       ``ing_cmd_ready`` rises only after the purge, and the records after it need H. The
+       lanes' credits are not seen at the ports, so a mutant in which the dispatcher does
+       not wait for lane 4's key credit survives.
 
 Second review
 -------------
 
-The plan was reviewed again after the first fixes. These findings changed the commit,
-the resets, the table address and the ingress credits.
+These findings were made on the plan after the first fixes. They changed the commit, the
+resets, the table address and the ingress credits.
 
 .. list-table::
    :header-rows: 1
@@ -204,33 +256,42 @@ the resets, the table address and the ingress credits.
      - Purge at commit. Each lane writes its dirty entries back to the old table, waits
        for the acknowledgements and invalidates all 256. The new key and table base then
        apply.
-     - ``+test=axi``, a commit after traffic with dirty entries. The old table holds every
-       counter, and no seed repeats under a key (planned).
+     - ``+test=mixed`` commits under traffic with keys A, B, A, B and their own tables. At
+       every commit of every run the old table must hold every last counter, and no pad seed
+       may repeat in a run. ``+test=races`` sets the purge against a write-back. Both models
+       (``make model``) check it.
    * - S2
      - A reset of one domain alone turned a commit toggle into a false commit.
      - serious
      - Each domain sees the other's reset state. Requests not yet taken are cancelled
        while either is in reset. The four-phase level handshake comes back to rest
        without an event. A commit is accepted only with all WRITTEN flags set.
-     - ``+test=resets``, each reset alone in each cycle of a commit. No commit is taken
-       after the release (planned).
+     - ``+test=sweep``: each reset alone in each of 16 cycles of a COMMIT write and its
+       transfer. After a core reset no commit follows without a new key, and a commit that
+       an AXI4-Lite reset cancelled never takes effect. ``+test=resets`` ends with an
+       AXI4-Lite reset alone and no commit after it.
    * - S3
      - Engines sharing one counter table overwrote each other's counters.
      - serious
      - The engine ID is part of the table address, 2**55 bytes for each engine.
-     - ``+test=mixed`` with a nonzero engine ID, every ``ctr_req_addr`` checked (planned).
+     - Every run checks each ``ctr_req_addr`` with the engine ID, and the pad seeds carry
+       it. ``+test=mixed``, ``+test=errors`` and the second ``+test=resets`` run use engine
+       IDs 2, 1 and 3.
    * - S4
      - Initial credits were lost when the two ends of a link left reset in different
        cycles.
      - serious
      - ``ing_up`` and ``egr_up`` at the top, ``in_up`` and ``out_up`` on the lane links.
        Receivers grant initial credits only after seeing the sender's level.
-     - ``+test=resets``, the fabric and the packet engine released some cycles after the
-       core, with every credit counted (planned).
+     - ``+test=credits`` raises ``ing_up`` 1,500 cycles after each core reset, and the
+       other runs 8 cycles after. Every run fails on a data credit while ``ing_up`` is 0 or
+       on a third credit, and checks two a lane at idle. The packet engine grants from the
+       first cycles it sees ``egr_up``, so a late packet engine is not run (planned).
    * - S5
      - With one ingress credit a lane the 102 Gb/s depended on the fabric's unstated
        response time.
      - serious
      - Two credits a lane with matching buffers, and a stated bound of 24 cycles from a
        credit to its beat.
-     - ``+test=workload`` with the fabric answering at the 24-cycle bound (planned).
+     - ``+test=workload`` with every fabric credit answered after 24 cycles gives 112.09
+       Gb/s against 102.
