@@ -18,8 +18,8 @@ latency:
 unit:
 	bash tests/unit/run_cores.sh
 
-test: model-test unit latency
-	signoff run signoff/mee_engine.toml --only lock,design,bench
+test:
+	bash scripts/test.sh
 
 ci:
 	bash .ci/run

@@ -71,9 +71,7 @@ set_output_delay {*}$outside -max $outside_budget $trailer_head
 set_output_delay {*}$outside -min 0 $trailer_head
 
 # RESET
-# The last stage of the top's reset pipeline sits in the spine beside the lane, so the reset keeps 75% of
-# the period inside the lane, where it also opens every clock gate.
-set_input_delay {*}$outside -max [expr {0.25 * $lane_period}] [get_ports rst_n]
+set_input_delay {*}$outside -max $outside_budget [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # SCAN

@@ -243,7 +243,7 @@ set cell_area 0
 set flops {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master getType] eq "BLOCK"} {
+  if {[$master getType] in {BLOCK CORE_SPACER}} {
     continue
   }
   set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]

@@ -12,23 +12,16 @@ sdc = ["constraints/mee_lane.sdc"]
 vars = { LANE_MODE = "shift" }
 
 # Lane port budgets from the bus plan. A spine hop to the farthest lane takes about 300 ps at SS after a
-# 50 ps clock-to-output, so the top keeps 60% of the period (545 ps) for the buses and the scan ports,
-# with its stations' skew. The reset comes from the last stage of the top's reset pipeline, which sits
-# in the spine beside the lane, and keeps 25%. Every lane input is driven by a BUFx4 repeater in the
-# spine, and every output sees about 20 um of wire (3.5 fF) and the next repeater's pin, 5 fF in all.
+# 50 ps clock-to-output, so the top keeps 60% of the period (545 ps) for every port, the reset included,
+# which the lane registers at its edge. Every lane input is driven by a BUFx4 repeater in the spine, and
+# every output sees about 20 um of wire (3.5 fF) and the next repeater's pin, 5 fF in all.
 [[timing.port]]
 name = ["*"]
 modes = ["func", "shift"]
-input_pct = [0, 25]
+input_pct = [0, 60]
 output_pct = [0, 60]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
-
-[[timing.port]]
-name = ["in_*", "out_*", "trl_*", "scan_*"]
-modes = ["func", "shift"]
-input_pct = [0, 60]
-output_pct = [0, 60]
 
 [[macro]]
 name = "fakeram_256x128"

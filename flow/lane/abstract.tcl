@@ -16,11 +16,18 @@ read_liberty $library_dir/fakeram_256x128.lib
 read_liberty $library_dir/fakeram7_64x256.lib
 
 # DESIGN
+# The routed lane comes with its extracted parasitics and is timed with its clock tree.
+set spef [expr {[info exists ::env(LANE_SPEF)] ? $::env(LANE_SPEF) : ""}]
+set ::clock_tree_built [expr {$spef ne ""}]
 read_db $::env(LANE_ODB)
 read_sdc $::env(LANE_SDC)
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+if {$spef ne ""} {
+  read_spef $spef
+} else {
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 
 # TIMING VIEW
 write_timing_model -library_name mee_lane_$corner -cell_name mee_lane $views/mee_lane_$corner.lib

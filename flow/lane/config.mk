@@ -37,8 +37,8 @@ export ABC_CLOCK_PERIOD_IN_PS = 909
 # FLOORPLAN
 # Width is a multiple of 0.432 um (M5 pitch and site width), height is 0.032 um above a multiple of
 # the M6 pitch, so that N and MX copies both keep the lane's M5 and M6 tracks on the top's grid.
-export LANE_WIDTH ?= 104.112
-export LANE_HEIGHT ?= 156.192
+export LANE_WIDTH ?= 102.384
+export LANE_HEIGHT ?= 153.632
 export DIE_AREA = 0 0 $(LANE_WIDTH) $(LANE_HEIGHT)
 export CORE_AREA = 1.080 1.080 $(shell python3 -c 'print(round($(LANE_WIDTH) - 1.08, 3), round($(LANE_HEIGHT) - 1.08, 3))')
 export POST_FLOORPLAN_TCL = $(LANE_FLOW)/floorplan.tcl
@@ -67,7 +67,16 @@ export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
 
+# Extracted slews came out up to 8% above the estimates that repair works from (run 4), so repair aims
+# 20% below the 320 ps limit.
+export SLEW_MARGIN = 20
+
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M6
+
+# FINAL STAGE
+# Sign-off computes the drop from the lane's M6 pins, so the flow's own drop analysis is left out.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =

@@ -1,0 +1,47 @@
+# ENGINE FLOW
+# The lane's views come from lane-abstract, unless ENGINE_LANE_VIEWS names another folder.
+ENGINE_BUILD   := $(CURDIR)/build/engine
+ENGINE_RESULTS := $(ENGINE_BUILD)/results/asap7/mee_engine/base
+ENGINE_LANE_VIEWS ?=
+ENGINE_ORFS     = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/engine/config.mk \
+	WORK_HOME=$(ENGINE_BUILD) \
+	NUM_CORES=6 \
+	DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*' \
+	$(if $(ENGINE_LANE_VIEWS),LANE_VIEWS=$(abspath $(ENGINE_LANE_VIEWS)))
+
+.PHONY: engine-synth engine-floorplan engine-place engine-early engine-timing engine-image engine-clean
+
+engine-synth: $(if $(ENGINE_LANE_VIEWS),,lane-abstract)
+	$(ENGINE_ORFS) synth
+
+engine-floorplan: engine-synth
+	$(ENGINE_ORFS) floorplan
+
+engine-place: engine-floorplan
+	$(ENGINE_ORFS) place
+
+# The early check reads the placed design once it is newer than the netlist, else the netlist.
+engine-early: engine-synth
+	@if [ $(ENGINE_RESULTS)/3_place.odb -nt $(ENGINE_RESULTS)/1_2_yosys.v ]; then \
+	  input=$(ENGINE_RESULTS)/3_place.odb; \
+	else \
+	  input=$(ENGINE_RESULTS)/1_2_yosys.v; \
+	fi; \
+	echo "signoff run signoff/mee_engine.toml --early $$input"; \
+	signoff run signoff/mee_engine.toml --early $$input \
+	  $(if $(ENGINE_LANE_VIEWS),-D lane_views=$(ENGINE_LANE_VIEWS)) > $(ENGINE_BUILD)/early.log 2>&1; status=$$?; \
+	cat $(ENGINE_BUILD)/early.log; [ $$status -eq 0 ] && tail -n 1 $(ENGINE_BUILD)/early.log | grep -q "SIGNOFF PARTIAL"
+
+engine-clean:
+	rm -rf $(ENGINE_BUILD)/results $(ENGINE_BUILD)/logs $(ENGINE_BUILD)/objects $(ENGINE_BUILD)/reports
+
+# RUN RECORDS
+ENGINE_STAGE ?= 3_place
+engine-timing:
+	ENGINE_TIMING_ODB=$(ENGINE_RESULTS)/$(ENGINE_STAGE).odb ENGINE_TIMING_SDC=$(ENGINE_RESULTS)/$(ENGINE_STAGE).sdc \
+	  $(ENGINE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/engine/timing.tcl
+
+engine-image:
+	ENGINE_IMAGE_ODB=$(ENGINE_RESULTS)/$(ENGINE_STAGE).odb ENGINE_IMAGE_PNG=$(ENGINE_BUILD)/$(ENGINE_STAGE).png \
+	  openroad -no_init -exit flow/engine/image.tcl

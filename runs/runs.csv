@@ -1,0 +1,16 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pct,cells,slvt_pct,record
+lane_run1,mee_lane,placed,15.9,0.0,-9.5,,,7900,47.9,34706,7.3,lane_run1_first_place.rst
+lane_run1,mee_lane,cts,-33.8,-706.8,9.7,,,8384,50.9,39758,6.7,lane_run1_first_place.rst
+lane_run2,mee_lane,placed,-9.0,-10.7,-2.7,,,7898,47.9,34699,7.3,lane_run2_reset_budget.rst
+lane_run2,mee_lane,cts,0.4,0.0,9.7,,,8176,49.6,36930,7.2,lane_run2_reset_budget.rst
+lane_run2,mee_lane,grt,0.2,0.0,10.0,0,,8181,49.6,37000,7.2,lane_run2_reset_budget.rst
+engine_run1,mee_engine,placed,-2838.6,-416249.7,-9.3,,,5743,75.9,43833,,engine_run1_fences.rst
+engine_run2,mee_engine,placed,-14.7,-30.6,-9.7,,,5555,75.8,38992,12.3,engine_run2_placed.rst
+engine_run3,mee_engine,placed,-0.9,-0.9,-11.1,,,5400,75.7,37812,12.7,engine_run3_lane_view.rst
+lane_run3,mee_lane,placed,24.6,0.0,-3.6,,,7896,50.3,34704,7.3,lane_run3_outline.rst
+lane_run3,mee_lane,cts,0.4,0.0,9.9,,,8169,52.1,36866,7.1,lane_run3_outline.rst
+lane_run3,mee_lane,grt,2.5,0.0,10.0,0,,8177,52.1,36968,7.2,lane_run3_outline.rst
+engine_run4,mee_engine,placed,-812.5,-847022.8,-4.8,,,7778,77.0,47318,12.9,engine_run4_spread.rst
+engine_run5,mee_engine,placed,-120.1,-2219.1,-5.4,,,5449,75.7,39303,13.1,engine_run6_fences_by_area.rst
+engine_run6,mee_engine,placed,9.1,0.0,-5.5,,,5397,75.7,39043,12.2,engine_run6_fences_by_area.rst
+engine_run7,mee_engine,placed,-6.3,-35.7,-5.2,,,6425,75.8,42717,12.2,engine_run7_lane_outline.rst

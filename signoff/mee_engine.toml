@@ -1,0 +1,42 @@
+include = "signoff/mee_engine.limits.toml"
+design = "designs/mee_engine.json"
+patience = 4
+
+# The lane's views come from its own flow (make lane-abstract). Another folder can be given
+# with -D lane_views=...
+[vars]
+lane_views = "build/lane/abstract"
+lane_results = "build/lane/results/asap7/mee_lane/base"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mee_engine_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mee_engine_shift.sdc"]
+
+[[macro]]
+name = "mee_lane"
+lef = "$lane_views/mee_lane.lef"
+gds = "$lane_results/6_final.gds"
+lib = { slow = "$lane_views/mee_lane_slow.lib", typical = "$lane_views/mee_lane_typical.lib", fast = "$lane_views/mee_lane_fast.lib" }
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/macros/fakeram7_64x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps the top's flops for their scan twins and stitches the 17 chains after global placement"
+
+[files]
+synth = "build/engine/results/asap7/mee_engine/base/1_2_yosys.v"
+odb = "build/engine/results/asap7/mee_engine/base/6_final.odb"
+gds = "build/engine/results/asap7/mee_engine/base/6_final.gds"
