@@ -59,6 +59,9 @@ with these views gave::
     PASS  sdc          21 of 21 items passed, 31 s
     SIGNOFF PARTIAL mee_engine (not signed off): 5 passed
 
+The scripts as they stand, after the floorplan script was tidied, rebuilt this run from RTL and gave
+the same slack to the hundredth of a picosecond (run 8, 704 s while the bench ran beside it).
+
 The lane's views still carry a clock-tree path on ``clk`` (767 ps rise, 586 ps fall), so the output
 buses are still unjudged (run 3).
 
