@@ -53,7 +53,9 @@
       "+test=axi",
       "+test=errors +engine_id=1",
       "+test=credits",
-      "+test=races"
+      "+test=races",
+      "+test=status_sweep",
+      "+test=busy_lane"
     ]
   },
   "spec": "doc/interface.rst",

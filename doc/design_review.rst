@@ -96,11 +96,13 @@ First review
      - serious
      - Configuration registers are on ``axil_clk``, and every write answers SLVERR while
        the core is in reset.
-     - ``+test=resets`` and ``+test=axi`` write TABLE_BASE_LO back to back through a core
-       reset and right after it. A write taken from the sixth cycle of the reset must answer
-       SLVERR, and the last OKAY value must be read back. The writes come one every few
-       AXI4-Lite cycles at a fixed phase, not in each cycle. ``+test=sweep`` moves a COMMIT
-       write over 16 cycles of the start of a core reset, but not of its release.
+     - ``+test=resets`` and ``+test=axi`` offer a write of TABLE_BASE_LO in every AXI4-Lite
+       cycle from before a core reset to after its release, and ``+test=resets`` a read in
+       every cycle too. A write taken from the sixth cycle of the reset to the release must
+       answer SLVERR, one taken 8 cycles or more after the release OKAY, and every read must
+       return the last write answered OKAY, so a write in either window changed nothing
+       unless it answered OKAY. ``+test=sweep`` moves a COMMIT write over 16 cycles of the
+       start of a core reset.
    * - R8
      - An AXI4-Lite reset during the drain zeroed the key waiting for the lanes, which
        then loaded key 0 or none.
@@ -117,10 +119,12 @@ First review
      - serious
      - An error ends the operation with the entry unchanged, the record gets an error
        trailer and a sticky status bit is set.
-     - ``+test=errors``: a read error and an error on a dirty write-back, each with an
-       error trailer and TABLE_ERROR, then records on both pages, so a lost victim counter
-       repeats a pad. The read error is on a page whose table entry is 0, so an entry
-       installed as 0 would go unseen. Both models (``make model``) include table errors.
+     - ``+test=errors``: a read error on a page whose table entry is 41, over a clean page
+       of the same cache entry. The record gets status 2 and TABLE_ERROR, the table keeps 41,
+       the clean page still hits, and the next record of the page reads 41 and uses 42. An
+       error on a dirty write-back gives status 2 and TABLE_ERROR, the next FLUSH writes the
+       victim's counter, and the victim then hits. Both models (``make model``) include
+       table errors.
    * - R10
      - With the north row at y = 175 the lane's M6 tracks sat 0.024 um off the top's.
        Columns at x = 128 and 226 put about 1,100 M5 pins off track.
@@ -159,9 +163,12 @@ First review
        4 KiB page.
      - minor
      - At most 64 records in flight a lane (the tag buffer), with no order FIFO.
-     - Every bench run fails if a lane takes a command with 64 records in flight, and
-       ``+test=credits`` fills lane 4 to that limit with egress credits withheld. One lane
-       busy with pages while the others take small records is not run (planned).
+     - ``+test=busy_lane``: lane 5 takes 4 KiB pages back to back while the other seven take
+       64 B records, 48 a lane between two pages, with trailers in sequence order. The small
+       records must keep 80% of their rate alone (93% at best, because their trailers wait
+       for the page). The run passes at 80.0%, with each page taking about 3,180 cycles
+       against 2,570. Every bench run fails if a lane takes a command with 64 records in
+       flight, and ``+test=credits`` fills lane 4 to that limit.
    * - R15
      - A 4,160 B command wrapped the 8-bit block offset and reused pads 0 to 3.
      - minor
@@ -172,10 +179,13 @@ First review
      - One-cycle pulses between ``clk`` and ``axil_clk`` were lost or doubled.
      - minor
      - Every signal between the clocks is a level held until acknowledged, or a toggle.
-     - ``+test=sweep``: a core reset and an AXI4-Lite reset each started in each of 16
-       cycles of a COMMIT write and its transfer to the core. ``+test=resets`` places both
-       resets at random points of traffic. FLUSH and the status bits are not swept against
-       a reset (planned).
+     - ``+test=sweep`` and ``+test=status_sweep``: a core reset and an AXI4-Lite reset each
+       started in each of 16 cycles of a COMMIT write, a FLUSH write and a STATUS write of 1,
+       with their transfers to the core. FLUSH_BUSY falls, a flush runs completely or not at
+       all and never twice, a core reset keeps the sticky bits, and the STATUS write clears its
+       bit exactly when it answers OKAY. An AXI4-Lite reset never cancelled a flush, because
+       the core had always taken it first. ``+test=resets`` places both resets at random
+       points of traffic.
    * - R17
      - A synchronous reset did not reach registers behind a closed clock gate.
      - minor
@@ -284,9 +294,11 @@ resets, the table address and the ingress credits.
      - ``ing_up`` and ``egr_up`` at the top, ``in_up`` and ``out_up`` on the lane links.
        Receivers grant initial credits only after seeing the sender's level.
      - ``+test=credits`` raises ``ing_up`` 1,500 cycles after each core reset, and the
-       other runs 8 cycles after. Every run fails on a data credit while ``ing_up`` is 0 or
-       on a third credit, and checks two a lane at idle. The packet engine grants from the
-       first cycles it sees ``egr_up``, so a late packet engine is not run (planned).
+       other runs 8 cycles after. The packet engine there grants its first egress credit
+       2,000 cycles after ``egr_up``, and after the last reset 4,000 cycles, with eight
+       records waiting and exactly as many credits as their beats, so one lost credit stops
+       them. Every run fails on a data credit while ``ing_up`` is 0 or on a third credit,
+       checks two a lane at idle, and never grants an egress credit while ``egr_up`` is 0.
    * - S5
      - With one ingress credit a lane the 102 Gb/s depended on the fabric's unstated
        response time.

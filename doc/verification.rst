@@ -30,8 +30,9 @@ The models are:
 * The counter table, a sparse memory with random ready and random response delay. It
   can fail the next read or write-back of a lane, and can keep the responses pending at a
   core reset to deliver them afterwards as stale responses.
-* The packet engine. It grants egress credits only after it has seen ``egr_up``, holds
-  at most a set number outstanding (1 to 63), and can withhold credits or trickle them.
+* The packet engine. It grants egress credits only while ``egr_up`` is 1, from a set number
+  of cycles after it rises (0 to 4,000), holds at most a set number outstanding (1 to 63), and
+  can withhold credits, trickle them or stop after a set total.
 * An AXI4-Lite master on ``axil_clk`` with independent read and write channels.
 
 The bench keeps its own model of the committed key, the table base, the next sequence
@@ -65,7 +66,8 @@ Checks on every run
 * No data credit is granted while ``ing_up`` is 0, a lane never holds more than two,
   and every lane is back at two when the engine is idle.
 * No egress beat leaves without a credit, and no lane takes a command beyond 64
-  records in flight.
+  records in flight. The bench itself fails if it grants an egress credit while ``egr_up``
+  is 0.
 * A watchdog ends every run.
 
 Runs
@@ -83,30 +85,40 @@ Plusargs                                  Content
 ``+test=mixed +engine_id=2``              64 B to 4 KiB, misses and dirty evictions, the same page
                                           twice in flight, flush under traffic and a clean flush,
                                           commits under traffic, keys A, B, A, B with their tables
-``+test=resets +seed=1``                  core reset alone mid-traffic with AXI writes in every cycle,
-                                          command and commit refused after it (R4, R5, R7), AXI4-Lite
-                                          reset alone with a write offered from its first cycle,
-                                          both resets at minimum length from random states, no commit
-                                          after a one-sided reset
+``+test=resets +seed=1``                  core reset alone mid-traffic with a write and a read offered
+                                          in every AXI4-Lite cycle from before it to after its
+                                          release, command and commit refused after it (R4, R5, R7),
+                                          AXI4-Lite reset alone with a write offered from its first
+                                          cycle, both resets at minimum length from random states, no
+                                          commit after a one-sided reset
 ``+test=resets +seed=2 +engine_id=3``     the same with other reset points and orders
 ``+test=sweep``                           core reset and AXI4-Lite reset in each of 16 cycles of a
                                           commit write and its transfer to the core, key write during
                                           a pending commit after the AXI4-Lite reset (R8, R16)
 ``+test=axi``                             register map, WRITTEN, two writes back to back, read taken
                                           with a write, COMMIT and FLUSH rules, writes while a commit
-                                          is pending, W1C, STATUS during a core reset
+                                          is pending, W1C, STATUS during a core reset with a write
+                                          offered in every AXI4-Lite cycle
 ``+test=errors +engine_id=1``             illegal lengths (R15), counters at all ones and one below,
-                                          table errors on a read and on a dirty write-back with
-                                          recovery (R9), stale responses after a core reset (R6)
+                                          table read errors on pages at 0 and at 41, an error on a
+                                          dirty write-back with the victim's counter flushed later
+                                          (R9), stale responses after a core reset (R6)
 ``+test=credits``                         one egress credit at a time, egress withheld past 64
                                           records on a lane and restored, adjacent sequence numbers
                                           on far and near lanes (R1), credit trickle, ``ing_up``
-                                          1,500 cycles after each core reset
+                                          1,500 cycles and the first egress credit 2,000 cycles after
+                                          each core reset, then 4,000 cycles with records waiting and
+                                          exactly as many credits as beats (S4)
 ``+test=races``                           COMMIT written 0 to 2 AXI4-Lite cycles after FLUSH with a
                                           command offered as ready returns, a write acknowledgement
                                           of a flush on lane 4 timed against the purge descriptor,
                                           a stale response on lane 3 timed against the key message
                                           after a core reset, then a record on every lane
+``+test=status_sweep``                    core reset and AXI4-Lite reset in each of 16 cycles of a
+                                          FLUSH write and of a STATUS write of 1 to LENGTH_ERROR
+                                          (R16)
+``+test=busy_lane``                       64 B records on seven lanes alone, then beside 4 KiB pages
+                                          back to back on lane 5, with the rate of both (R14)
 ========================================= ==========================================================
 
 A command taken while ``ing_cmd_ready`` is still 1 in the six cycles after the response to a
@@ -118,6 +130,28 @@ The lane bus must then send the response and the purge descriptor, or the respon
 halves of the key message, one after the other. Each window is five cycles wide and centred
 on the collision measured on the RTL in the working tree, because the cycle is not seen at the
 ports.
+
+Writes across a core reset are offered in every AXI4-Lite cycle, a new one in the cycle
+after the previous one is taken, and the resets runs offer a read of the same register in every
+cycle too. A write taken from the sixth ``clk`` cycle of the reset until ``rst_n`` rises must answer
+SLVERR, and a write taken 8 or more cycles after the release must answer OKAY. The 8 cycles are the
+2 of the synchronizer and the 3 AXI4-Lite cycles in which the register block sees the change.
+A write inside either window may get either answer, but every read must return the last write
+answered OKAY before it, so a write answered SLVERR has changed nothing.
+
+The status sweep checks after each reset that FLUSH_BUSY is 0, that no counter is written back
+while records run on cached pages with no FLUSH, and that the next FLUSH writes every dirty counter
+exactly once. Across an AXI4-Lite reset a flush must be either complete or not started. A core
+reset keeps the sticky bits, and the STATUS write clears LENGTH_ERROR exactly when it answers OKAY.
+An AXI4-Lite reset clears every sticky bit, none comes back by itself, and the next errors set
+them again.
+
+The busy-lane run counts the trailers of 64 B records on seven lanes, first alone and then beside
+lane 5 taking 4 KiB pages back to back, with 48 records a lane between two pages. Those 48 wait
+for the trailer of the page before them, so beside the pages the rate cannot exceed 7 x 48 records
+in the 2,570 cycles of a page. Even with the lanes at the AES bound of 50 cycles a record (0.14
+records a cycle) that is 93% of the rate alone, so the run fails below 80%. A window of 64
+records for the whole engine would allow 63 records a page, below 20%.
 
 The reset runs start from the state that random traffic leaves, and from the
 simulator's random initial state where the run enables it. The sweep fails unless the
@@ -144,32 +178,60 @@ Results on the RTL in the working tree, Verilator 5.046, ``+period_ns=0.909``:
 ========================================= ======== ==========================================
 Run                                       Time (s) Result
 ========================================= ======== ==========================================
-``+test=workload``                        1.4      pass, 112.09 Gb/s
-``+test=mixed +engine_id=2``              2.9      pass
-``+test=resets +seed=1``                  1.1      pass
-``+test=resets +seed=2 +engine_id=3``     1.2      pass
-``+test=sweep``                           2.7      pass (AXI4-Lite reset: 14 taken, 2 cancelled)
-``+test=axi``                             0.6      pass
-``+test=errors +engine_id=1``             0.8      pass (8 stale responses dropped)
-``+test=credits``                         1.5      pass
-``+test=races``                           1.8      pass
-latency run                               1.9      pass, ingress 5 and egress 3 on every lane
+``+test=workload``                        0.9      pass, 112.09 Gb/s
+``+test=mixed +engine_id=2``              1.5      pass
+``+test=resets +seed=1``                  1.2      pass (57 writes, 49 SLVERR in the reset,
+                                                   first OKAY 6 cycles after the release)
+``+test=resets +seed=2 +engine_id=3``     0.9      pass
+``+test=sweep``                           2.2      pass (AXI4-Lite reset: 14 taken, 2 cancelled)
+``+test=axi``                             0.4      pass
+``+test=errors +engine_id=1``             0.6      pass (8 stale responses dropped)
+``+test=credits``                         1.8      pass
+``+test=races``                           1.3      pass
+``+test=status_sweep``                    6.0      pass (AXI4-Lite reset: 16 flushes taken)
+``+test=busy_lane``                       1.8      pass, 0.1321 records a cycle alone and
+                                                   0.1057 beside the pages (80.0%)
+latency run                               1.3      pass, ingress 5 and egress 3 on every lane
 ========================================= ======== ==========================================
 
-The nine bench runs take 13 to 15 s together, depending on the load of the machine. We also ran
+The eleven bench runs take about 19 s together, depending on the load of the machine. Before the
+runs for R7, R9, R14, R16 and S4 were added, we also ran
 the first eight from random initial state (``+verilator+rand+reset+2``, two seeds) on a build without assertions, and all
 passed. With assertions, assertions in ``trailer_queue``, ``counter_unit`` and
 ``lane_output`` fire at time 0 from random state, before the reset has reached the lanes,
-so those runs fail.
+so those runs fail. The random-state runs have not been repeated on the present bench.
+
+The busy-lane run passes with no margin. Beside the 64 B records the page on lane 5 takes about
+3,180 cycles against 2,570, and the small records behind each page wait for it, so they lose a
+fifth of their rate. The fabric's credit delay (1 or 24 cycles) and an egress limit of 8 credits
+do not change the figure, so the loss does not come from the fabric or the packet engine.
+
+AXI4-Lite resets in the status sweep never cancelled a flush. At every offset the core had taken
+the request before the reset reached it, or the master held a FLUSH offered during the reset and
+it was taken after it, so the cancelled outcome is allowed but not reached.
 
 Each main check was seen to fail on a faulty design: trailer order ignored in the
 merger, the engine ID left out of the table address, and a counter not incremented.
 These were private copies of the RTL and are not kept. The latency run was seen to fail
 with its bound set to 4.
 
+The checks added for R7, R9, R14, R16 and S4 were each seen to fail on a private copy of the
+bench with one expectation changed:
+
+* a counter-table read error modelled as installing 0 (ciphertext of the page at 41 mismatches),
+  a victim counter expected one higher after the flush, and a hit expected to read the table
+* egress credits granted while ``egr_up`` is 0 (the bench check fires, and the engine loses those
+  credits, so 16 records never leave), and one credit fewer than the beats of the late start
+* no SLVERR window at either end of a core reset, and reads expected to follow writes answered
+  SLVERR
+* one write-back more expected from the first flush, FLUSH_BUSY expected 1 during a core reset,
+  the W1C outcome inverted, a sticky bit expected after an AXI4-Lite reset, and a write-back
+  expected with no FLUSH
+* the busy-lane rate required at 120% of the rate alone
+
 Mutation testing by signoff (``signoff run signoff/mee_engine.toml --only mutants``) caught
-46 of 50 mutants, and the races run caught three of them. The four survivors change nothing
-that the ports can show, so no test can catch them:
+45 of 50 mutants on the present bench and RTL, and the races run caught three of them (6, 97
+and 98). Four survivors change nothing that the ports can show, so no test can catch them:
 
 * The purge case match of lane 7's ``counter_unit`` stuck at 1 in the logic of ``desc_done``
   changes only the answer to operation codes 4 to 7, which the dispatcher never sends.
@@ -182,14 +244,24 @@ that the ports can show, so no test can catch them:
   before a purge ends, and a lane takes its KEY ahead of every later descriptor, so neither
   the missing wait before sending nor the missing wait before READY changes an output.
 
+The fifth survivor, bit 0 of ``flush_wait`` of lane 1 in the dispatcher stuck at 0, can be seen at
+the ports. The mixed run caught it on the RTL before its GHASH digits were set to 16 bits, and it
+passes with the mutant now. A flush whose write-back acknowledgement on lane 1 is held while
+STATUS is read would catch it, and no run does that yet.
+
 Not covered
 -----------
 
-* The 64 B record rate (R13) has no check, because the specification gives no figure
-  for it. The workload run covers R12.
+* The 64 B record rate (R13) has no bound, because the specification gives no figure
+  for it. The busy-lane run prints it for seven lanes (0.1321 records a cycle, about 53 cycles
+  a record on each lane) and uses it only as the reference for R14. The workload run covers R12.
 * Scan shift is not exercised (``scan_en`` is 0).
 * The counter-cache index is not given at the ports, so evictions are provoked with
   pages that share their low 12 bits. The mixed run fails if no dirty write-back occurs.
 * Three readings of the specification are built into the checks: the trailer of an
   illegal command leaves on ``lane(page)``, ``FLUSH_BUSY`` reads 1 from the accepted
   FLUSH write, and a read taken after a write of the same register returns the new value.
+* Four more readings are built into the newer checks: the register block may answer a write
+  either way for 8 cycles after ``rst_n`` rises, a core reset keeps the sticky bits, FLUSH_BUSY
+  reads 0 once the register block sees a core reset, and a counter hit or a clean victim makes
+  no counter-table request.

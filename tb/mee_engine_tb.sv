@@ -26,6 +26,8 @@ module mee_engine_tb;
       "errors":   test_errors();
       "credits":  test_credits();
       "races":    test_races();
+      "status_sweep": test_status_sweep();
+      "busy_lane":    test_busy_lane();
       default: begin
         bench_fail($sformatf("unknown test %s", test_name));
         $finish;

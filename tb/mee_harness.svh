@@ -342,8 +342,13 @@
   int              egress_limit = 32;
   bit              egress_withhold;
   int              egress_credit_percent = 100;
+  int              egress_up_delay;        // cycles from egr_up to the first grant
+  int              egress_budget = -1;     // credits left to grant, -1 without limit
+  bit              egress_up_level;
+  longint unsigned egress_up_cycle;
   bit              egress_up_seen;
   longint unsigned egress_credits_total;
+  longint unsigned egress_first_credit_cycle;
 
   // RESET STATE
 
@@ -372,6 +377,17 @@
   logic [1:0]      axi_last_bresp;
   logic [1:0]      axi_last_rresp;
   logic [31:0]     axi_last_rdata;
+  bit              axi_log_enable;
+  longint unsigned axi_w_log_cycle [$];
+  logic [31:0]     axi_w_log_data [$];
+  logic [1:0]      axi_b_log [$];
+  longint unsigned axi_r_log_cycle [$];
+  logic [31:0]     axi_r_log_data [$];
+  logic [31:0]     axi_w_data_taken;
+
+  // TRAILER TIMES
+
+  longint unsigned lane_trailers [8];
 
   // ENGINE ID AND SEED
 
@@ -445,6 +461,7 @@
     read_queue.delete();
     egress_outstanding = 0;
     egress_up_seen = 1'b0;
+    egress_up_level = 1'b0;
     epoch_valid = 1'b0;
     pending_valid = 1'b0;
     commit_watch = 1'b0;
@@ -626,6 +643,7 @@
     record = trailer_queue.pop_front();
     lane_in_flight[record.lane]--;
     trailers_total++;
+    lane_trailers[record.lane]++;
     status_seen[record.status]++;
 
     if (record.status == 3'd0 && record.blocks_out != record.blocks)
@@ -795,6 +813,7 @@
         if (s_axil_bvalid && s_axil_bready) begin
           if (!axi_w_open) bench_fail("bvalid with no write taken");
           axi_last_bresp = s_axil_bresp;
+          if (axi_log_enable) axi_b_log.push_back(s_axil_bresp);
           axi_b_fires++;
           axi_w_open = 1'b0;
         end
@@ -802,6 +821,7 @@
           if (!axi_r_open) bench_fail("rvalid with no read taken");
           axi_last_rresp = s_axil_rresp;
           axi_last_rdata = s_axil_rdata;
+          if (axi_log_enable) axi_r_log_data.push_back(s_axil_rdata);
           axi_r_fires++;
           axi_r_open = 1'b0;
         end
@@ -812,10 +832,15 @@
         if (s_axil_wvalid && s_axil_wready) begin
           axi_w_fires++;
           axi_w_done = 1'b1;
+          axi_w_data_taken = s_axil_wdata;
         end
         if (axi_aw_done && axi_w_done) begin
           axi_w_open = 1'b1;
           axi_w_accept_cycle = cycle;
+          if (axi_log_enable) begin
+            axi_w_log_cycle.push_back(cycle);
+            axi_w_log_data.push_back(axi_w_data_taken);
+          end
           axi_aw_done = 1'b0;
           axi_w_done = 1'b0;
         end
@@ -823,6 +848,7 @@
           axi_ar_fires++;
           axi_r_open = 1'b1;
           axi_r_accept_cycle = cycle;
+          if (axi_log_enable) axi_r_log_cycle.push_back(cycle);
         end
       end
     end
@@ -838,10 +864,16 @@
 
       // packet engine credits
       if (egr_credit) begin
+        if (egr_up !== 1'b1) bench_fail("bench: egress credit while egr_up is 0");
+        if (egress_credits_total == 0 || egress_first_credit_cycle < egress_up_cycle)
+          egress_first_credit_cycle = cycle;
         egress_outstanding++;
         egress_credits_total++;
+        if (egress_budget > 0) egress_budget--;
       end
-      egress_up_seen = egr_up === 1'b1;
+      if (egr_up === 1'b1 && !egress_up_level) egress_up_cycle = cycle;
+      egress_up_level = egr_up === 1'b1;
+      egress_up_seen = egress_up_level && cycle >= egress_up_cycle + longint'(egress_up_delay);
 
       // counter table response delivered this cycle
       if (response_driven != null) begin
@@ -978,6 +1010,6 @@
 
       // packet engine
       egr_credit <= egress_up_seen && !egress_withhold && egress_outstanding < egress_limit &&
-                    chance(egress_credit_percent);
+                    egress_budget != 0 && chance(egress_credit_percent);
     end
   end

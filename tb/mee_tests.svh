@@ -131,42 +131,150 @@
 
   // RESETS
 
-  // Writes in every cycle of a core reset: SLVERR once the register block has seen it
-  task automatic writes_across_core_reset(input int length);
-    int response;
+  // A write is offered in every AXI4-Lite cycle of a core reset, and optionally a read too. The
+  // register block may answer OKAY in its first 3 cycles of the reset and in 3 cycles after the
+  // synchronizer releases the core (2 clk cycles after rst_n).
+  localparam int RESET_SEEN_CYCLES = 6;
+  localparam int RELEASE_SEEN_CYCLES = 8;
+
+  task automatic writes_across_core_reset(input int length, input bit with_reads);
     logic [31:0] value;
     logic [31:0] last_okay;
+    logic [31:0] expected;
     logic [31:0] data;
-    bit done;
+    longint unsigned fall;
+    longint unsigned rise;
+    longint unsigned accept;
+    int aw_seen;
+    int w_seen;
+    int ar_seen;
+    bit aw_pending;
+    bit w_pending;
+    bit released;
+    bit stop;
+    int okay_after;
+    int slverr_inside;
+    int first_after;
+    int first_okay;
 
+    axi_w_log_cycle.delete();
+    axi_w_log_data.delete();
+    axi_b_log.delete();
+    axi_r_log_cycle.delete();
+    axi_r_log_data.delete();
     last_okay = shadow_base[31:0];
     value = next_random();
-    done = 1'b0;
+    released = 1'b0;
+    stop = 1'b0;
+    okay_after = 0;
+    fall = 0;
+    rise = 0;
+    axil_slot();
+    axi_log_enable = 1'b1;
     fork
       begin
+        repeat (4) axil_slot();
         core_reset(length);
-        done = 1'b1;
+        released = 1'b1;
       end
+
+      // write stream, back to back
       begin
-        while (!done) begin
-          value = value + 32'h1000;
-          axi_write(REG_TABLE_BASE_LO, value, response);
-          if (response == RESP_OKAY) begin
-            last_okay = value;
-            shadow_apply(REG_TABLE_BASE_LO, value);
+        aw_seen = axi_aw_fires;
+        w_seen = axi_w_fires;
+        aw_pending = 1'b0;
+        w_pending = 1'b0;
+        forever begin
+          if (axi_aw_fires != aw_seen) aw_pending = 1'b0;
+          if (axi_w_fires != w_seen) w_pending = 1'b0;
+          aw_seen = axi_aw_fires;
+          w_seen = axi_w_fires;
+          if (released && core_rise_cycle > core_fall_cycle) begin
+            okay_after = 0;
+            foreach (axi_b_log[i])
+              if (axi_w_log_cycle[i] >= core_rise_cycle + RELEASE_SEEN_CYCLES && axi_b_log[i] == RESP_OKAY) okay_after++;
+            stop = okay_after >= 3;
           end
-          if (axi_w_accept_cycle >= core_fall_cycle + 6 && (!rst_n || axi_w_accept_cycle < core_rise_cycle) &&
-              response != RESP_SLVERR)
-            bench_fail($sformatf("write during core reset answered %s", response_name(response)));
+          if (!aw_pending && !w_pending) begin
+            if (stop) break;
+            value = value + 32'h1000;
+            s_axil_awaddr = REG_TABLE_BASE_LO;
+            s_axil_wdata = value;
+            s_axil_wstrb = 4'hf;
+            aw_pending = 1'b1;
+            w_pending = 1'b1;
+          end
+          s_axil_awvalid = aw_pending;
+          s_axil_wvalid = w_pending;
+          axil_slot();
         end
-        // first cycle after the release
-        axi_write(REG_TABLE_BASE_LO, value + 32'h1, response);
-        if (response == RESP_OKAY) begin
-          last_okay = value + 32'h1;
-          shadow_apply(REG_TABLE_BASE_LO, value + 32'h1);
+        s_axil_awvalid = 1'b0;
+        s_axil_wvalid = 1'b0;
+        while (axi_b_log.size() < axi_w_log_cycle.size()) axil_slot();
+      end
+
+      // read stream, back to back
+      if (with_reads) begin
+        ar_seen = axi_ar_fires;
+        s_axil_araddr = REG_TABLE_BASE_LO;
+        s_axil_arvalid = 1'b1;
+        while (!stop) begin
+          axil_slot();
+          s_axil_arvalid = 1'b1;
         end
+        s_axil_arvalid = 1'b0;
+        while (axi_r_log_data.size() < axi_r_log_cycle.size()) axil_slot();
       end
     join
+    axi_log_enable = 1'b0;
+    fall = core_fall_cycle;
+    rise = core_rise_cycle;
+
+    // every write by its acceptance cycle
+    slverr_inside = 0;
+    first_after = -1;
+    first_okay = -1;
+    foreach (axi_w_log_cycle[i]) begin
+      accept = axi_w_log_cycle[i];
+      if (accept >= fall + RESET_SEEN_CYCLES && accept < rise) begin
+        if (axi_b_log[i] != RESP_SLVERR)
+          bench_fail($sformatf("write taken at cycle %0d during a core reset (%0d to %0d) answered %s", accept, fall,
+                               rise, response_name(int'(axi_b_log[i]))));
+        else slverr_inside++;
+      end else if (accept < fall || accept >= rise + RELEASE_SEEN_CYCLES) begin
+        if (axi_b_log[i] != RESP_OKAY)
+          bench_fail($sformatf("write taken at cycle %0d outside a core reset (%0d to %0d) answered %s", accept,
+                               fall, rise, response_name(int'(axi_b_log[i]))));
+      end
+      if (accept >= rise && first_after < 0) first_after = i;
+      if (accept >= rise && first_okay < 0 && axi_b_log[i] == RESP_OKAY) first_okay = i;
+    end
+    if (slverr_inside < (length / 2) / 4)
+      bench_fail($sformatf("bench: only %0d writes taken during the core reset", slverr_inside));
+    if (first_after < 0 || first_okay < 0)
+      bench_fail("bench: no write answered after the core reset");
+    else
+      $display("writes across a core reset: %0d taken, %0d SLVERR in the reset, first after the release at +%0d %s, first OKAY at +%0d",
+               axi_w_log_cycle.size(), slverr_inside, axi_w_log_cycle[first_after] - rise,
+               response_name(int'(axi_b_log[first_after])), axi_w_log_cycle[first_okay] - rise);
+
+    // every read returns the last write answered OKAY before it
+    if (with_reads) foreach (axi_r_log_cycle[r]) begin
+      expected = last_okay;
+      foreach (axi_w_log_cycle[i])
+        if (axi_w_log_cycle[i] < axi_r_log_cycle[r] && axi_b_log[i] == RESP_OKAY) expected = axi_w_log_data[i];
+      if (axi_r_log_data[r] !== expected)
+        bench_fail($sformatf("TABLE_BASE_LO read at cycle %0d (core reset %0d to %0d) returned %h, last OKAY write %h",
+                             axi_r_log_cycle[r], fall, rise, axi_r_log_data[r], expected));
+    end
+    if (with_reads && axi_r_log_cycle.size() < length / 8)
+      bench_fail($sformatf("bench: only %0d reads taken across the core reset", axi_r_log_cycle.size()));
+
+    foreach (axi_w_log_cycle[i])
+      if (axi_b_log[i] == RESP_OKAY) begin
+        last_okay = axi_w_log_data[i];
+        shadow_apply(REG_TABLE_BASE_LO, last_okay);
+      end
     wait_cycles(20);
     read_register(REG_TABLE_BASE_LO, data);
     if (data !== last_okay)
@@ -213,7 +321,7 @@
 
     // core reset alone, mid-traffic, with AXI writes in every cycle
     random_traffic_cycles(random_range(200, 1500));
-    writes_across_core_reset(300);
+    writes_across_core_reset(300, 1'b1);
     recover_after_core_reset();
 
     // AXI4-Lite reset alone, mid-traffic, with a write offered from its first cycle
@@ -481,7 +589,7 @@
 
     // core reset: status during it, writes in every cycle and reads of the register block
     fork
-      writes_across_core_reset(300);
+      writes_across_core_reset(300, 1'b0);
       begin
         wait_cycles(100);
         read_status(status);
@@ -525,7 +633,10 @@
     logic [31:0] status;
     logic [51:0] page;
     logic [51:0] other;
+    logic [51:0] victim;
+    logic [63:0] victim_counter;
     longint unsigned writes_before;
+    longint unsigned reads_before;
     int attempts;
 
     table_delay_min = 1;
@@ -573,8 +684,44 @@
     one_record(page, 13'd64);
     one_record(page, 13'd256);
 
+    // read error on a page whose table entry is 41, with a clean page of the same cache entry
+    page = in_lane(52'h0_0125_6000_0000 | 52'h0_0000_0000_0037, 5);
+    other = in_lane(52'h0_0126_8000_0000 | 52'h0_0000_0000_0037, 5);
+    table_mem[entry_address(epoch_base, engine_id, page)] = 64'd41;
+    one_record(other, 13'd64);
+    flush_and_check("flush before a read error");
+    write_expect(REG_STATUS, 32'h100, RESP_OKAY, "STATUS W1C");
+    reads_before = table_reads_total;
+    writes_before = table_writes_total;
+    inject_read_error[5] = 1'b1;
+    one_record(page, 13'd64);
+    if (inject_read_error[5]) bench_fail("no counter read for a page with table entry 41");
+    if (table_reads_total != reads_before + 1 || table_writes_total != writes_before)
+      bench_fail($sformatf("read error over a clean entry made %0d reads and %0d writes, expected 1 and 0",
+                           table_reads_total - reads_before, table_writes_total - writes_before));
+    if (table_read(entry_address(epoch_base, engine_id, page)) !== 64'd41)
+      bench_fail("table entry of 41 changed by a read error");
+    read_status(status);
+    if (!status[STATUS_TABLE_ERROR]) bench_fail("TABLE_ERROR not set after a read error on entry 41");
+
+    // the entry still holds the clean page, and the failed page then reads 41 and uses 42
+    reads_before = table_reads_total;
+    one_record(other, 13'd64);
+    if (table_reads_total != reads_before)
+      bench_fail("the page cached before a read error missed after it, so the entry changed");
+    reads_before = table_reads_total;
+    one_record(page, 13'd128);
+    if (table_reads_total != reads_before + 1)
+      bench_fail($sformatf("page after its read error made %0d counter reads, expected 1",
+                           table_reads_total - reads_before));
+    if (!last_used.exists(page) || last_used[page] !== 64'd42)
+      bench_fail("record after a read error on entry 41 did not use counter 42");
+
     // error on a dirty write-back, then recovery of the victim
+    write_expect(REG_STATUS, 32'h100, RESP_OKAY, "STATUS W1C");
     one_record(pool_page(0, 0), 13'd64);
+    victim = pool_page(0, 0);
+    victim_counter = last_used[victim];
     writes_before = table_writes_total;
     attempts = 0;
     while (table_writes_total == writes_before && attempts < 260) begin
@@ -584,6 +731,21 @@
     end
     inject_write_error[0] = 1'b0;
     if (table_writes_total == writes_before) bench_fail("no write-back after 260 pages in one lane");
+    if (attempts != 1) bench_fail($sformatf("bench: victim written back only at attempt %0d", attempts));
+    read_status(status);
+    if (!status[STATUS_TABLE_ERROR]) bench_fail("TABLE_ERROR not set after a write-back error");
+
+    // the victim stays dirty, so the flush writes its counter, and valid, so its next record hits
+    if (table_read(entry_address(epoch_base, engine_id, victim)) === victim_counter)
+      bench_fail("bench: victim counter in the table before its write-back succeeded");
+    flush_and_check("flush after a write-back error");
+    if (table_read(entry_address(epoch_base, engine_id, victim)) !== victim_counter)
+      bench_fail($sformatf("victim counter %h not written by the flush after its failed write-back, table %h",
+                           victim_counter, table_read(entry_address(epoch_base, engine_id, victim))));
+    reads_before = table_reads_total;
+    one_record(victim, 13'd64);
+    if (table_reads_total != reads_before)
+      bench_fail("victim of a failed write-back missed afterwards, so it was not kept valid");
     write_expect(REG_STATUS, 32'h100, RESP_OKAY, "STATUS W1C");
     for (int i = 0; i < attempts + 1; i++) push_command(pool_page(0, 2 * i), 13'd64, 1'b0);
     wait_drain(40000);
@@ -619,13 +781,14 @@
 
     watchdog_cycles = 150000;
     ing_up_delay = 1500;
+    egress_up_delay = 2000;
     egress_limit = 1;
     fabric_delay_min = 1;
     fabric_delay_max = 3;
     power_on();
     start_fresh_key();
 
-    // one egress credit at a time, granted in the first cycle egr_up is seen
+    // one egress credit at a time, the first 2,000 cycles after egr_up
     push_random(16, 6);
     wait_drain(40000);
     check_idle("single egress credit");
@@ -671,7 +834,28 @@
     recover_after_core_reset();
     push_random(12, 6);
     wait_drain(40000);
+
+    // Packet engine up 4,000 cycles after egr_up with 68 credits and no more. The record of the
+    // recovery and seven records of 128 B need exactly 68 beats, so they all leave only if the
+    // engine keeps every credit.
+    egress_up_delay = 4000;
+    core_reset(300);
+    egress_limit = 63;
+    egress_budget = 68;
+    recover_after_core_reset();
+    for (int lane = 0; lane < 7; lane++)
+      push_command(in_lane(52'h0_0d00_0000_0000 + 52'(lane), lane), 13'd128, 1'(lane % 2));
+    while (cycle < egress_up_cycle + 3990) @(negedge clk);
+    if (trailer_queue.size() != 8 || egress_first_credit_cycle >= egress_up_cycle)
+      bench_fail($sformatf("bench: %0d records waiting for the late packet engine, expected 8", trailer_queue.size()));
+    wait_drain(40000);
+    if (egress_first_credit_cycle < egress_up_cycle + 4000)
+      bench_fail("bench: egress credit before the packet engine left reset");
+    if (egress_budget != 0 || egress_outstanding != 0)
+      bench_fail($sformatf("late packet engine: %0d credits not granted, %0d unspent", egress_budget, egress_outstanding));
+    egress_budget = -1;
     egress_limit = 32;
+    egress_up_delay = 0;
     ing_up_delay = 8;
     finish_run();
   endtask
@@ -814,5 +998,278 @@
     for (int gap = 0; gap < RACE_GAPS; gap++) flush_commit_race(gap);
     for (int offset = PURGE_OFFSET_FIRST; offset <= PURGE_OFFSET_LAST; offset++) purge_response_race(offset);
     for (int offset = KEY_OFFSET_FIRST; offset <= KEY_OFFSET_LAST; offset++) key_response_race(offset);
+    finish_run();
+  endtask
+
+  // RESETS ACROSS A FLUSH AND A STATUS WRITE
+
+  // Groups 0 to 15 take cache entries 0x80 + 8 * group + lane, so no record of one evicts another
+  function automatic logic [51:0] sweep_page(input int group, input int lane, input int phase);
+    return in_lane({32'h0e00_0000 + 32'(phase * 64 + group), 12'h000, 8'h80 + 8'((group % 16) * 8 + lane)}, lane);
+  endfunction
+
+  task automatic dirty_group(input int group, input int phase);
+    for (int lane = 0; lane < 8; lane++) push_command(sweep_page(group, lane, phase), 13'd64, 1'b0);
+    wait_drain(20000);
+  endtask
+
+  function automatic int dirty_count();
+    int count;
+    count = 0;
+    foreach (last_used[page])
+      if (table_read(entry_address(epoch_base, engine_id, page)) !== last_used[page]) count++;
+    return count;
+  endfunction
+
+  // A flush writes every dirty counter exactly once
+  task automatic counted_flush(input string label);
+    int expected;
+    longint unsigned writes_before;
+    expected = dirty_count();
+    writes_before = table_writes_total;
+    flush_and_check(label);
+    if (table_writes_total - writes_before != longint'(expected))
+      bench_fail($sformatf("%s: flush wrote %0d counters, %0d were dirty", label, table_writes_total - writes_before,
+                           expected));
+  endtask
+
+  // Records on cached pages and a quiet spell: a flush left over from a reset would write them back
+  task automatic no_spurious_flush(input int group, input int phase, input string label);
+    longint unsigned writes_before;
+    writes_before = table_writes_total;
+    dirty_group(group, phase);
+    wait_cycles(400);
+    if (table_writes_total != writes_before)
+      bench_fail($sformatf("%s: %0d counters written back with no FLUSH and no eviction", label,
+                           table_writes_total - writes_before));
+  endtask
+
+  task automatic set_sticky(input int group);
+    logic [31:0] status;
+    wait_drain(20000);
+    push_command(sweep_page(group, 1, 3), 13'd32, 1'b0);
+    inject_read_error[2] = 1'b1;
+    push_command(sweep_page(group, 2, 3), 13'd64, 1'b0);
+    wait_drain(20000);
+    if (inject_read_error[2]) bench_fail("bench: no counter read to fail");
+    wait_cycles(20);
+    read_status(status);
+    if (status[10:8] != 3'b101)
+      bench_fail($sformatf("STATUS %h after a length error and a table error", status));
+  endtask
+
+  task automatic expect_sticky(input logic [2:0] expected, input string label);
+    logic [31:0] status;
+    read_status(status);
+    if (status[10:8] !== expected)
+      bench_fail($sformatf("%s: sticky bits %b, expected %b", label, status[10:8], expected));
+  endtask
+
+  task automatic test_status_sweep();
+    logic [31:0] status;
+    int response;
+    int responses [4];
+    longint unsigned writes_before;
+    int dirty;
+    int taken_count;
+    int cancelled_count;
+
+    fabric_delay_min = 1;
+    fabric_delay_max = 8;
+    table_delay_min = 1;
+    table_delay_max = 10;
+    watchdog_cycles = 250000;
+    power_on();
+    start_fresh_key();
+
+    // core reset in each cycle of a FLUSH write and its transfer to the core
+    for (int offset = 0; offset < 16; offset++) begin
+      dirty_group(offset, 0);
+      fork
+        axi_write(REG_CTRL, 32'h2, response);
+        begin
+          axil_slot();
+          wait_cycles(offset);
+          core_reset(300);
+        end
+        begin
+          axil_slot();
+          wait_cycles(offset + 150);
+          read_status(status);
+          if (status[STATUS_FLUSH_BUSY] || !status[STATUS_CORE_RESET])
+            bench_fail($sformatf("offset %0d: STATUS %h during a core reset after FLUSH", offset, status));
+        end
+      join
+      responses[response == RESP_ABORTED ? 3 : response]++;
+      recover_after_core_reset();
+      wait_drain(20000);
+      read_status(status);
+      if (status[STATUS_FLUSH_BUSY]) bench_fail($sformatf("offset %0d: FLUSH_BUSY after a core reset", offset));
+      no_spurious_flush(offset, 1, "after a core reset during FLUSH");
+      counted_flush("first FLUSH after a core reset");
+    end
+    $display("core reset across FLUSH: writes OKAY %0d, SLVERR %0d", responses[0], responses[2]);
+
+    // core reset in each cycle of a STATUS write of 1 to LENGTH_ERROR. The reset keeps the
+    // sticky bits, and the write clears its bit exactly when it answers OKAY.
+    responses = '{default: 0};
+    for (int offset = 0; offset < 16; offset++) begin
+      set_sticky(offset);
+      fork
+        axi_write(REG_STATUS, 32'h400, response);
+        begin
+          axil_slot();
+          wait_cycles(offset);
+          core_reset(300);
+        end
+      join
+      responses[response == RESP_ABORTED ? 3 : response]++;
+      wait_cycles(150);
+      expect_sticky({response != RESP_OKAY, 2'b01}, $sformatf("offset %0d, core reset across W1C", offset));
+      recover_after_core_reset();
+      expect_sticky({response != RESP_OKAY, 2'b01}, $sformatf("offset %0d, after the core reset", offset));
+      write_expect(REG_STATUS, 32'h700, RESP_OKAY, "STATUS W1C");
+      expect_sticky(3'b000, "after W1C");
+    end
+    $display("core reset across W1C: writes OKAY %0d, SLVERR %0d", responses[0], responses[2]);
+    if (responses[0] == 0 || responses[2] == 0) bench_fail("core reset sweep over W1C did not reach both answers");
+
+    // AXI4-Lite reset in each of 16 cycles from 4 cycles before a FLUSH write is offered. The flush
+    // is either taken and complete or cancelled, and it never runs twice. A write offered during the
+    // reset is held and taken after it.
+    for (int offset = 0; offset < 16; offset++) begin
+      dirty_group(offset, 2);
+      dirty = dirty_count();
+      writes_before = table_writes_total;
+      fork
+        begin
+          repeat (2) axil_slot();
+          axi_write(REG_CTRL, 32'h2, response);
+        end
+        begin
+          axil_slot();
+          wait_cycles(offset);
+          axil_reset(16);
+        end
+      join
+      wait_flush_idle("FLUSH after axil_rst_n");
+      wait_cycles(1500);
+      if (table_writes_total - writes_before == longint'(dirty) && dirty > 0) taken_count++;
+      else if (table_writes_total == writes_before) cancelled_count++;
+      else bench_fail($sformatf("offset %0d: FLUSH across axil_rst_n wrote %0d of %0d dirty counters", offset,
+                                table_writes_total - writes_before, dirty));
+      if (response == RESP_SLVERR && table_writes_total != writes_before)
+        bench_fail($sformatf("offset %0d: FLUSH answered SLVERR but ran", offset));
+      no_spurious_flush(offset, 2, "after axil_rst_n during FLUSH");
+      counted_flush("FLUSH after axil_rst_n");
+    end
+    $display("AXI4-Lite reset across FLUSH: flushes taken %0d, cancelled %0d", taken_count, cancelled_count);
+
+    // AXI4-Lite reset in each cycle of a STATUS write of 1: the reset clears every sticky bit,
+    // none comes back by itself, and the next errors set them again
+    for (int offset = 0; offset < 16; offset++) begin
+      set_sticky(offset + 16);
+      fork
+        axi_write(REG_STATUS, 32'h400, response);
+        begin
+          axil_slot();
+          wait_cycles(offset);
+          axil_reset(16);
+        end
+      join
+      wait_cycles(100);
+      expect_sticky(3'b000, $sformatf("offset %0d, axil_rst_n across W1C", offset));
+      read_status(status);
+      if (!status[STATUS_READY]) bench_fail($sformatf("offset %0d: axil_rst_n disturbed the core", offset));
+      set_sticky(offset + 32);
+      write_expect(REG_STATUS, 32'h500, RESP_OKAY, "STATUS W1C");
+      expect_sticky(3'b000, "after W1C");
+    end
+    finish_run();
+  endtask
+
+  // ONE LANE BUSY WITH PAGES
+
+  // The seven other lanes first take 64 B records alone, then lane 5 takes 4 KiB pages back to
+  // back among them, 48 records a lane between two pages. Their trailers wait for the page before
+  // them, so the page (2,570 cycles) sets the pace if they run faster than 48 records in that time.
+  // Even at the AES bound of 50 cycles a record, their rate beside the pages is then 93% of the
+  // rate alone, and the check allows 80%. A window of 64 records for the whole engine would
+  // allow 63 records a page.
+  localparam int BUSY_LANE = 5;
+  localparam int SMALL_PER_PAGE = 48;
+  localparam int BUSY_ROUNDS = 6;
+  localparam real BUSY_RATE_SHARE = 0.8;
+
+  task automatic wait_lane_trailers(input int lane, input longint unsigned target, input int limit);
+    longint unsigned start;
+    start = cycle;
+    while (lane_trailers[lane] < target && cycle - start < longint'(limit)) @(negedge clk);
+    if (lane_trailers[lane] < target) bench_fail($sformatf("timeout at %0d of %0d trailers on lane %0d",
+                                                           lane_trailers[lane], target, lane));
+  endtask
+
+  function automatic longint unsigned small_trailers();
+    longint unsigned count;
+    count = 0;
+    for (int lane = 0; lane < 8; lane++) if (lane != BUSY_LANE) count += lane_trailers[lane];
+    return count;
+  endfunction
+
+  task automatic wait_small_trailers(input longint unsigned target, input int limit);
+    longint unsigned start;
+    start = cycle;
+    while (small_trailers() < target && cycle - start < longint'(limit)) @(negedge clk);
+    if (small_trailers() < target) bench_fail($sformatf("timeout at %0d of %0d small trailers", small_trailers(), target));
+  endtask
+
+  task automatic push_small_round(input int round);
+    for (int i = 0; i < SMALL_PER_PAGE; i++)
+      for (int lane = 0; lane < 8; lane++)
+        if (lane != BUSY_LANE)
+          push_command(in_lane(52'h0_0f10_0000_0000 + 52'((i % 4) * 8 + lane), lane), 13'd64, 1'((i + round) % 2));
+  endtask
+
+  task automatic test_busy_lane();
+    longint unsigned start_cycle;
+    longint unsigned start_small;
+    real alone;
+    real rate;
+    real page_cycles;
+
+    fabric_delay_min = 1;
+    fabric_delay_max = 24;
+    table_delay_min = 1;
+    table_delay_max = 20;
+    egress_limit = 63;
+    watchdog_cycles = 60000;
+    power_on();
+    start_fresh_key();
+
+    // seven lanes alone
+    for (int round = 0; round < 4; round++) push_small_round(round);
+    wait_small_trailers(7 * SMALL_PER_PAGE, 20000);
+    start_cycle = cycle;
+    start_small = small_trailers();
+    wait_small_trailers(4 * 7 * SMALL_PER_PAGE, 40000);
+    alone = real'(small_trailers() - start_small) / real'(cycle - start_cycle);
+    wait_drain(20000);
+
+    // beside the busy lane, from the trailer of its second page to that of its last
+    for (int round = 0; round < BUSY_ROUNDS; round++) begin
+      push_command(in_lane(52'h0_0f00_0000_0000 + 52'(round % 2), BUSY_LANE), 13'd4096, 1'b0);
+      push_small_round(round);
+    end
+    wait_lane_trailers(BUSY_LANE, 2, 20000);
+    start_cycle = cycle;
+    start_small = small_trailers();
+    wait_lane_trailers(BUSY_LANE, BUSY_ROUNDS, 40000);
+    rate = real'(small_trailers() - start_small) / real'(cycle - start_cycle);
+    page_cycles = real'(cycle - start_cycle) / real'(BUSY_ROUNDS - 2);
+    $display("64 B records a cycle: %0.4f alone, %0.4f beside the busy lane (%0.1f%%, %0.0f cycles a page), AES bound %0.4f",
+             alone, rate, 100.0 * rate / alone, page_cycles, 7.0 / 50.0);
+    if (rate < BUSY_RATE_SHARE * alone)
+      bench_fail($sformatf("64 B records at %0.4f a cycle beside a busy lane, below %0.4f", rate,
+                           BUSY_RATE_SHARE * alone));
     finish_run();
   endtask

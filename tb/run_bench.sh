@@ -13,7 +13,9 @@ RUNS="+test=workload
 +test=axi
 +test=errors +engine_id=1
 +test=credits
-+test=races"
++test=races
++test=status_sweep
++test=busy_lane"
 
 # BUILD
 mkdir -p "$build"
