@@ -244,10 +244,13 @@ and 98). Four survivors change nothing that the ports can show, so no test can c
   before a purge ends, and a lane takes its KEY ahead of every later descriptor, so neither
   the missing wait before sending nor the missing wait before READY changes an output.
 
-The fifth survivor, bit 0 of ``flush_wait`` of lane 1 in the dispatcher stuck at 0, can be seen at
-the ports. The mixed run caught it on the RTL before its GHASH digits were set to 16 bits, and it
-passes with the mutant now. A flush whose write-back acknowledgement on lane 1 is held while
-STATUS is read would catch it, and no run does that yet.
+The fifth survivor, bit 0 of ``flush_wait`` of lane 1 in the dispatcher stuck at 0, lets
+FLUSH_BUSY fall before lane 1 has finished its flush. The mixed run now ends with a flush in
+which lane 1 holds several dirty counters and the table holds back the acknowledgement of its
+first write-back for 600 cycles. FLUSH_BUSY must stay 1 until every write-back of every lane is
+acknowledged, and every counter must then be in the table. With the mutant the mixed run fails
+there (FLUSH_BUSY falls with 23 of 25 dirty counters written), and without it the run passes.
+The full mutant draw has not been run again since.
 
 Not covered
 -----------

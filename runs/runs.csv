@@ -14,9 +14,15 @@ engine_run4,mee_engine,placed,-812.5,-847022.8,-4.8,,,7778,77.0,47318,12.9,engin
 engine_run5,mee_engine,placed,-120.1,-2219.1,-5.4,,,5449,75.7,39303,13.1,engine_run6_fences_by_area.rst
 engine_run6,mee_engine,placed,9.1,0.0,-5.5,,,5397,75.7,39043,12.2,engine_run6_fences_by_area.rst
 engine_run7,mee_engine,placed,-6.3,-35.7,-5.2,,,6425,75.8,42717,12.2,engine_run7_lane_outline.rst
-lane_run4,mee_lane,placed,73.2,0.0,-8.2,,,7587,50.0,32362,9.4,lane_run4_routed.rst
-lane_run4,mee_lane,cts,70.4,0.0,9.9,,,7880,51.9,34751,9.1,lane_run4_routed.rst
-lane_run4,mee_lane,grt,41.7,0.0,10.0,0,,7886,52.0,34824,9.1,lane_run4_routed.rst
-lane_run4,mee_lane,routed,24.8,0.0,5.0,0,0,7886,52.0,34824,9.1,lane_run4_routed.rst
+lane_run4a,mee_lane,placed,73.2,0.0,-8.2,,,7587,50.0,32362,9.4,lane_run4_routed.rst
+lane_run4a,mee_lane,cts,70.4,0.0,9.9,,,7880,51.9,34751,9.1,lane_run4_routed.rst
+lane_run4a,mee_lane,grt,41.7,0.0,10.0,0,,7886,52.0,34824,9.1,lane_run4_routed.rst
+lane_run4a,mee_lane,routed,24.8,0.0,5.0,0,0,7886,52.0,34824,9.1,lane_run4_routed.rst
+lane_run4a,mee_lane,signoff,24.8,0.0,5.0,0,0,7886,52.0,34824,9.1,lane_run4_routed.rst
 engine_run8,mee_engine,placed,-6.3,-35.7,-5.2,,,6425,75.8,42717,12.2,engine_run7_lane_outline.rst
 engine_run9,mee_engine,placed,-40.7,-58.7,-39.2,,,5348,75.0,37474,13.1,engine_run9_routed_lane_view.rst
+lane_run4b,mee_lane,placed,78.9,0.0,-8.2,,,7588,50.0,32368,9.4,lane_run4_routed.rst
+lane_run4b,mee_lane,cts,61.4,0.0,9.9,,,7880,51.9,34783,9.1,lane_run4_routed.rst
+lane_run4b,mee_lane,grt,42.4,0.0,10.0,0,,7891,52.0,34918,9.1,lane_run4_routed.rst
+lane_run4b,mee_lane,routed,24.7,0.0,4.8,0,0,7891,52.0,34918,9.1,lane_run4_routed.rst
+lane_run4b,mee_lane,signoff,24.7,0.0,4.8,0,0,7891,52.0,34918,9.1,lane_run4_routed.rst

@@ -72,6 +72,39 @@
     end
   endtask
 
+  // Lane 1 holds its first write-back acknowledgement, so FLUSH_BUSY must stay 1 until the
+  // table has answered every write-back of every lane
+  task automatic held_flush(input int lane, input int hold_cycles);
+    int expected;
+    longint unsigned writes_before;
+
+    for (int other = 0; other < 8; other++) push_command(pool_page(other, 1), 13'd64, 1'b0);
+    for (int index = 3; index < 11; index += 2) push_command(pool_page(lane, index), 13'd64, 1'b0);
+    wait_drain(20000);
+    expected = dirty_count();
+    writes_before = table_writes_total;
+    hold_next_write[lane] = 1'b1;
+    fork
+      begin
+        flush_and_check("flush with a held write-back");
+        if (held_response[lane] != null)
+          bench_fail($sformatf("FLUSH_BUSY fell with the write-back of lane %0d held", lane));
+        for (int other = 0; other < 8; other++) begin
+          if (table_outstanding[other])
+            bench_fail($sformatf("FLUSH_BUSY fell with a write-back of lane %0d unacknowledged", other));
+        end
+      end
+      begin
+        wait_lane_request(lane, 1'b1, "flush with a held write-back");
+        wait_cycles(hold_cycles);
+        if (held_response[lane] != null) release_held(lane);
+      end
+    join
+    if (table_writes_total - writes_before != longint'(expected))
+      bench_fail($sformatf("flush with a held write-back wrote %0d counters, %0d were dirty",
+                           table_writes_total - writes_before, expected));
+  endtask
+
   task automatic test_mixed();
     logic [127:0] key_a;
     logic [63:0] base_a;
@@ -126,6 +159,8 @@
     wait_drain(60000);
     start_key(key_b, base_b, fresh_sequence(), 1'b1);
     push_random(20, 12);
+    wait_drain(60000);
+    held_flush(1, 600);
     finish_run();
   endtask
 

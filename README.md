@@ -7,29 +7,37 @@ over its ciphertext and header. The engine (`mee_engine`) holds eight copies of 
 lane partition (`mee_lane`) in two rows along an east-west spine, and carries 102 Gb/s of
 page traffic at 1.1 GHz in ASAP7.
 
-![Placed engine, run 3](runs/engine_run3_placed.png)
+![Placed engine, run 9](runs/engine_run9_placed.png)
 
-The placed engine of run 3: lanes in grey, the west zone (ingress, dispatcher, counter-table
-port, AXI4-Lite) in blue, the lane docks in orange and the egress merger in green.
+The placed engine of run 9 (503.658 x 348.030 um): lanes in grey, the west zone (ingress,
+dispatcher, counter-table port, AXI4-Lite) in blue, the lane docks in orange and the egress
+merger in green.
 
 ## Targets and results
 
-Figures come from commit FIGURES_COMMIT unless a row says otherwise. Nothing is signed off yet.
+The lane signs off. The engine is placed at both levels but not yet routed or signed off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, 4 KiB pages on counter hits | at least 102 Gb/s | 112.09 Gb/s | `signoff run signoff/mee_engine.toml --only bench` |
+| Throughput, 4 KiB pages on counter hits | at least 102 Gb/s | 112.09 Gb/s | bench `+test=workload` in `signoff run signoff/mee_engine.toml --only lock,design,bench` |
 | Ingress latency, every lane | at most 5 cycles | 5 (4 without a beat ahead) | `make latency` |
 | Egress latency, every lane | at most 5 cycles | 3 | `make latency` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 46 of 50, control 95% | `signoff run ... --only mutants` |
-| Line and branch coverage | 90% | pass | `signoff run ... --only coverage` |
-| Lane placed setup slack at SS | no worse than -45 ps | LANE_PLACED_WNS | runs/LANE_RUN |
-| Engine placed setup slack at SS | no worse than -45 ps | ENGINE_PLACED_WNS | runs/ENGINE_RUN |
-| Lane utilization, routed | 52% | LANE_UTIL | runs/LANE_RUN |
-| Lane aspect (height / width) | 1.5 | 1.5 | flow/lane/config.mk |
-| SLVT share | at most 35% | lane LANE_SLVT, top ENGINE_SLVT | runs/runs.csv |
-| Core clock at SS, flat, with parasitics | 909 ps | not run | open |
-| Static IR drop | 3% (2.0% lane, 1.0% top) | not run | open |
+| Lane sign-off, every check | SIGNOFF PASS | SIGNOFF PASS mee_lane: 27 passed (power 27.9 mW, IR drop 0.47%, setup +24.7 ps, hold +4.8 ps) | `signoff run signoff/mee_lane.toml --record`, lane run 4 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 45 of 50 on the engine bench | `signoff run ... --only mutants` |
+| Line and branch coverage | 90% each | pass | lane sign-off run (`coverage`) |
+| Lane placed setup slack at SS | no worse than -45 ps | +73.2 ps | lane run 4 |
+| Lane utilization, routed | 52% | 52.0% | lane run 4 |
+| Lane outline, height / width | 1.5 | 102.384 x 153.632 um | lane run 4 |
+| Engine placed setup slack at SS | no worse than -45 ps | -40.7 ps, TNS -58.7 ps | engine run 9 |
+| SLVT share | at most 35% | lane 9.1%, top 13.1% | lane run 4, engine run 9 |
+| Lane cells, first synthesis | about 27,000 planned | 31,741 at 16-bit digits (36,269 at 32) | lane run 1 |
+| Top cells | about 16,000 planned | 34,540 synthesized, 37,474 placed | engine run 9 |
+| Flat timing, IR drop, DRC and LVS of the engine | the specification's | not run | open |
+
+The figures come from the runs recorded in runs/ (runs/runs.csv and runs/signoff.csv), all on
+the RTL of commit 0d449b4, which is unchanged since. The engine's placed slack is the flow's own
+timing with placement parasitics. The SRAM views are typical only, so every figure through an
+SRAM is an estimate.
 
 ## Using the repository
 
@@ -47,7 +55,7 @@ signoff/mee_engine.toml --only lock,design,bench,mutants`. It ends with a line
 | Target | What it does |
 |---|---|
 | `make test` | the checks above, as CI runs them |
-| `make bench` | the eight engine bench runs in Verilator, without `signoff` |
+| `make bench` | the eleven engine bench runs in Verilator, without `signoff` |
 | `make latency` | worst ingress and egress latency of every lane |
 | `make model` | both Murphi models (outside CI, about 2.5 minutes) |
 | `make lane-place`, `lane-cts`, `lane-abstract` | the lane flow and its timing views |
@@ -65,4 +73,29 @@ signoff/mee_engine.toml --only lock,design,bench,mutants`. It ends with a line
 
 ## Status
 
-STATUS_TEXT
+Closed:
+
+- RTL of every unit at full size, the testbench (eleven runs), the latency run, the reference
+  model and both Murphi models, all passing.
+- The lane: synthesized at 16-bit GHASH digits (the nearer to 27,000 cells), placed, routed
+  and signed off (SIGNOFF PASS, 27 checks), with its abstract and timing views built by
+  `make lane-abstract`.
+- The engine placed with its eight lanes within 5% of the period (run 9).
+
+Open:
+
+- The engine's clock tree, scan stitching, routing, GDS and sign-off. A trial global route of
+  run 9 overflowed in the west zone, where the dispatcher's fence is full.
+- Flat timing across both levels, the engine's IR drop, the scan shift simulation and the
+  four-state reset simulation have not been run.
+- Engine run 9 may have read the lane's views from the first routing pass of lane run 4 rather
+  than the second. Its next run reads the final views, whose output clock-to-output is 329 ps at SS.
+- RTL paths found at the top: the dispatcher's lane-bus selects drive 128 to 256 bits each,
+  `engine_id` is not registered before the counter-table address sum, and the east zone takes
+  the core reset without a local stage.
+- Four mutants survive because no port shows them (doc/verification.rst); one more
+  (lane 1's flush wait) is caught since the last full draw, which has not been repeated.
+- The busy-lane run passes at exactly its bound (80.0% of the small records' rate alone).
+- The counter-table tag cannot tell a stale response for the same page from a fresh one, so
+  the table must reset with the core (doc/interface.rst, Counter table).
+- The RTL is not frozen.
