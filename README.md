@@ -25,7 +25,7 @@ The lane signs off. The engine is placed at both levels but not yet routed or si
 | Lane sign-off, every check | SIGNOFF PASS | SIGNOFF PASS mee_lane: 27 passed (power 27.9 mW, IR drop 0.47%, setup +24.7 ps, hold +4.8 ps) | `signoff run signoff/mee_lane.toml --record`, lane run 4 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 45 of 50 on the engine bench | `signoff run ... --only mutants` |
 | Line and branch coverage | 90% each | pass | lane sign-off run (`coverage`) |
-| Lane placed setup slack at SS | no worse than -45 ps | +73.2 ps | lane run 4 |
+| Lane placed setup slack at SS | no worse than -45 ps | +78.9 ps, TNS 0 | lane run 4 (second pass) |
 | Lane utilization, routed | 52% | 52.0% | lane run 4 |
 | Lane outline, height / width | 1.5 | 102.384 x 153.632 um | lane run 4 |
 | Engine placed setup slack at SS | no worse than -45 ps | -40.7 ps, TNS -58.7 ps | engine run 9 |
