@@ -88,8 +88,9 @@ Open:
   run 9 overflowed in the west zone, where the dispatcher's fence is full.
 - Flat timing across both levels, the engine's IR drop, the scan shift simulation and the
   four-state reset simulation have not been run.
-- Engine run 9 may have read the lane's views from the first routing pass of lane run 4 rather
-  than the second. Its next run reads the final views, whose output clock-to-output is 329 ps at SS.
+- Engine run 9 read the lane's views from the first routing pass of lane run 4. They differ from
+  the final views by a few picoseconds (clock-to-output and pin capacitance); the next engine run
+  reads the final ones.
 - RTL paths found at the top: the dispatcher's lane-bus selects drive 128 to 256 bits each,
   `engine_id` is not registered before the counter-table address sum, and the east zone takes
   the core reset without a local stage.
