@@ -278,6 +278,11 @@ with A_macros = 1,404.5 + 1,556.1 = 2,960.6 um2. The first guess of 12,150 um2 l
 27,000 cells (an estimate). The routed lane must stay at 52% ((cells + macros) / core)
 with height / width = 1.5.
 
+Lane run 4 applied the rule with the growth that run 3 measured from synthesis to global
+route (scan flops, clock tree, hold buffers and taps, 637 um2 in all). With 4,934 um2 of
+cells, 52% needs a core of 15,181 um2, and the nearest outline on the track grid with
+height / width = 1.5 is 102.384 x 153.632 um. The routed lane came out at 52.0%.
+
 Pins are on M5 along the spine edge. The input bus (``in_``) takes the western half and
 the output bus (``out_``, ``trl_``) the eastern half, with ``clk``, ``rst_n`` and scan
 between them. That is 291 pins on about 1,875 M5 tracks.
@@ -286,6 +291,10 @@ Top
 ~~~
 
 The first estimate of the die is 444 x 310 um. It is redone from the lane's real size.
+The flow derives die, columns and rows from the lane's LEF, so that lane pins and M6
+tracks stay on the top's grid. With the lane of run 4 the die is 503.658 x 348.030 um,
+with 8.016 um channels, a 40.032 um spine and a west zone of 40 um, because a 30 um zone
+could not legalize the dispatcher (engine run 9).
 
 ================= ====================== =============================================
 Zone              Extent (um)            Contents
@@ -479,7 +488,8 @@ Digit width  Multiply     4 KiB page (258 multiplies)  64 B record (6)
 
 The AES core takes 2,570 cycles for the page and 50 for the 64 B record (five blocks),
 so either width keeps up. The width is set after the first synthesis to bring the lane
-nearest 27,000 cells.
+nearest 27,000 cells. The lane had 36,269 cells at 32 bits and 31,741 at 16 (lane run 1),
+so ``GHASH_DIGIT_BITS`` is 16.
 
 IR drop
 ~~~~~~~
