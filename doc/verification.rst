@@ -229,9 +229,10 @@ bench with one expectation changed:
   expected with no FLUSH
 * the busy-lane rate required at 120% of the rate alone
 
-Mutation testing by signoff (``signoff run signoff/mee_engine.toml --only mutants``) caught
-45 of 50 mutants on the present bench and RTL, and the races run caught three of them (6, 97
-and 98). Four survivors change nothing that the ports can show, so no test can catch them:
+Mutation testing by signoff (``signoff run signoff/mee_engine.toml --only mutants``, as CI runs
+it) catches 46 of 50 mutants on the present bench and RTL. The races run catches three of them
+(6, 97 and 98) and the held flush at the end of the mixed run a fourth (91). The four survivors
+change nothing that the ports can show, so no test can catch them:
 
 * The purge case match of lane 7's ``counter_unit`` stuck at 1 in the logic of ``desc_done``
   changes only the answer to operation codes 4 to 7, which the dispatcher never sends.
@@ -244,13 +245,14 @@ and 98). Four survivors change nothing that the ports can show, so no test can c
   before a purge ends, and a lane takes its KEY ahead of every later descriptor, so neither
   the missing wait before sending nor the missing wait before READY changes an output.
 
-The fifth survivor, bit 0 of ``flush_wait`` of lane 1 in the dispatcher stuck at 0, lets
+Mutant 91, bit 0 of ``flush_wait`` of lane 1 in the dispatcher stuck at 0, survived an earlier
+bench. It lets
 FLUSH_BUSY fall before lane 1 has finished its flush. The mixed run now ends with a flush in
 which lane 1 holds several dirty counters and the table holds back the acknowledgement of its
 first write-back for 600 cycles. FLUSH_BUSY must stay 1 until every write-back of every lane is
 acknowledged, and every counter must then be in the table. With the mutant the mixed run fails
 there (FLUSH_BUSY falls with 23 of 25 dirty counters written), and without it the run passes.
-The full mutant draw has not been run again since.
+The full draw on this bench confirms it caught.
 
 Not covered
 -----------

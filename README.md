@@ -23,7 +23,7 @@ The lane signs off. The engine is placed at both levels but not yet routed or si
 | Ingress latency, every lane | at most 5 cycles | 5 (4 without a beat ahead) | `make latency` |
 | Egress latency, every lane | at most 5 cycles | 3 | `make latency` |
 | Lane sign-off, every check | SIGNOFF PASS | SIGNOFF PASS mee_lane: 27 passed (power 27.9 mW, IR drop 0.47%, setup +24.7 ps, hold +4.8 ps) | `signoff run signoff/mee_lane.toml --record`, lane run 4 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 45 of 50 on the engine bench | `signoff run ... --only mutants` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 46 of 50 on the engine bench | `signoff run ... --only mutants`, in CI |
 | Line and branch coverage | 90% each | pass | lane sign-off run (`coverage`) |
 | Lane placed setup slack at SS | no worse than -45 ps | +78.9 ps, TNS 0 | lane run 4 (second pass) |
 | Lane utilization, routed | 52% | 52.0% | lane run 4 |
@@ -94,8 +94,7 @@ Open:
 - RTL paths found at the top: the dispatcher's lane-bus selects drive 128 to 256 bits each,
   `engine_id` is not registered before the counter-table address sum, and the east zone takes
   the core reset without a local stage.
-- Four mutants survive because no port shows them (doc/verification.rst); one more
-  (lane 1's flush wait) is caught since the last full draw, which has not been repeated.
+- Four mutants survive because no port shows them (doc/verification.rst).
 - The busy-lane run passes at exactly its bound (80.0% of the small records' rate alone).
 - The counter-table tag cannot tell a stale response for the same page from a fresh one, so
   the table must reset with the core (doc/interface.rst, Counter table).
