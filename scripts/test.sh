@@ -43,7 +43,7 @@ signoff_verdict() {
 
 # FUNCTION CHECKS IN THE BACKGROUND
 function_start=$SECONDS
-signoff_verdict build/test/function.log signoff/mee_engine.toml --only lock,design,bench,mutants -j 6 \
+signoff_verdict build/test/function.log signoff/mee_engine.toml --only lock,design,bench,mutants,coverage -j 6 \
   --out build/test/function > build/test/function.out 2>&1 &
 function_pid=$!
 

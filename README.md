@@ -24,7 +24,7 @@ The lane signs off. The engine is placed at both levels but not yet routed or si
 | Egress latency, every lane | at most 5 cycles | 3 | `make latency` |
 | Lane sign-off, every check | SIGNOFF PASS | SIGNOFF PASS mee_lane: 27 passed (power 27.9 mW, IR drop 0.47%, setup +24.7 ps, hold +4.8 ps) | `signoff run signoff/mee_lane.toml --record`, lane run 4 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 46 of 50 on the engine bench | `signoff run ... --only mutants`, in CI |
-| Line and branch coverage | 90% each | pass | lane sign-off run (`coverage`) |
+| Line and branch coverage | 90% each | pass, all bench runs together | `signoff run ... --only coverage`, in CI |
 | Lane placed setup slack at SS | no worse than -45 ps | +78.9 ps, TNS 0 | lane run 4 (second pass) |
 | Lane utilization, routed | 52% | 52.0% | lane run 4 |
 | Lane outline, height / width | 1.5 | 102.384 x 153.632 um | lane run 4 |
@@ -33,6 +33,10 @@ The lane signs off. The engine is placed at both levels but not yet routed or si
 | Lane cells, first synthesis | about 27,000 planned | 31,741 at 16-bit digits (36,269 at 32) | lane run 1 |
 | Top cells | about 16,000 planned | 34,540 synthesized, 37,474 placed | engine run 9 |
 | Flat timing, IR drop, DRC and LVS of the engine | the specification's | not run | open |
+
+The RTL is frozen at the content of commit 0d449b4. A later RTL change needs a reason from a
+report, a review finding or a failing test, and it reruns the bench, the mutants, coverage and
+the latency run.
 
 The figures come from the runs recorded in runs/ (runs/runs.csv and runs/signoff.csv), all on
 the RTL of commit 0d449b4, which is unchanged since. The engine's placed slack is the flow's own
@@ -49,7 +53,7 @@ for `make model`. `.ci/run` installs the Python packages when they are missing.
 The test command is `make test`. It runs the reference model's tests, the core unit benches,
 the latency run, the lane flow through placement with its placement gate, the floorplan
 check and its failing case, `signoff run --early` on both levels, and `signoff run
-signoff/mee_engine.toml --only lock,design,bench,mutants`. It ends with a line
+signoff/mee_engine.toml --only lock,design,bench,mutants,coverage`. It ends with a line
 `test: N passed, N failed`.
 
 | Target | What it does |
@@ -98,4 +102,3 @@ Open:
 - The busy-lane run passes at exactly its bound (80.0% of the small records' rate alone).
 - The counter-table tag cannot tell a stale response for the same page from a fresh one, so
   the table must reset with the core (doc/interface.rst, Counter table).
-- The RTL is not frozen.
