@@ -173,7 +173,11 @@ fabric for each lane (at most two), adds the lane's credit pulses to it, and pul
 of the page number described in the interface specification, section Ingress. Commands
 wait in a four-entry command queue in command order. The head of the queue is sent to
 its lane as a descriptor and, if it is legal, issued as a read on ``ing_rd_*`` in the
-same cycle. An illegal command is sent as a refused record and issues no read. Each lane
+same cycle. An illegal command is sent as a refused record and issues no read. The head is
+a register of its own, loaded each cycle with the entry that will be at the head next
+cycle (or with the command being written into that entry), so that the eight lane buses
+see a register and not a select after the read pointer. The assertion
+``head_matches_queue`` holds it equal to the queue's head. Each lane
 has a 7-bit in-flight count, raised when a command is taken and lowered when the merger
 reports that lane's trailer at the egress port.
 

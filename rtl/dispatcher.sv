@@ -173,19 +173,51 @@ module dispatcher (
     assign queue_seq[entry]   = entry_seq;
   end
 
+  // HEAD REGISTER
+  // The head is a registered copy of entry queue_read, loaded with the entry that will be at
+  // the head next cycle, because the eight lane buses lie too far from the queue for a select
+  // after queue_read. A command written into that entry comes straight from the pins.
+  logic [1:0]  read_next;
+  logic        head_from_command;
+  logic        head_kind;
+  logic [51:0] head_page;
+  logic [63:0] head_seq;
+
+  assign read_next         = queue_read + {1'b0, queue_pop};
+  assign head_from_command = cmd_taken && (queue_write == read_next);
+
+  always_ff @(posedge clk) begin
+    if (head_from_command) begin
+      head_lane  <= cmd_lane;
+      head_legal <= cmd_legal;
+      head_kind  <= cmd_kind;
+      head_len   <= cmd_len;
+      head_page  <= cmd_page;
+      head_seq   <= sequence_next;
+    end else begin
+      head_lane  <= queue_lane[read_next];
+      head_legal <= queue_legal[read_next];
+      head_kind  <= queue_kind[read_next];
+      head_len   <= queue_len[read_next];
+      head_page  <= queue_page[read_next];
+      head_seq   <= queue_seq[read_next];
+    end
+  end
+
+  head_matches_queue: assert property (@(posedge clk) disable iff (!rst_n)
+    head_valid |-> ({head_lane, head_legal, head_kind, head_len, head_page, head_seq} ==
+                    {queue_lane[queue_read], queue_legal[queue_read], queue_kind[queue_read],
+                     queue_len[queue_read], queue_page[queue_read], queue_seq[queue_read]}));
+
   assign head_valid = queue_count != 3'd0;
-  assign head_lane  = queue_lane[queue_read];
-  assign head_legal = queue_legal[queue_read];
-  assign head_len   = queue_len[queue_read];
-  assign head_desc  = {queue_seq[queue_read], queue_page[queue_read], head_len[11:4] - 8'd1,
-                       queue_kind[queue_read], head_legal ? OP_RECORD : OP_REFUSED};
+  assign head_desc  = {head_seq, head_page, head_len[11:4] - 8'd1, head_kind, head_legal ? OP_RECORD : OP_REFUSED};
 
   assign queue_pop = |send_head;
   assign read_load = queue_pop && head_legal;
   assign read_lane = head_lane;
-  assign read_page = queue_page[queue_read];
+  assign read_page = head_page;
   assign read_len  = head_len;
-  assign read_kind = queue_kind[queue_read];
+  assign read_kind = head_kind;
 
   // COMMAND READY
   // The fast term needs room for every command that may still be taken before the
@@ -319,8 +351,9 @@ module dispatcher (
       .gated_clk (beat_clk)
     );
 
+    // The gate only opens with the lane's beat register free, so the select needs only the wait register.
     always_ff @(posedge beat_clk) begin
-      if (take_wait[lane]) begin
+      if (wait_valid && (wait_lane == 3'(lane))) begin
         beat_store      <= wait_data;
         beat_store_last <= wait_last;
       end else begin

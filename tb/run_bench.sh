@@ -19,7 +19,7 @@ RUNS="+test=workload
 
 # BUILD
 mkdir -p "$build"
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "$jobs" \
+verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j "$jobs" \
   --top-module mee_engine_tb --Mdir "$build/obj_dir" -o mee_engine_tb -I"$root/tb" \
   "$root"/tests/models/ICGx1_ASAP7_75t_R.sv "$root"/rtl/macros/*.sv "$root"/rtl/*.sv \
   "$root/tb/mee_engine_tb.sv" > "$build/build.log" 2>&1 || { tail -30 "$build/build.log"; exit 2; }

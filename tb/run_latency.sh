@@ -7,7 +7,7 @@ jobs=${JOBS:-8}
 
 # BUILD
 mkdir -p "$build"
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "$jobs" \
+verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j "$jobs" \
   --top-module latency_tb --Mdir "$build/obj_dir" -o latency_tb -I"$root/tb" \
   "$root"/tests/models/ICGx1_ASAP7_75t_R.sv "$root"/rtl/macros/*.sv "$root"/rtl/*.sv \
   "$root/tb/latency_tb.sv" > "$build/build.log" 2>&1 || { tail -30 "$build/build.log"; exit 2; }
