@@ -12,8 +12,18 @@ set_timing_derate -late -net_delay 1.05
 
 # MODE
 # Functional mode holds the scan enable low, so the clock gates' test inputs and the
-# scan muxes are not timed.
-set_case_analysis 0 [get_ports scan_en]
+# scan muxes are not timed. The flow runs in mode flow with scan_en left free, so that
+# the shift paths get hold repair too.
+set engine_mode func
+if {[info exists ::env(ENGINE_MODE)]} {
+  set engine_mode $::env(ENGINE_MODE)
+}
+if {$engine_mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -65,6 +75,13 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 set register_block_in [get_ports {axil_rst_n scan_in[16]}]
 set_input_delay {*}$core -max 364 $core_in
+# In the flow scan_en is free, so that the shift paths get hold repair. The scan inputs and the
+# enable only carry shift data, whose setup counts at 5 ns in shift mode, and the enable's tree
+# across the die takes longer than the functional period, so the flow leaves their setup out.
+# Neither sign-off mode has this exception: func holds scan_en at 0.
+if {$engine_mode eq "flow"} {
+  set_false_path -setup -from [get_ports {scan_en scan_in[*]}]
+}
 set_input_delay {*}$core -min 0 $core_in
 set_output_delay {*}$core -max 364 $core_out
 set_output_delay {*}$core -min 0 $core_out

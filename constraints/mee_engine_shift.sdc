@@ -14,6 +14,9 @@ set_timing_derate -late -net_delay 1.05
 # Shift mode holds the scan enable high, so every scan flop takes its scan input and the
 # clock gates stay open.
 set_case_analysis 1 [get_ports scan_en]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

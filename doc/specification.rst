@@ -411,14 +411,23 @@ Clock tree
 * In the lane, the tree is built from the ``clk`` pin in the middle of the spine edge.
   The port registers of ``lane_input`` and ``lane_output`` are kept within 45 ps (5% of
   the period) of their mean arrival.
-* The top's ``clk`` tree is a trunk rooted at the middle of the spine, with equal
-  branches to the two zones and a tap at each lane column (R20). A trunk rooted at the
-  west edge would put the east zone's port registers about 150 ps late against 45 ps
+* The top's ``clk`` tree is planned as a trunk rooted at the middle of the spine, with
+  equal branches to the two zones and a tap at each lane column (R20). A trunk rooted at
+  the west edge would put the east zone's port registers about 150 ps late against 45 ps
   allowed.
 * The docks and the dispatcher's lane bus registers are clocked near the lanes' own
   port-register latency, which the lane's timing view gives.
 * The ``axil_clk`` tree stays in the west zone and is balanced to the ``clk`` arrival
   there, because the paths between the two clocks have one ``clk`` period.
+
+The first pass builds the top's ``clk`` tree with the stock tree builder from the
+``clk`` pin at the spine's height on the west edge, not with the planned trunk. The
+builder balances each lane's clock pin against the insertion delay in the lane's timing
+view (202 to 258 ps), so the lanes' registers land near the top's own. Engine run 10
+gave a mean arrival of about 400 ps at every unit of the top, docks and dispatcher
+included, and about 480 ps at the lanes' output registers. The ``axil_clk`` tree is
+short (114 ps), so a chain of buffers at its root (``flow/engine/clock_balance.tcl``)
+delays it to the mean arrival of the key commit unit's ``clk`` flops.
 
 Sizes and margins
 -----------------
@@ -518,6 +527,29 @@ top has 17:
 
 No chain crosses between the two clocks (R22). The synchronizer flops are not on any chain,
 and no chain ends on a synchronizer's first stage.
+
+The flow swaps every top flop for its SDFH twin before the floorplan and stitches the
+chains after global placement (``flow/engine/scan_stitch.tcl``). Chain 2L runs from
+``scan_in[2L]`` through the dispatcher's flops for lane L and a share of the other west
+flops into the lane's chain 0, and then through a share of the east flops to
+``scan_out[2L]``. Chain 2L+1 runs through a share of the west flops into the lane's chain
+1, and then through dock L and a share of the east flops. Each share is a strip of
+flops by position, and each segment is ordered by clock net and then in strips, so that
+most shift paths stay inside one branch of the tree. The port buffers of the scan ports
+move beside their ports.
+
+======= ============ ================ ============
+Chains  top, ahead   lane chain       top, behind
+======= ============ ================ ============
+2L      658 or 659   chain 0 (2,217)  45 or 46
+2L+1    138          chain 1 (2,403)  297
+16      358          none             none
+======= ============ ================ ============
+
+The flow times the design in a mode of its own, with ``scan_en`` free, so that the shift
+paths get hold repair too. Its constraints leave out the setup of paths from ``scan_en``
+and ``scan_in``, which only count in shift mode at 5 ns. The sign-off modes have no such
+exception: ``func`` holds ``scan_en`` at 0 and ``shift`` at 1.
 
 Cell mix
 ~~~~~~~~

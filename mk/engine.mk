@@ -6,11 +6,11 @@ ENGINE_LANE_VIEWS ?=
 ENGINE_ORFS     = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/engine/config.mk \
 	WORK_HOME=$(ENGINE_BUILD) \
-	NUM_CORES=6 \
+	NUM_CORES=8 \
 	DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*' \
 	$(if $(ENGINE_LANE_VIEWS),LANE_VIEWS=$(abspath $(ENGINE_LANE_VIEWS)))
 
-.PHONY: engine-synth engine-floorplan engine-place engine-early engine-timing engine-image engine-clean
+.PHONY: engine-synth engine-floorplan engine-place engine-cts engine-grt engine-route engine-final engine-early engine-timing engine-image engine-clean
 
 engine-synth: $(if $(ENGINE_LANE_VIEWS),,lane-abstract)
 	$(ENGINE_ORFS) synth
@@ -20,6 +20,19 @@ engine-floorplan: engine-synth
 
 engine-place: engine-floorplan
 	$(ENGINE_ORFS) place
+
+engine-cts: engine-place
+	$(ENGINE_ORFS) cts
+
+engine-grt: engine-cts
+	$(ENGINE_ORFS) grt
+
+engine-route: engine-grt
+	$(ENGINE_ORFS) route
+
+# Fill, extraction, the final database and the GDS with the lanes' own
+engine-final: engine-route
+	$(ENGINE_ORFS) finish
 
 # The early check reads the placed design once it is newer than the netlist, else the netlist.
 engine-early: engine-synth
@@ -44,4 +57,4 @@ engine-timing:
 
 engine-image:
 	ENGINE_IMAGE_ODB=$(ENGINE_RESULTS)/$(ENGINE_STAGE).odb ENGINE_IMAGE_PNG=$(ENGINE_BUILD)/$(ENGINE_STAGE).png \
-	  openroad -no_init -exit flow/engine/image.tcl
+	  $(ENGINE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/engine/image.tcl

@@ -176,31 +176,60 @@ module dispatcher (
   // HEAD REGISTER
   // The head is a registered copy of entry queue_read, loaded with the entry that will be at
   // the head next cycle, because the eight lane buses lie too far from the queue for a select
-  // after queue_read. A command written into that entry comes straight from the pins.
-  logic [1:0]  read_next;
-  logic        head_from_command;
+  // after queue_read. A command written into that entry comes straight from the pins. The pop
+  // arrives late from the lane arbiters, so it selects last, between staying and stepping.
+  logic [1:0]  read_step;
+  logic        stay_from_command;
+  logic        step_from_command;
   logic        head_kind;
   logic [51:0] head_page;
   logic [63:0] head_seq;
+  logic [2:0]  stay_lane;
+  logic        stay_legal;
+  logic        stay_kind;
+  logic [12:0] stay_len;
+  logic [51:0] stay_page;
+  logic [63:0] stay_seq;
+  logic [2:0]  step_lane;
+  logic        step_legal;
+  logic        step_kind;
+  logic [12:0] step_len;
+  logic [51:0] step_page;
+  logic [63:0] step_seq;
 
-  assign read_next         = queue_read + {1'b0, queue_pop};
-  assign head_from_command = cmd_taken && (queue_write == read_next);
+  assign read_step         = queue_read + 2'd1;
+  assign stay_from_command = cmd_taken && (queue_write == queue_read);
+  assign step_from_command = cmd_taken && (queue_write == read_step);
+
+  assign stay_lane  = stay_from_command ? cmd_lane      : head_lane;
+  assign stay_legal = stay_from_command ? cmd_legal     : head_legal;
+  assign stay_kind  = stay_from_command ? cmd_kind      : head_kind;
+  assign stay_len   = stay_from_command ? cmd_len       : head_len;
+  assign stay_page  = stay_from_command ? cmd_page      : head_page;
+  assign stay_seq   = stay_from_command ? sequence_next : head_seq;
+
+  assign step_lane  = step_from_command ? cmd_lane      : queue_lane[read_step];
+  assign step_legal = step_from_command ? cmd_legal     : queue_legal[read_step];
+  assign step_kind  = step_from_command ? cmd_kind      : queue_kind[read_step];
+  assign step_len   = step_from_command ? cmd_len       : queue_len[read_step];
+  assign step_page  = step_from_command ? cmd_page      : queue_page[read_step];
+  assign step_seq   = step_from_command ? sequence_next : queue_seq[read_step];
 
   always_ff @(posedge clk) begin
-    if (head_from_command) begin
-      head_lane  <= cmd_lane;
-      head_legal <= cmd_legal;
-      head_kind  <= cmd_kind;
-      head_len   <= cmd_len;
-      head_page  <= cmd_page;
-      head_seq   <= sequence_next;
+    if (queue_pop) begin
+      head_lane  <= step_lane;
+      head_legal <= step_legal;
+      head_kind  <= step_kind;
+      head_len   <= step_len;
+      head_page  <= step_page;
+      head_seq   <= step_seq;
     end else begin
-      head_lane  <= queue_lane[read_next];
-      head_legal <= queue_legal[read_next];
-      head_kind  <= queue_kind[read_next];
-      head_len   <= queue_len[read_next];
-      head_page  <= queue_page[read_next];
-      head_seq   <= queue_seq[read_next];
+      head_lane  <= stay_lane;
+      head_legal <= stay_legal;
+      head_kind  <= stay_kind;
+      head_len   <= stay_len;
+      head_page  <= stay_page;
+      head_seq   <= stay_seq;
     end
   end
 

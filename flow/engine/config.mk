@@ -22,6 +22,8 @@ ENGINE_UNITS = clock_gate reset_synchronizer ingress_port dispatcher lane_dock c
 	egress_merger axil_regs key_commit mee_engine
 export VERILOG_FILES = $(foreach unit,$(ENGINE_UNITS),$(ENGINE_ROOT)/rtl/$(unit).sv)
 export SDC_FILE      = $(ENGINE_ROOT)/constraints/mee_engine_func.sdc
+export ENGINE_SDC    = $(SDC_FILE)
+export ENGINE_MODE   = flow
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_BLACKBOXES = mee_lane
 export SYNTH_HIERARCHICAL = 1
@@ -41,7 +43,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LANE_FAST_LIB)
 
 # FLOORPLAN
 # Zones, channels and spine in um; the lane's outline comes from its LEF.
-export ENGINE_WEST_ZONE = 40
+export ENGINE_WEST_ZONE = 64
 export ENGINE_EAST_ZONE = 30
 export ENGINE_CHANNEL = 8
 export ENGINE_SPINE   = 40
@@ -55,7 +57,8 @@ export ENGINE_EAST_UNITS = u_egress_merger
 export ENGINE_DOCKS = dock.[0-7]..u_lane_dock
 export ENGINE_STRIP = 6
 export ENGINE_DOCK_HEIGHT = 8
-export ENGINE_FENCE_DENSITY = 0.5
+export ENGINE_FENCE_DENSITY = 0.4
+export PRE_FLOORPLAN_TCL = $(ENGINE_FLOW)/scan_swap.tcl
 export FOOTPRINT_TCL = $(ENGINE_FLOW)/floorplan.tcl
 # The channels between lanes hold no cells: a row halo of half a channel cuts their rows away, so
 # neither the placer nor the tap inserter can use them. A placement blockage would do the same,
@@ -78,18 +81,33 @@ export GPL_TIMING_DRIVEN = 1
 # Congestion is judged at global route instead.
 export GPL_ROUTABILITY_DRIVEN = 0
 export TNS_END_PERCENT = 100
+export POST_GLOBAL_PLACE_TCL = $(ENGINE_FLOW)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(ENGINE_FLOW)/adopt.tcl
 export POST_DETAIL_PLACE_TCL = $(ENGINE_FLOW)/place_repair.tcl
 # Repeaters that global placement left over a lane travel to the spine, up to the lane's height.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {120 170}
 
 # CLOCK TREE
-# The trunk is rooted at mid-spine, halfway between the two zones' centres, with equal branches to
-# the zones and a tap at each lane column, so that the port registers of both edges sit near one
-# mean arrival. The clk pin is at the spine's height on the west edge for that reason. Docks and the
-# dispatcher's lane-bus registers are clocked near the lanes' own port-register latency, which the
-# lane's timing view gives.
+# The tree builder balances each lane's clock pin against the insertion delay that the lane's timing
+# view gives (202 to 258 ps), so the lanes' port registers and the top's own flops, the docks and
+# the dispatcher's lane-bus registers among them, come out near one arrival. The fences come off
+# first, because the legalizer would push every new clock buffer out of them.
+export PRE_CTS_TCL = $(ENGINE_FLOW)/pre_cts.tcl
+export POST_CTS_TCL = $(ENGINE_FLOW)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export SKIP_REPORT_METRICS = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export LAYER_PARASITICS_FILE = $(ENGINE_ROOT)/flow/lane/rc.tcl
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+export SLEW_MARGIN = 20
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# FINAL STAGE
+# Sign-off computes the drop from the bumps, so the flow's own drop analysis is left out.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =

@@ -1,6 +1,6 @@
 # Picture of a placed engine for the run records, written as a PNG without the GUI: lanes in grey
 # with their pin edge dark, west zone cells in blue, dock cells in orange, east zone cells in green,
-# other cells in black and fences in red.
+# other cells (repeaters and the clock tree) in black and fences, while they exist, in red.
 read_db $::env(ENGINE_IMAGE_ODB)
 set block [ord::get_db_block]
 set micron [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
@@ -24,7 +24,7 @@ proc fill {x1 y1 x2 y2 color} {
   }
 }
 
-set colors {west_zone {40 80 220} east_zone {20 150 60}}
+set colors {west {40 80 220} dock {230 120 0} east {20 150 60}}
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set master [$inst getMaster]
@@ -37,14 +37,17 @@ foreach inst [$block getInsts] {
     }
     continue
   }
-  if {[$master isEndCap] || [string match TAPCELL* [$master getName]]} {
+  if {[$master isEndCap] || [string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
     continue
   }
-  set group [$inst getGroup]
+  set unit [string map {\\ {}} [lindex [split [$inst getName] /] 0]]
   set color {0 0 0}
-  if {$group ne "NULL"} {
-    set name [$group getName]
-    set color [expr {[dict exists $colors $name] ? [dict get $colors $name] : {230 120 0}}]
+  if {[regexp "^($::env(ENGINE_WEST_UNITS))\$" $unit]} {
+    set color [dict get $colors west]
+  } elseif {[regexp "^($::env(ENGINE_DOCKS))\$" $unit]} {
+    set color [dict get $colors dock]
+  } elseif {[regexp "^($::env(ENGINE_EAST_UNITS))\$" $unit]} {
+    set color [dict get $colors east]
   }
   fill [$box xMin] [$box yMin] [$box xMax] [$box yMax] $color
 }

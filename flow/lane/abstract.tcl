@@ -60,4 +60,62 @@ if {$corner eq "slow"} {
     odb::dbObstruction_create $block $m6 [$die xMin] [expr {$center - $half_width}] [$die xMax] [expr {$center + $half_width}]
   }
   write_abstract_lef -bloat_factor 0 $views/mee_lane.lef
+
+  # The abstract keeps the lane's own wires in the pin band as obstructions. Each pin's own wire
+  # runs into the pin from inside, and as an obstruction it leaves the top's router no access point
+  # (DRT-0073 on in_credit_desc, then on clk with its wider rule). A wire in line with its pin is
+  # left out, since no other net can reach it past the pin, and any other is cut back to the pin's end.
+  set file [open $views/mee_lane.lef]
+  set lines [split [read $file] "\n"]
+  close $file
+  set pins {}
+  set layer ""
+  set section ""
+  foreach line $lines {
+    if {[regexp {^\s*PIN } $line]} {
+      set section pin
+    } elseif {[regexp {^\s*OBS} $line]} {
+      set section obstruction
+    }
+    if {[regexp {^\s*LAYER (\S+)} $line -> layer]} {
+      continue
+    }
+    if {$section eq "pin" && [regexp {^\s*RECT\s+(\S+) (\S+) (\S+) (\S+)} $line -> x1 y1 x2 y2]} {
+      lappend pins [list $layer $x1 $y1 $x2 $y2]
+    }
+  }
+  set clipped 0
+  set output {}
+  set layer ""
+  set section ""
+  foreach line $lines {
+    if {[regexp {^\s*OBS} $line]} {
+      set section obstruction
+    }
+    regexp {^\s*LAYER (\S+)} $line -> layer
+    set keep 1
+    if {$section eq "obstruction" && [regexp {^(\s*RECT\s+)(\S+) (\S+) (\S+) (\S+)(.*)$} $line -> head x1 y1 x2 y2 tail]} {
+      foreach pin $pins {
+        lassign $pin pin_layer px1 py1 px2 py2
+        if {$pin_layer eq $layer && $x2 - $x1 < 1.0 && $x1 < $px2 && $x2 > $px1 && $y1 < $py2 && $y2 > $py1} {
+          incr clipped
+          if {$x1 >= $px1 && $x2 <= $px2} {
+            set keep 0
+          } elseif {$y2 > $py2 && $py1 <= $y1} {
+            set line "$head$x1 $py2 $x2 $y2$tail"
+            set y1 $py2
+          } else {
+            set keep 0
+          }
+        }
+      }
+    }
+    if {$keep} {
+      lappend output $line
+    }
+  }
+  set file [open $views/mee_lane.lef w]
+  puts -nonewline $file [join $output "\n"]
+  close $file
+  utl::info FLW 970 "$clipped obstructions at the lane's pins left out or cut back"
 }
