@@ -13,14 +13,17 @@ FLAT_TOP_NETLIST = $(FLAT_OUT)/mee_engine.v
 FLAT_TOP_SPEF = $(FLAT_OUT)/mee_engine.spef
 FLAT_TOP_INPUTS = $(FLAT_TOP_NETLIST)
 else
+# The final netlists and the corners' extractions that the sign-off runs wrote
 FLAT_OUT = $(FLAT_BUILD)
-FLAT_TOP_NETLIST = $(ENGINE_RESULTS)/6_final.v
-FLAT_TOP_SPEF = $(ENGINE_RESULTS)/6_final.spef
+FLAT_TOP_NETLIST = $(CURDIR)/build/signoff/mee_engine/layout/final.v
+FLAT_TOP_SPEF = $(CURDIR)/build/signoff/mee_engine/parasitics/%CORNER%.spef
 FLAT_TOP_INPUTS =
 endif
+FLAT_LANE_NETLIST = $(CURDIR)/build/signoff/mee_lane/layout/final.v
+FLAT_LANE_SPEF = $(CURDIR)/build/signoff/mee_lane/parasitics/%CORNER%.spef
 FLAT_STA = FLOW_HOME=$(FLOW_HOME) FLAT_DEVELOPMENT=$(FLAT_DEVELOPMENT) \
 	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
-	FLAT_LANE_NETLIST=$(LANE_RESULTS)/6_final.v FLAT_LANE_SPEF=$(LANE_RESULTS)/6_final.spef \
+	FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) FLAT_LANE_SPEF=$(FLAT_LANE_SPEF) \
 	sta -no_splash -threads 4 -exit $(CURDIR)/scripts/flat_timing.tcl
 
 .PHONY: flat-timing flat-timing-fails figures-data figures figures-fails

@@ -39,9 +39,11 @@ proc capture {variable script} {
 
 # INPUTS
 set top_netlist $::env(FLAT_TOP_NETLIST)
-set top_spef $::env(FLAT_TOP_SPEF)
+# A SPEF path may name its corner as %CORNER% (SS or FF), as sign-off's extractions do
+set corner_tag [dict get {slow SS fast FF} $corner]
+set top_spef [string map [list %CORNER% $corner_tag] $::env(FLAT_TOP_SPEF)]
 set lane_netlist $::env(FLAT_LANE_NETLIST)
-set lane_spef $::env(FLAT_LANE_SPEF)
+set lane_spef [string map [list %CORNER% $corner_tag] $::env(FLAT_LANE_SPEF)]
 set sdc $::env(FLAT_SDC)
 set case_sdc [expr {[info exists ::env(FLAT_CASE_SDC)] ? $::env(FLAT_CASE_SDC) : ""}]
 set case_script [expr {[info exists ::env(FLAT_CASE)] ? $::env(FLAT_CASE) : ""}]

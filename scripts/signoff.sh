@@ -1,0 +1,61 @@
+#!/usr/bin/env bash
+# Both levels from their sources to GDS, the sign-off command on each, and the project's own checks.
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/signoff_make
+log=build/signoff_make/steps.log
+: > "$log"
+
+passed=0
+failed=0
+failures=""
+start_all=$SECONDS
+
+step() {
+  local name="$1"
+  shift
+  local start=$SECONDS
+  echo "=== ${name}" | tee -a "$log"
+  "$@" > "build/signoff_make/${name}.log" 2>&1
+  local status=$?
+  tail -n 5 "build/signoff_make/${name}.log"
+  if [ "$status" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "=== ${name}: pass ($((SECONDS - start)) s)" | tee -a "$log"
+  else
+    failed=$((failed + 1))
+    failures="${failures} ${name}"
+    echo "=== ${name}: FAIL ($((SECONDS - start)) s)" | tee -a "$log"
+  fi
+}
+
+# Passes on SIGNOFF PASS, or on SIGNOFF OPEN while every miss is listed in signoff/pending.
+verdict() {
+  signoff run "$@" ${SIGNOFF_RECORD:+--record}
+  local status=$?
+  [ "$status" -eq 0 ]
+}
+
+# LANE
+step lane-final make --no-print-directory lane-final
+step lane-abstract make --no-print-directory lane-abstract
+step lane-signoff verdict signoff/mee_lane.toml
+
+# ENGINE
+step engine-final make --no-print-directory engine-final
+step engine-signoff verdict signoff/mee_engine.toml
+
+# OWN CHECKS
+step scan-shift make --no-print-directory scan-shift
+step scan-shift-fails make --no-print-directory scan-shift-fails
+step xcheck make --no-print-directory xcheck
+step xcheck-fails make --no-print-directory xcheck-fails
+step flat-timing make --no-print-directory flat-timing
+step flat-timing-fails make --no-print-directory flat-timing-fails
+step figures make --no-print-directory figures
+step figures-fails make --no-print-directory figures-fails
+step latency make --no-print-directory latency
+
+echo "failed steps:${failures:- none}" | tee -a "$log"
+echo "signoff: ${passed} passed, ${failed} failed, $((SECONDS - start_all)) s" | tee -a "$log"
+[ "$failed" -eq 0 ]
