@@ -26,3 +26,5 @@ lane_run4b,mee_lane,cts,61.4,0.0,9.9,,,7880,51.9,34783,9.1,lane_run4_routed.rst
 lane_run4b,mee_lane,grt,42.4,0.0,10.0,0,,7891,52.0,34918,9.1,lane_run4_routed.rst
 lane_run4b,mee_lane,routed,24.7,0.0,4.8,0,0,7891,52.0,34918,9.1,lane_run4_routed.rst
 lane_run4b,mee_lane,signoff,24.7,0.0,4.8,0,0,7891,52.0,34918,9.1,lane_run4_routed.rst
+engine_run10,mee_engine,placed,-207.5,-80700.0,,,,,,,,engine_run10_scan_clock.rst
+engine_run10,mee_engine,cts,-199.3,-67600.0,10.0,,,,,,,engine_run10_scan_clock.rst
