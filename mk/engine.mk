@@ -58,3 +58,8 @@ engine-timing:
 engine-image:
 	ENGINE_IMAGE_ODB=$(ENGINE_RESULTS)/$(ENGINE_STAGE).odb ENGINE_IMAGE_PNG=$(ENGINE_BUILD)/$(ENGINE_STAGE).png \
 	  $(ENGINE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/engine/image.tcl
+
+# Lane bus figures of the routed top, for the bus plan
+engine-bus-plan:
+	BUS_PLAN_ODB=$(ENGINE_RESULTS)/6_final.odb BUS_PLAN_SDC=$(ENGINE_RESULTS)/6_final.sdc BUS_PLAN_SPEF=$(ENGINE_RESULTS)/6_final.spef \
+	  $(ENGINE_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/bus_plan.tcl

@@ -60,6 +60,10 @@ step lane-check-fails make --no-print-directory lane-check-fails
 step lane-early make --no-print-directory lane-early
 step engine-early make --no-print-directory engine-early
 
+# FOUR-STATE RESET CHECK ON BOTH SYNTHESIZED NETLISTS
+step xcheck make --no-print-directory xcheck
+step xcheck-fails make --no-print-directory xcheck-fails
+
 wait "$function_pid"
 function_status=$?
 cat build/test/function.out
