@@ -1,12 +1,13 @@
 # ENGINE FLOW
 # The lane's views come from lane-abstract, unless ENGINE_LANE_VIEWS names another folder.
-ENGINE_BUILD   := $(CURDIR)/build/engine
+ENGINE_BUILD   ?= $(CURDIR)/build/engine
 ENGINE_RESULTS := $(ENGINE_BUILD)/results/asap7/mee_engine/base
 ENGINE_LANE_VIEWS ?=
+ENGINE_THREADS ?= 8
 ENGINE_ORFS     = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/engine/config.mk \
 	WORK_HOME=$(ENGINE_BUILD) \
-	NUM_CORES=8 \
+	NUM_CORES=$(ENGINE_THREADS) \
 	DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*' \
 	$(if $(ENGINE_LANE_VIEWS),LANE_VIEWS=$(abspath $(ENGINE_LANE_VIEWS)))
 

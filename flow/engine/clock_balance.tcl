@@ -7,7 +7,8 @@
 # arrival of the key commit unit's clk flops, its partners across the boundary.
 set block [ord::get_db_block]
 
-# Mean launch arrival over flops, from the first point of their shortest paths
+# Mean launch arrival over flops at the slow corner, from the first point of their longest paths.
+# The shortest paths are timed at the fast corner, where the branches' differences shrink.
 proc mean_clock_arrival {clock_pins} {
   if {![llength $clock_pins]} {
     utl::error FLW 960 "no clock pins to measure"
@@ -15,7 +16,7 @@ proc mean_clock_arrival {clock_pins} {
   set total 0.0
   set count 0
   set seen {}
-  foreach path [find_timing_paths -from $clock_pins -path_delay min -group_path_count 20000 -endpoint_path_count 1] {
+  foreach path [find_timing_paths -from $clock_pins -path_delay max -group_path_count 20000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
     set point [lindex [get_property $path points] 0]
     set name [get_full_name [get_property $point pin]]
     if {[dict exists $seen $name]} {
@@ -86,14 +87,30 @@ proc insert_chain {block source loads master prefix first count} {
   }
 }
 
-# Adds chain buffers in rounds until a group's mean arrival meets a target
+# Takes the buffer nearest the source out of a chain
+proc remove_first {block source prefix index} {
+  set buffer [$block findInst "${prefix}_$index"]
+  set output [[$buffer findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $source
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+
+# Adds chain buffers in rounds until a group's mean arrival meets a target. Two buffers first
+# measure the delay of a stage, and a round that overshoots by more than half a stage takes
+# buffers out again.
 proc balance_to {block source loads prefix target measure} {
+  set original $loads
   set added 0
-  set stage_delay 14.0
   set arrival [{*}$measure]
-  for {set round 0} {$round < 4 && $target - $arrival > 10} {incr round} {
+  set stages 2
+  for {set round 0} {$round < 5 && $target - $arrival > 10} {incr round} {
     set before $arrival
-    set stages [expr {max(1, int(0.8 * ($target - $arrival) / $stage_delay))}]
     insert_chain $block $source $loads BUFx4_ASAP7_75t_L $prefix $added $stages
     incr added $stages
     set loads [list [[$block findInst "${prefix}_[expr {$added - 1}]"] findITerm A]]
@@ -101,7 +118,20 @@ proc balance_to {block source loads prefix target measure} {
     estimate_parasitics -placement
     set arrival [{*}$measure]
     set stage_delay [expr {max(5.0, ($arrival - $before) / $stages)}]
+    while {$added > 0 && $arrival - $target > $stage_delay / 2} {
+      incr added -1
+      remove_first $block $source $prefix $added
+      set arrival [expr {$arrival - $stage_delay}]
+      if {$added > 0} {
+        set loads [list [[$block findInst "${prefix}_[expr {$added - 1}]"] findITerm A]]
+      } else {
+        set loads $original
+      }
+    }
+    set stages [expr {max(1, int(($target - $arrival) / $stage_delay + 0.5))}]
   }
+  estimate_parasitics -placement
+  set arrival [{*}$measure]
   utl::info FLW 962 [format "%s: %d buffers, mean arrival %.1f ps against %.1f ps" $prefix $added $arrival $target]
 }
 

@@ -43,7 +43,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LANE_FAST_LIB)
 
 # FLOORPLAN
 # Zones, channels and spine in um; the lane's outline comes from its LEF.
-export ENGINE_WEST_ZONE = 64
+export ENGINE_WEST_ZONE = 46
 export ENGINE_EAST_ZONE = 30
 export ENGINE_CHANNEL = 8
 export ENGINE_SPINE   = 40
@@ -57,7 +57,7 @@ export ENGINE_EAST_UNITS = u_egress_merger
 export ENGINE_DOCKS = dock.[0-7]..u_lane_dock
 export ENGINE_STRIP = 6
 export ENGINE_DOCK_HEIGHT = 8
-export ENGINE_FENCE_DENSITY = 0.4
+export ENGINE_FENCE_DENSITY = 0.5
 export PRE_FLOORPLAN_TCL = $(ENGINE_FLOW)/scan_swap.tcl
 export FOOTPRINT_TCL = $(ENGINE_FLOW)/floorplan.tcl
 # The channels between lanes hold no cells: a row halo of half a channel cuts their rows away, so
@@ -106,6 +106,10 @@ export SLEW_MARGIN = 20
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
+# The global router counts the reserved M6 tracks over the lanes as blocked, so the bus routes that
+# take them show as overflow there. It stops after ten rounds with that overflow, which the
+# congestion report records, and the detailed router decides on the real tracks.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 10 -allow_congestion -verbose
 
 # FINAL STAGE
 # Sign-off computes the drop from the bumps, so the flow's own drop analysis is left out.

@@ -47,7 +47,7 @@ SRAM is an estimate.
 
 The project needs these tools, all on the machine image: `signoff` (the sign-off command),
 OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), OpenROAD, OpenSTA, Yosys with
-`read_slang`, Verilator 5, Python 3.11 with `pytest` and `cryptography`, and `rumur` (Debian)
+`read_slang`, Verilator 5, Python 3.11 with `pytest` and `cryptography`, Icarus Verilog, and `rumur` (Debian)
 for `make model`. `.ci/run` installs the Python packages when they are missing.
 
 The test command is `make test`. It runs the reference model's tests, the core unit benches,
@@ -62,8 +62,14 @@ signoff/mee_engine.toml --only lock,design,bench,mutants,coverage`. It ends with
 | `make bench` | the eleven engine bench runs in Verilator, without `signoff` |
 | `make latency` | worst ingress and egress latency of every lane |
 | `make model` | both Murphi models (outside CI, about 2.5 minutes) |
-| `make lane-place`, `lane-cts`, `lane-abstract` | the lane flow and its timing views |
-| `make engine-synth`, `engine-place` | the top flow with the lane's views |
+| `make lane-place`, `lane-final`, `lane-abstract` | the lane flow to GDS and its abstract and timing views |
+| `make engine-place`, `engine-cts`, `engine-grt`, `engine-final` | the top flow with the lane's views, to GDS |
+| `make signoff` | both levels from their sources to GDS, `signoff run` on each, and the checks below |
+| `make scan-shift`, `scan-shift-fails` | shifts a pattern through every chain of the routed netlists |
+| `make xcheck`, `xcheck-fails` | four-state reset check in Icarus on the synthesized netlists |
+| `make flat-timing`, `flat-timing-fails` | flat timing of the top with its eight lanes in OpenSTA, both modes, slow and fast |
+| `make figures`, `figures-fails` | SLVT share, lane utilization and aspect, clock insertion and skew |
+| `make engine-bus-plan` | repeaters, routed length by layer and worst slack of each lane bus |
 
 ## Documents
 
