@@ -110,6 +110,9 @@ export MIN_CLK_ROUTING_LAYER = M4
 # take them show as overflow there. It stops after ten rounds with that overflow, which the
 # congestion report records, and the detailed router decides on the real tracks.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 10 -allow_congestion -verbose
+# Detailed routing stops after 20 rounds, so that a top that does not converge ends with its
+# violations listed rather than running on for hours.
+export DETAILED_ROUTE_END_ITERATION = 20
 
 # FINAL STAGE
 # Sign-off computes the drop from the bumps, so the flow's own drop analysis is left out.
