@@ -296,9 +296,11 @@ Top
 
 The first estimate of the die is 444 x 310 um. It is redone from the lane's real size.
 The flow derives die, columns and rows from the lane's LEF, so that lane pins and M6
-tracks stay on the top's grid. With the lane of run 4 the die is 503.658 x 348.030 um,
-with 8.016 um channels, a 40.032 um spine and a west zone of 40 um, because a 30 um zone
-could not legalize the dispatcher (engine run 9).
+tracks stay on the top's grid. With the lane of run 4 the die is 509.652 x 348.030 um,
+with 8.016 um channels, a 40.032 um spine and a west zone of 46 um. A 30 um zone could not
+legalize the dispatcher (engine run 9). A 64 um zone at a fence density of 0.4 spread the
+dispatcher so far that placement ended at -355.7 ps, against -125.7 ps with 46 um at 0.5
+(engine runs 11 and 12). The west zone's fence is 40.0 x 210.6 um, centred on the spine.
 
 ================= ====================== =============================================
 Zone              Extent (um)            Contents

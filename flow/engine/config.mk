@@ -106,13 +106,15 @@ export SLEW_MARGIN = 20
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
-# The global router counts the reserved M6 tracks over the lanes as blocked, so the bus routes that
-# take them show as overflow there. It stops after ten rounds with that overflow, which the
-# congestion report records, and the detailed router decides on the real tracks.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 10 -allow_congestion -verbose
-# Detailed routing stops after 20 rounds, so that a top that does not converge ends with its
+# The global router gives the gcells over the lanes no horizontal capacity at all (its congestion
+# report of run 13), so the reserved M6 tracks there count as blocked and the bus routes over the
+# lanes show as overflow. It stops after five rounds with its overflow, which the congestion report
+# records, and the detailed router decides on the real tracks.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose
+export PRE_GLOBAL_ROUTE_TCL = $(ENGINE_FLOW)/pre_grt.tcl
+# Detailed routing stops after 5 rounds, so that a top that does not converge ends with its
 # violations listed rather than running on for hours.
-export DETAILED_ROUTE_END_ITERATION = 20
+export DETAILED_ROUTE_END_ITERATION = 5
 
 # FINAL STAGE
 # Sign-off computes the drop from the bumps, so the flow's own drop analysis is left out.
