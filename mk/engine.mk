@@ -56,8 +56,11 @@ engine-timing:
 	ENGINE_TIMING_ODB=$(ENGINE_RESULTS)/$(ENGINE_STAGE).odb ENGINE_TIMING_SDC=$(ENGINE_RESULTS)/$(ENGINE_STAGE).sdc \
 	  $(ENGINE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/engine/timing.tcl
 
+# ENGINE_CONGESTION names a global route's congestion report to draw over the picture
+ENGINE_CONGESTION ?=
 engine-image:
 	ENGINE_IMAGE_ODB=$(ENGINE_RESULTS)/$(ENGINE_STAGE).odb ENGINE_IMAGE_PNG=$(ENGINE_BUILD)/$(ENGINE_STAGE).png \
+	  ENGINE_IMAGE_CONGESTION=$(ENGINE_CONGESTION) \
 	  $(ENGINE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/engine/image.tcl
 
 # Lane bus figures of the routed top, for the bus plan

@@ -28,3 +28,9 @@ lane_run4b,mee_lane,routed,24.7,0.0,4.8,0,0,7891,52.0,34918,9.1,lane_run4_routed
 lane_run4b,mee_lane,signoff,24.7,0.0,4.8,0,0,7891,52.0,34918,9.1,lane_run4_routed.rst
 engine_run10,mee_engine,placed,-207.5,-80700.0,,,,,,,,engine_run10_scan_clock.rst
 engine_run10,mee_engine,cts,-199.3,-67600.0,10.0,,,,,,,engine_run10_scan_clock.rst
+engine_run11,mee_engine,placed,-355.7,-271300.0,,,,,,,,engine_run13_global_route.rst
+engine_run11,mee_engine,cts,-310.0,,-108.8,,,,,,,engine_run13_global_route.rst
+engine_run12,mee_engine,placed,-125.7,-56500.0,,,,,,,,engine_run13_global_route.rst
+engine_run12,mee_engine,cts,-192.1,,9.8,,,,,,,engine_run13_global_route.rst
+engine_run13,mee_engine,cts,-115.1,-51900.0,8.4,,,,,,,engine_run13_global_route.rst
+engine_run13,mee_engine,grt,,,,520473,,,,,,engine_run13_global_route.rst

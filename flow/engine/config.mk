@@ -112,6 +112,9 @@ export MIN_CLK_ROUTING_LAYER = M4
 # records, and the detailed router decides on the real tracks.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(ENGINE_FLOW)/pre_grt.tcl
+# Repair on parasitics from a global route with this overflow took a minute a thousand nets and
+# judged wires that the detailed router will move, so it is left to an ECO on the routed top.
+export SKIP_INCREMENTAL_REPAIR = 1
 # Detailed routing stops after 5 rounds, so that a top that does not converge ends with its
 # violations listed rather than running on for hours.
 export DETAILED_ROUTE_END_ITERATION = 5

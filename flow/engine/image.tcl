@@ -61,6 +61,20 @@ foreach region [$block getRegions] {
   }
 }
 
+# Overflow of a global route, from its congestion report, in red
+if {[info exists ::env(ENGINE_IMAGE_CONGESTION)] && $::env(ENGINE_IMAGE_CONGESTION) ne ""} {
+  set report [open $::env(ENGINE_IMAGE_CONGESTION)]
+  set marked 0
+  while {[gets $report line] >= 0} {
+    if {[regexp {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+      fill [expr {$x1 * $micron}] [expr {$y1 * $micron}] [expr {$x2 * $micron}] [expr {$y2 * $micron}] {230 0 0}
+      incr marked
+    }
+  }
+  close $report
+  puts "congestion: $marked overflowing gcells marked"
+}
+
 set raw ""
 foreach row $rows {
   append raw \x00 $row
