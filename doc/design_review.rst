@@ -141,8 +141,12 @@ First review
      - serious
      - The far columns' buses take the reserved M6 tracks over the nearer lanes. Spine
        cells are fed by via stacks. The spine height is confirmed at global route.
-     - The top's global route, with the congestion map and the bus plan (not run yet).
-       The top has been taken to placement only.
+     - Engine run 13's global route ends with an overflow of 520,473 (run record and
+       congestion map in runs/). Most of the listed overflow is over lanes 0 and 4, where
+       the router gives the reserved M6 tracks no capacity and the dispatcher's outputs
+       cross the first column from a west-zone fence 210 um tall. Not closed: run 14 tries a
+       wide, short west zone, and the bus plan's figures (``make engine-bus-plan``) wait for
+       a routed top.
    * - R12
      - At 11 cycles a block the engine carries 102.0 Gb/s with no margin, and one lost
        cycle a page gives 101.97.
@@ -190,9 +194,12 @@ First review
      - A synchronous reset did not reach registers behind a closed clock gate.
      - minor
      - The ``clock_gate`` wrapper ORs the reset into the enable.
-     - Not covered (planned). Verilator has two states, so an unknown register is not
-       seen, and a mutant in which the reset no longer opens lane 3's key clock gate
-       survives. Sign-off gatesim from random and all-ones starts is not run yet.
+     - Partly covered. ``make xcheck`` (in CI) runs both synthesized netlists in Icarus
+       with four states, and every control output of the engine is known from 20 cycles
+       into reset. It sees a register behind a gate only where that register reaches a
+       control output, and the mutant in which the reset no longer opens lane 3's key
+       clock gate still survives the bench. Sign-off gatesim of the lane passes (lane run
+       4); the top's is not run yet.
    * - R18
      - A flush could race a hit between reading an entry and clearing its dirty bit.
      - minor
@@ -205,15 +212,17 @@ First review
      - The kit's 256 x 128 model ORs writes, and its 64 x 256 model is an empty stub.
      - minor
      - Our own behavioral models of both macros.
-     - Every bench run and ``make latency`` use our models. Sign-off gatesim is not run
-       yet.
+     - Every bench run and ``make latency`` use our models, and so does the lane's sign-off
+       gatesim, which passes (lane run 4). The top's gatesim is not run yet.
    * - R20
      - A clock trunk rooted at the west edge put the east zone's port registers about
        150 ps late against 45 ps allowed.
      - minor
      - The trunk is rooted at the middle of the spine, with equal branches.
-     - The sign-off clocks check at the top (not run yet). The top has no clock tree
-       yet.
+     - Not closed. The first pass builds the top's tree with the stock tree builder from
+       the west edge, not with the planned trunk, and balances the free registers and
+       ``axil_clk`` to the gated registers' mean arrival (engine run 13: 783, 758 and 780 ps
+       at the slow corner). The sign-off clocks check at the top is not run yet.
    * - R21
      - Sizing the lane from synthesis alone leaves out scan, hold buffers, taps and
        repair, about 8 to 13 points of utilization.
@@ -230,8 +239,11 @@ First review
        chain, and one ``axil_clk`` chain. No chain crosses clocks or ends on a
        synchronizer's first stage.
      - ``make lane-check`` finds both lane chains holding every scan flop, with SE from
-       ``scan_en``. The top's chains are not in the flow yet, and the scan shift simulation
-       does not exist (planned).
+       ``scan_en``. The top's 17 chains are stitched in the flow (``flow/engine/
+       scan_stitch.tcl``), the reset synchronizers' flops on none. ``make scan-shift``
+       shifts a pattern through both chains of the routed lane (2,217 and 2,403 flops,
+       pass), and fails on a lane netlist with one scan enable tied low. The top's chains
+       wait for a routed top.
    * - R23
      - ``in_kind`` has room for four kinds only, with no code left for flush or for the
        lane's answers.
