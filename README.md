@@ -7,15 +7,16 @@ over its ciphertext and header. The engine (`mee_engine`) holds eight copies of 
 lane partition (`mee_lane`) in two rows along an east-west spine, and carries 102 Gb/s of
 page traffic at 1.1 GHz in ASAP7.
 
-![Placed engine, run 9](runs/engine_run9_placed.png)
+![Clocked engine, run 13](runs/engine_run13_cts.png)
 
-The placed engine of run 9 (503.658 x 348.030 um): lanes in grey, the west zone (ingress,
-dispatcher, counter-table port, AXI4-Lite) in blue, the lane docks in orange and the egress
-merger in green.
+The engine of run 13 after its clock tree (509.652 x 348.030 um): lanes in grey, the west zone
+(ingress, dispatcher, counter-table port, AXI4-Lite) in blue, the lane docks in orange, the
+egress merger in green, repeaters and the clock tree in black.
 
 ## Targets and results
 
-The lane signs off. The engine is placed at both levels but not yet routed or signed off.
+The lane signs off. The engine has its scan chains and clock tree, and its first global route
+overflows, so the engine is not yet routed, extracted or signed off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -25,23 +26,30 @@ The lane signs off. The engine is placed at both levels but not yet routed or si
 | Lane sign-off, every check | SIGNOFF PASS | SIGNOFF PASS mee_lane: 27 passed (power 27.9 mW, IR drop 0.47%, setup +24.7 ps, hold +4.8 ps) | `signoff run signoff/mee_lane.toml --record`, lane run 4 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 46 of 50 on the engine bench | `signoff run ... --only mutants`, in CI |
 | Line and branch coverage | 90% each | pass, all bench runs together | `signoff run ... --only coverage`, in CI |
+| Control outputs after reset | never unknown | known from 20 cycles into reset, 13 outputs | `make xcheck`, in CI |
 | Lane placed setup slack at SS | no worse than -45 ps | +78.9 ps, TNS 0 | lane run 4 (second pass) |
-| Lane utilization, routed | 52% | 52.0% | lane run 4 |
-| Lane outline, height / width | 1.5 | 102.384 x 153.632 um | lane run 4 |
-| Engine placed setup slack at SS | no worse than -45 ps | -40.7 ps, TNS -58.7 ps | engine run 9 |
-| SLVT share | at most 35% | lane 9.1%, top 13.1% | lane run 4, engine run 9 |
+| Lane utilization, routed | 52% | 52.0% | lane run 4, `make figures` |
+| Lane outline, height / width | 1.5 | 102.384 x 153.632 um (1.501) | lane run 4, `make figures` |
+| Lane scan chains, routed | every chain shifts | 2,217 and 2,403 flops, both pass | `make scan-shift-lane` |
+| Engine placed setup slack at SS | no worse than -45 ps | -125.7 ps, TNS -56.5 ns | engine run 12 |
+| Engine slack after the clock tree | | -115.1 ps setup, +8.4 ps hold | engine run 13 |
+| Engine global route | no overflow | overflow 520,473 | engine run 13 |
+| SLVT share | at most 35% | lane 9.1%, top 9.6% (placed, run 10) | lane run 4, `make figures` |
 | Lane cells, first synthesis | about 27,000 planned | 31,741 at 16-bit digits (36,269 at 32) | lane run 1 |
-| Top cells | about 16,000 planned | 34,540 synthesized, 37,474 placed | engine run 9 |
-| Flat timing, IR drop, DRC and LVS of the engine | the specification's | not run | open |
+| Top cells | about 16,000 planned | 34,540 synthesized (run 9) | engine run 9 |
+| Engine routing, GDS, sign-off, flat timing | the specification's | not reached | open |
 
-The RTL is frozen at the content of commit 0d449b4. A later RTL change needs a reason from a
-report, a review finding or a failing test, and it reruns the bench, the mutants, coverage and
-the latency run.
+The RTL was frozen at the content of commit 0d449b4. Since then one RTL change was made, with
+its reason from engine runs 10 and 11: the dispatcher's queue head became a register of its own
+(commits d2a4eb7 and 97584f3). It keeps the behaviour cycle for cycle, and the bench, the mutants,
+coverage and the latency run were rerun on it. The RTL of commit 97584f3 is the frozen RTL. A
+later RTL change needs a reason from a report, a review finding or a failing test, and reruns the
+same checks.
 
-The figures come from the runs recorded in runs/ (runs/runs.csv and runs/signoff.csv), all on
-the RTL of commit 0d449b4, which is unchanged since. The engine's placed slack is the flow's own
-timing with placement parasitics. The SRAM views are typical only, so every figure through an
-SRAM is an estimate.
+The figures come from the runs recorded in runs/ (runs/runs.csv and runs/signoff.csv). The lane's
+come from the RTL of commit 0d449b4, whose lane files are unchanged since, and the engine's from
+commit 97584f3 on. The engine's slack is the flow's own timing with placement parasitics. The
+SRAM views are typical only, so every figure through an SRAM is an estimate.
 
 ## Using the repository
 
@@ -52,9 +60,12 @@ for `make model`. `.ci/run` installs the Python packages when they are missing.
 
 The test command is `make test`. It runs the reference model's tests, the core unit benches,
 the latency run, the lane flow through placement with its placement gate, the floorplan
-check and its failing case, `signoff run --early` on both levels, and `signoff run
-signoff/mee_engine.toml --only lock,design,bench,mutants,coverage`. It ends with a line
-`test: N passed, N failed`.
+check and its failing case, `signoff run --early` on both levels, the four-state reset check
+and its failing case, and `signoff run signoff/mee_engine.toml --only
+lock,design,bench,mutants,coverage`. It ends with a line `test: N passed, N failed`. The own
+checks that need routed netlists (scan shift, flat timing, figures) run in `make signoff`, not
+in CI. `signoff` itself is the sign-off: only SIGNOFF PASS signs a level off, and the own checks
+only add what it does not judge.
 
 | Target | What it does |
 |---|---|
@@ -85,26 +96,35 @@ signoff/mee_engine.toml --only lock,design,bench,mutants,coverage`. It ends with
 
 Closed:
 
-- RTL of every unit at full size, the testbench (eleven runs), the latency run, the reference
-  model and both Murphi models, all passing.
-- The lane: synthesized at 16-bit GHASH digits (the nearer to 27,000 cells), placed, routed
-  and signed off (SIGNOFF PASS, 27 checks), with its abstract and timing views built by
-  `make lane-abstract`.
-- The engine placed with its eight lanes within 5% of the period (run 9).
+- RTL of every unit at full size, the testbench (eleven runs, built with assertions), the
+  latency run, the reference model and both Murphi models, all passing. Coverage runs in CI.
+- The lane: synthesized at 16-bit GHASH digits, placed, routed and signed off (SIGNOFF PASS,
+  27 checks), with its abstract and timing views built by `make lane-abstract`, one session a
+  corner, from the constraints without a driving cell. Its abstract now leaves each pin's own
+  wire out of the obstructions, which had left the top's router no access to the pins.
+- The engine through its clock tree: 17 scan chains stitched as the specification gives them,
+  the tree balanced at the slow corner (run 13), hold met in the flow.
+- Own checks written, each with a failing case: scan shift simulation, four-state reset check,
+  flat timing, design figures, and `make signoff` to run them after both levels' sign-off.
 
 Open:
 
-- The engine's clock tree, scan stitching, routing, GDS and sign-off. A trial global route of
-  run 9 overflowed in the west zone, where the dispatcher's fence is full.
-- Flat timing across both levels, the engine's IR drop, the scan shift simulation and the
-  four-state reset simulation have not been run.
-- Engine run 9 read the lane's views from the first routing pass of lane run 4. They differ from
-  the final views by a few picoseconds (clock-to-output and pin capacitance); the next engine run
-  reads the final ones.
-- RTL paths found at the top: the dispatcher's lane-bus selects drive 128 to 256 bits each,
-  `engine_id` is not registered before the counter-table address sum, and the east zone takes
-  the core reset without a local stage.
+- The engine's routing. Its first global route (run 13) overflows by 520,473, most of it over
+  the first lane column, where the router counts the reserved M6 tracks as blocked and the
+  dispatcher's outputs cross from a west-zone fence 210 um tall. Run 14 tries a wide, short
+  west zone. Detailed routing, GDS, extraction, the engine's sign-off run (both modes), flat
+  timing, the top's scan shift simulation, IR drop and the bus plan's figures wait for it, so
+  `make signoff` does not pass yet and its run time is not recorded.
+- Engine setup: -115.1 ps after the tree (run 13), on paths from the ingress beat registers
+  through the dispatcher's arbiters into the queue head, and on broadcast selects across the
+  west zone. The tree's mean insertion is about 780 ps at the slow corner.
+- The top's clock tree is the stock tree builder's, not the planned trunk from mid-spine (R20).
+- RTL paths found at the top and not changed: `engine_id` is not registered before the
+  counter-table address sum, and the east zone takes the core reset without a local stage.
+- The lane's hold margin is +4.8 ps alone, and flat timing may find it 4 to 6 ps worse.
 - Four mutants survive because no port shows them (doc/verification.rst).
 - The busy-lane run passes at exactly its bound (80.0% of the small records' rate alone).
 - The counter-table tag cannot tell a stale response for the same page from a fresh one, so
   the table must reset with the core (doc/interface.rst, Counter table).
+- Icarus rejects three enum conditionals in `rtl/counter_unit.sv`, so the four-state check runs
+  on the synthesized netlists, not on the RTL.
