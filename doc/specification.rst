@@ -296,11 +296,14 @@ Top
 
 The first estimate of the die is 444 x 310 um. It is redone from the lane's real size.
 The flow derives die, columns and rows from the lane's LEF, so that lane pins and M6
-tracks stay on the top's grid. With the lane of run 4 the die is 509.652 x 348.030 um,
-with 8.016 um channels, a 40.032 um spine and a west zone of 46 um. A 30 um zone could not
-legalize the dispatcher (engine run 9). A 64 um zone at a fence density of 0.4 spread the
-dispatcher so far that placement ended at -355.7 ps, against -125.7 ps with 46 um at 0.5
-(engine runs 11 and 12). The west zone's fence is 40.0 x 210.6 um, centred on the spine.
+tracks stay on the top's grid. With the lane of run 4 the die is 563.652 x 348.030 um,
+with 8.016 um channels, a 40.032 um spine and a west zone of 100 um. The west zone's fence
+is 94.0 x 89.4 um at a density of 0.5, centred on the spine, so the lane buses fan into the
+spine from at most 25 um above or below it, and the dispatcher's broadcasts stay short.
+Narrower zones failed both ways: 30 um could not legalize the dispatcher (engine run 9), 64 um
+at 0.4 placed at -355.7 ps, and 46 um at 0.5 (a fence 210.6 um tall) placed at -125.7 ps and
+overflowed its global route by 520,473 over the first lane column (engine runs 11 to 13).
+The fence of 94.0 x 89.4 um placed at -2.9 ps (engine run 14).
 
 ================= ====================== =============================================
 Zone              Extent (um)            Contents
