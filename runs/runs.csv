@@ -34,3 +34,6 @@ engine_run12,mee_engine,placed,-125.7,-56500.0,,,,,,,,engine_run13_global_route.
 engine_run12,mee_engine,cts,-192.1,,9.8,,,,,,,engine_run13_global_route.rst
 engine_run13,mee_engine,cts,-115.1,-51900.0,8.4,,,,,,,engine_run13_global_route.rst
 engine_run13,mee_engine,grt,,,,520473,,,,,,engine_run13_global_route.rst
+engine_run14,mee_engine,placed,-2.9,-9.9,,,,,,,,engine_run14_square_zone.rst
+engine_run14,mee_engine,cts,-0.1,,-18.0,,,,,,,engine_run14_square_zone.rst
+engine_run14,mee_engine,grt,,,,110820,,,,,,engine_run14_square_zone.rst

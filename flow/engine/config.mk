@@ -108,11 +108,9 @@ export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
 # The global router gives the gcells over the lanes no horizontal capacity at all (its congestion
 # report of run 13), so the reserved M6 tracks there count as blocked and the bus routes over the
-# lanes show as overflow. After five rounds the stage keeps the routed database with its overflow,
-# which the congestion report records, and the detailed router decides on the real tracks. An
-# overflow stops the flow's later incremental routes, so the stage ends there.
+# lanes show as overflow. The stage stops after five rounds and keeps its routes with their
+# overflow (flow/engine/pre_grt.tcl).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -verbose
-export GENERATE_ARTIFACTS_ON_FAILURE = 1
 export PRE_GLOBAL_ROUTE_TCL = $(ENGINE_FLOW)/pre_grt.tcl
 # Repair on parasitics from a global route with this overflow took a minute a thousand nets and
 # judged wires that the detailed router will move, so it is left to an ECO on the routed top.
