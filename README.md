@@ -7,9 +7,9 @@ over its ciphertext and header. The engine (`mee_engine`) holds eight copies of 
 lane partition (`mee_lane`) in two rows along an east-west spine, and carries 102 Gb/s of
 page traffic at 1.1 GHz in ASAP7.
 
-![Clocked engine, run 13](runs/engine_run13_cts.png)
+![Clocked engine, run 14](runs/engine_run14_cts.png)
 
-The engine of run 13 after its clock tree (509.652 x 348.030 um): lanes in grey, the west zone
+The engine of run 14 after its clock tree (563.652 x 348.030 um): lanes in grey, the west zone
 (ingress, dispatcher, counter-table port, AXI4-Lite) in blue, the lane docks in orange, the
 egress merger in green, repeaters and the clock tree in black.
 
@@ -31,9 +31,9 @@ overflows, so the engine is not yet routed, extracted or signed off.
 | Lane utilization, routed | 52% | 52.0% | lane run 4, `make figures` |
 | Lane outline, height / width | 1.5 | 102.384 x 153.632 um (1.501) | lane run 4, `make figures` |
 | Lane scan chains, routed | every chain shifts | 2,217 and 2,403 flops, both pass | `make scan-shift-lane` |
-| Engine placed setup slack at SS | no worse than -45 ps | -125.7 ps, TNS -56.5 ns | engine run 12 |
-| Engine slack after the clock tree | | -115.1 ps setup, +8.4 ps hold | engine run 13 |
-| Engine global route | no overflow | overflow 520,473 | engine run 13 |
+| Engine placed setup slack at SS | no worse than -45 ps | -2.9 ps, TNS -9.9 ps | engine run 14 |
+| Engine slack after the clock tree | | -0.1 ps setup, -18.0 ps hold (flow, placement parasitics) | engine run 14 |
+| Engine global route | no overflow | overflow 110,820 | engine run 14 |
 | SLVT share | at most 35% | lane 9.1%, top 9.6% (placed, run 10) | lane run 4, `make figures` |
 | Lane cells, first synthesis | about 27,000 planned | 31,741 at 16-bit digits (36,269 at 32) | lane run 1 |
 | Top cells | about 16,000 planned | 34,540 synthesized (run 9) | engine run 9 |
@@ -103,21 +103,21 @@ Closed:
   corner, from the constraints without a driving cell. Its abstract now leaves each pin's own
   wire out of the obstructions, which had left the top's router no access to the pins.
 - The engine through its clock tree: 17 scan chains stitched as the specification gives them,
-  the tree balanced at the slow corner (run 13), hold met in the flow.
+  the tree balanced at the slow corner, setup met within 0.1 ps after the tree (run 14).
 - Own checks written, each with a failing case: scan shift simulation, four-state reset check,
   flat timing, design figures, and `make signoff` to run them after both levels' sign-off.
 
 Open:
 
-- The engine's routing. Its first global route (run 13) overflows by 520,473, most of it over
-  the first lane column, where the router counts the reserved M6 tracks as blocked and the
-  dispatcher's outputs cross from a west-zone fence 210 um tall. Run 14 tries a wide, short
-  west zone. Detailed routing, GDS, extraction, the engine's sign-off run (both modes), flat
-  timing, the top's scan shift simulation, IR drop and the bus plan's figures wait for it, so
+- The engine's routing. Its global route overflows by 110,820 (run 14; 520,473 with a west-zone
+  fence 210 um tall in run 13). 84% of the listed overflow lies over the first two lane columns
+  in the rows of reserved M6 tracks, which the global router counts as blocked, and 14% in the
+  spine. Detailed routing, GDS, extraction, the engine's sign-off run (both modes), flat timing,
+  the top's scan shift simulation, IR drop and the bus plan's figures wait for a routed top, so
   `make signoff` does not pass yet and its run time is not recorded.
-- Engine setup: -115.1 ps after the tree (run 13), on paths from the ingress beat registers
-  through the dispatcher's arbiters into the queue head, and on broadcast selects across the
-  west zone. The tree's mean insertion is about 780 ps at the slow corner.
+- Engine hold after the tree: -18.0 ps on a few shift paths (run 14). The tree's mean insertion
+  is about 800 ps at the slow corner, because the tree builder delays every gated branch to the
+  lanes' insertion delay.
 - The top's clock tree is the stock tree builder's, not the planned trunk from mid-spine (R20).
 - RTL paths found at the top and not changed: `engine_id` is not registered before the
   counter-table address sum, and the east zone takes the core reset without a local stage.
