@@ -12,13 +12,17 @@ foreach net [[ord::get_db_block] getNets] {
 utl::info FLW 980 "non-default rule taken off $cleared nets"
 
 # ROUTES WITH OVERFLOW
-# After its first route the stage routes again incrementally, and an incremental route that ends
-# with overflow stops the flow. Every route of this stage therefore keeps its overflow, which the
-# congestion reports record, and the detailed router decides on the real tracks.
+# The stage keeps its first route with its overflow, which the congestion report records, and the
+# detailed router decides on the real tracks. It repairs nothing afterwards (SKIP_INCREMENTAL_REPAIR),
+# so its incremental routes change nothing, and with overflow they drop every route: they are left out.
 if {[info commands ::global_route_strict] eq ""} {
   rename ::global_route ::global_route_strict
   proc ::global_route {args} {
-    if {"-start_incremental" ni $args && "-allow_congestion" ni $args} {
+    if {"-start_incremental" in $args || "-end_incremental" in $args} {
+      utl::info FLW 981 "incremental global route left out"
+      return
+    }
+    if {"-allow_congestion" ni $args} {
       lappend args -allow_congestion
     }
     return [::global_route_strict {*}$args]
