@@ -254,13 +254,35 @@ acknowledged, and every counter must then be in the table. With the mutant the m
 there (FLUSH_BUSY falls with 23 of 25 dirty counters written), and without it the run passes.
 The full draw on this bench confirms it caught.
 
+Checks on netlists
+------------------
+
+Two checks of our own run on netlists rather than on the RTL. Each was seen to fail on a
+faulty input kept in ``tests/cases``.
+
+* ``make xcheck`` (in CI) runs both synthesized netlists in Icarus with four states, with cell
+  models that Yosys writes from the kit's Liberty at run time. Both resets start at time 0,
+  ``axil_rst_n`` is released after 40 cycles and ``rst_n`` after 300, and 13 control outputs
+  (the valids, readies, credits, ``egr_up`` and the AXI4-Lite responses) are sampled on every
+  ``clk`` edge from 20 cycles into reset to 600 cycles after release. None may be unknown.
+  Data buses qualified by a valid and ``scan_out`` are left out. Icarus rejects three enum
+  conditionals in ``rtl/counter_unit.sv``, so the check runs on the netlists, and the script
+  tries the RTL first on every run. It fails on ``tests/cases/xcheck_unreset_flop.sv``, which
+  holds the ``egr_up`` register unknown after reset.
+* ``make scan-shift`` traces every chain through the routed netlists, from ``scan_out`` back to
+  ``scan_in``, through the lanes' own chains, and shifts a random pattern through each in
+  Verilator with ``scan_en`` at 1. The output must equal the input delayed by the traced length,
+  inverted at each SDFH stage. On the routed lane both chains pass (2,217 and 2,403 flops). It
+  fails on ``tests/cases/scan_lost_enable.sed``, which ties one flop's scan enable low.
+
 Not covered
 -----------
 
 * The 64 B record rate (R13) has no bound, because the specification gives no figure
   for it. The busy-lane run prints it for seven lanes (0.1321 records a cycle, about 53 cycles
   a record on each lane) and uses it only as the reference for R14. The workload run covers R12.
-* Scan shift is not exercised (``scan_en`` is 0).
+* Scan shift is not exercised by the bench (``scan_en`` is 0). ``make scan-shift`` shifts the
+  lane's routed chains; the top's chains wait for a routed top.
 * The counter-cache index is not given at the ports, so evictions are provoked with
   pages that share their low 12 bits. The mixed run fails if no dirty write-back occurs.
 * Three readings of the specification are built into the checks: the trailer of an
