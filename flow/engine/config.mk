@@ -115,6 +115,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(ENGINE_FLOW)/pre_grt.tcl
 # Repair on parasitics from a global route with this overflow took a minute a thousand nets and
 # judged wires that the detailed router will move, so it is left to an ECO on the routed top.
 export SKIP_INCREMENTAL_REPAIR = 1
+# The kit has no antenna diode, and the repair after global route found no violation (run 14) but
+# dropped the routes that the stage's extraction then reads.
+export SKIP_ANTENNA_REPAIR = 1
 # Detailed routing stops after 5 rounds, so that a top that does not converge ends with its
 # violations listed rather than running on for hours.
 export DETAILED_ROUTE_END_ITERATION = 5
