@@ -427,12 +427,15 @@ Clock tree
 
 The first pass builds the top's ``clk`` tree with the stock tree builder from the
 ``clk`` pin at the spine's height on the west edge, not with the planned trunk. The
-builder balances each lane's clock pin against the insertion delay in the lane's timing
-view (202 to 258 ps), so the lanes' registers land near the top's own. Engine run 10
-gave a mean arrival of about 400 ps at every unit of the top, docks and dispatcher
-included, and about 480 ps at the lanes' output registers. The ``axil_clk`` tree is
-short (114 ps), so a chain of buffers at its root (``flow/engine/clock_balance.tcl``)
-delays it to the mean arrival of the key commit unit's ``clk`` flops.
+builder puts the lanes and the clock gates on one macro tree, balances the lanes' clock
+pins against the insertion delay in the lane's timing view (202 to 258 ps), and delays
+the gated branches with them, while the free registers get a tree of their own. After the
+tree, ``flow/engine/clock_balance.tcl`` replaces the free registers' delay chain by one
+that meets the gated registers' mean arrival at the slow corner, and puts a chain at the
+root of the short ``axil_clk`` tree to meet the key commit unit's ``clk`` arrival. In
+engine run 14 the gated registers arrive at 807.7 ps on average, the free ones at 796.5 ps
+and the ``axil_clk`` registers at 788.0 ps (slow corner, placement parasitics). The
+insertion delay is large because every gated branch follows the lanes'.
 
 Sizes and margins
 -----------------
@@ -546,10 +549,12 @@ move beside their ports.
 ======= ============ ================ ============
 Chains  top, ahead   lane chain       top, behind
 ======= ============ ================ ============
-2L      658 or 659   chain 0 (2,217)  45 or 46
-2L+1    138          chain 1 (2,403)  297
+2L      667          chain 0 (2,217)  45 or 46
+2L+1    146 or 147   chain 1 (2,403)  297
 16      358          none             none
 ======= ============ ================ ============
+
+The counts are those of engine run 14.
 
 The flow times the design in a mode of its own, with ``scan_en`` free, so that the shift
 paths get hold repair too. Its constraints leave out the setup of paths from ``scan_en``
