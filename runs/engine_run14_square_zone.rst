@@ -42,3 +42,31 @@ The 16,975 overflowing gcells, in red. 84% of the listed overflow lies over the 
 two columns within about 60 um of the spine, in the rows of reserved M6 tracks that the buses to
 the far columns take, where the router counts no capacity. 14% is in the spine between the first
 two columns. The rest is in the west zone.
+
+Detailed route
+--------------
+
+Global route now keeps its routes with their overflow: the stage's incremental routes, which
+change nothing here and dropped every route under overflow, are left out, and so is the antenna
+repair after it (no diode in the kit, and it found no violation). The detailed router's first
+round on 14 threads took 19 minutes and 21.7 GB and ended with 345,555 violations::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0  14987      0  17871      0  14260      0   5333      0
+    EOL                  0   1151      0    553      0    604      0    146      0   7870      0    583
+    Metal Spacing       91    821      0   2573      0    574      0   1072      0  10993      0    773
+    Short                0  12537    306  26403   2491  17810   3874  30534   6055  12912    876   1475
+    eolKeepOut           0   5874      0  12662      0  17464      0  44847      0  47440      0   3465
+
+    Total wire length = 1341239 um (M2 346546, M3 272817, M4 374872, M5 99569, M6 232021, M7 15411)
+
+At 19 minutes a round, the five rounds allowed would not have ended within this pass, so the
+route was stopped after the first. A single round with its violation report gives their
+positions for the next pass. M6 carries 232 mm of wire and 47,440 end-of-line keep-out
+violations, and M5 another 44,847: the rows of reserved tracks over the lanes and the lanes' pin
+band are where the next pass looks first. M7 is nearly unused (15 mm).
+
+Not run on run 14: detailed routing to the end, the final stage, GDS, extraction, the engine's
+sign-off run, flat timing, the top's scan shift simulation and the bus plan's figures.
+``signoff run signoff/mee_engine.toml --early`` on run 14's placed database gives SIGNOFF PARTIAL
+with lock, placement (taps), sdc, constrained and exceptions passing in both modes.
