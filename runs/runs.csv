@@ -37,4 +37,4 @@ engine_run13,mee_engine,grt,,,,520473,,,,,,engine_run13_global_route.rst
 engine_run14,mee_engine,placed,-2.9,-9.9,,,,,,,,engine_run14_square_zone.rst
 engine_run14,mee_engine,cts,-0.1,,-18.0,,,,,,,engine_run14_square_zone.rst
 engine_run14,mee_engine,grt,,,,110820,,,,,,engine_run14_square_zone.rst
-engine_run14,mee_engine,routed,,,,110820,345555,,,,,engine_run14_square_zone.rst
+engine_run14,mee_engine,droute_round0,,,,110820,345555,,,,,engine_run14_square_zone.rst
