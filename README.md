@@ -15,8 +15,9 @@ egress merger in green, repeaters and the clock tree in black.
 
 ## Targets and results
 
-The lane signs off. The engine has its scan chains and clock tree, and its first global route
-overflows, so the engine is not yet routed, extracted or signed off.
+The lane signs off. The engine has its scan chains and clock tree and meets setup after the tree,
+but its global route overflows and its detailed route does not converge, so the engine is not yet
+routed, extracted or signed off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -34,6 +35,7 @@ overflows, so the engine is not yet routed, extracted or signed off.
 | Engine placed setup slack at SS | no worse than -45 ps | -2.9 ps, TNS -9.9 ps | engine run 14 |
 | Engine slack after the clock tree | | -0.1 ps setup, -18.0 ps hold (flow, placement parasitics) | engine run 14 |
 | Engine global route | no overflow | overflow 110,820 | engine run 14 |
+| Engine detailed route | no violation | 345,555 after its first round (19 min), stopped | engine run 14 |
 | SLVT share | at most 35% | lane 9.1%, top 9.6% (placed, run 10) | lane run 4, `make figures` |
 | Lane cells, first synthesis | about 27,000 planned | 31,741 at 16-bit digits (36,269 at 32) | lane run 1 |
 | Top cells | about 16,000 planned | 34,540 synthesized (run 9) | engine run 9 |
@@ -112,7 +114,8 @@ Open:
 - The engine's routing. Its global route overflows by 110,820 (run 14; 520,473 with a west-zone
   fence 210 um tall in run 13). 84% of the listed overflow lies over the first two lane columns
   in the rows of reserved M6 tracks, which the global router counts as blocked, and 14% in the
-  spine. Detailed routing, GDS, extraction, the engine's sign-off run (both modes), flat timing,
+  spine. The detailed router's first round ends with 345,555 violations, most of them shorts and
+  end-of-line keep-outs on M5 and M6. GDS, extraction, the engine's sign-off run (both modes), flat timing,
   the top's scan shift simulation, IR drop and the bus plan's figures wait for a routed top, so
   `make signoff` does not pass yet and its run time is not recorded.
 - Engine hold after the tree: -18.0 ps on a few shift paths (run 14). The tree's mean insertion
