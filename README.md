@@ -36,7 +36,7 @@ routed, extracted or signed off.
 | Engine slack after the clock tree | | -0.1 ps setup, -18.0 ps hold (flow, placement parasitics) | engine run 14 |
 | Engine global route | no overflow | overflow 110,820 | engine run 14 |
 | Engine detailed route | no violation | 345,555 after its first round (19 min), stopped | engine run 14 |
-| SLVT share | at most 35% | lane 9.1%, top 9.6% (placed, run 10) | lane run 4, `make figures` |
+| SLVT share of cells | at most 35% | lane 9.1%, top 7.1% (51,367 cells after the tree), whole 8.8% | lane run 4 (`make figures`), engine run 14 |
 | Lane cells, first synthesis | about 27,000 planned | 31,741 at 16-bit digits (36,269 at 32) | lane run 1 |
 | Top cells | about 16,000 planned | 34,540 synthesized (run 9) | engine run 9 |
 | Engine routing, GDS, sign-off, flat timing | the specification's | not reached | open |
