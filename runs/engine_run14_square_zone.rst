@@ -70,3 +70,26 @@ Not run on run 14: detailed routing to the end, the final stage, GDS, extraction
 sign-off run, flat timing, the top's scan shift simulation and the bus plan's figures.
 ``signoff run signoff/mee_engine.toml --early`` on run 14's placed database gives SIGNOFF PARTIAL
 with lock, placement (taps), sdc, constrained and exceptions passing in both modes.
+
+Trial: the lane's own M6 shapes as its only M6 obstructions
+-----------------------------------------------------------
+
+The abstract blocks every M6 track of the lane that is not reserved, 1,242 strips, although the
+lane routes only 1.6 mm of its own wire on M6. As a trial outside the flow, the abstract was
+written again from the routed lane without those strips, so that its M6 obstructions are the
+lane's real M6 shapes (358 rectangles), and run 14's clocked placement was routed globally with
+it through its DEF (same layer adjustment, five rounds)::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1912276        575607           30.10%             5 /  0 / 3062
+    M3             2357779        407665           17.29%             0 /  7 / 31
+    M4             1879863        591686           31.47%             6 /  0 / 2741
+    M5             1772100        206826           11.67%             0 /  5 / 213
+    M6             2152374        494379           22.97%             6 /  0 / 14471
+    M7             2651506         48982            1.85%             1 /  5 / 5541
+    Total         12725898       2325145           18.27%            18 / 17 / 26059
+
+The router's M6 resources grow from 1,282,068 to 2,152,374 and its M7 resources from 1,139,274 to
+2,651,506, and the overflow falls from 110,820 to 26,059. With the strips, the router also counts
+most of M7 over the lanes as unusable. The reserved tracks stay free of lane wiring either way.
+The trial was not taken further in this pass: the abstract in the flow still has the strips.
