@@ -34,10 +34,11 @@ write_timing_model -library_name mee_lane_$corner -cell_name mee_lane $views/mee
 report_checks -path_delay max -format end > $views/mee_lane_$corner.checks
 
 # LAYOUT VIEW
-# Written once, from the slow session. The obstructions are the whole lane on M1 to M5 (M5 clear of the
-# pins at the south edge) and each M6 track the lane may use, so the reserved M6 tracks stay open.
+# Written once, from the slow session. The obstructions are the whole lane on M1 to M4 and on M5
+# (clear of the pins at the south edge), and on M6 the lane's own shapes, which keep off the
+# reserved tracks. Strips over every track that the lane may use left the top's global router
+# no M6 capacity over the lanes and little on M7, 110,820 of overflow against 26,059 (engine run 14).
 if {$corner eq "slow"} {
-  source $::env(LANE_FLOW)/tracks.tcl
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
   set dbu [$block getDbUnitsPerMicron]
@@ -49,16 +50,6 @@ if {$corner eq "slow"} {
     odb::dbObstruction_create $block [$tech findLayer $layer] [$die xMin] [$die yMin] [$die xMax] [$die yMax]
   }
   odb::dbObstruction_create $block [$tech findLayer M5] [$die xMin] [expr {round(0.5 * $dbu)}] [$die xMax] [$die yMax]
-  set m6 [$tech findLayer M6]
-  set half_width [expr {[$m6 getWidth] / 2}]
-  set reserved [lane_reserved_tracks]
-  for {set index 0} {$index <= [lane_m6_tracks]} {incr index} {
-    if {$index in $reserved} {
-      continue
-    }
-    set center [expr {round([lane_track_y $index] * $dbu)}]
-    odb::dbObstruction_create $block $m6 [$die xMin] [expr {$center - $half_width}] [$die xMax] [expr {$center + $half_width}]
-  }
   write_abstract_lef -bloat_factor 0 $views/mee_lane.lef
 
   # The abstract keeps the lane's own wires in the pin band as obstructions. Each pin's own wire
