@@ -337,7 +337,9 @@ Reserved M6 tracks and bus routing
 
 Every third M6 track is kept free across each lane by routing blockages, and the
 abstract leaves those tracks open for the top. The lane's own M6 straps lie only between
-reserved tracks. A lane of 135 um has about 2,109 M6 tracks, of which 703 are reserved.
+reserved tracks. The abstract's M6 obstructions are the lane's own M6 shapes, so the top may
+also take the unreserved tracks that the lane leaves empty; strips over every unreserved
+track left the top's global router almost no capacity over the lanes (engine run 14). A lane of 135 um has about 2,109 M6 tracks, of which 703 are reserved.
 
 At the middle of the spine about 1,250 signals cross every x: the input buses to columns
 2 and 3 (4 x 136), the output buses from columns 0 and 1 (4 x 148) and the counter
