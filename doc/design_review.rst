@@ -141,12 +141,13 @@ First review
      - serious
      - The far columns' buses take the reserved M6 tracks over the nearer lanes. Spine
        cells are fed by via stacks. The spine height is confirmed at global route.
-     - Engine run 13's global route ends with an overflow of 520,473 (run record and
-       congestion map in runs/). Most of the listed overflow is over lanes 0 and 4, where
-       the router gives the reserved M6 tracks no capacity and the dispatcher's outputs
-       cross the first column from a west-zone fence 210 um tall. Not closed: run 14 tries a
-       wide, short west zone, and the bus plan's figures (``make engine-bus-plan``) wait for
-       a routed top.
+     - Not closed. Engine run 13's global route overflowed by 520,473 with a west-zone
+       fence 210 um tall, and run 14's by 110,820 with a fence of 94 x 89 um (run records and
+       congestion maps in runs/). Most of run 14's listed overflow lay over the first two
+       lane columns, where strips over every unreserved M6 track in the lane's abstract
+       left the router no capacity. With the lane's own M6 shapes as obstructions a trial
+       gave 26,059, and the flow now uses that abstract. The bus plan's figures
+       (``make engine-bus-plan``) wait for a routed top.
    * - R12
      - At 11 cycles a block the engine carries 102.0 Gb/s with no margin, and one lost
        cycle a page gives 101.97.
