@@ -34,3 +34,24 @@ M6 resources      1,282,068  2,152,374
 M7 resources      1,139,274  2,651,506
 overflow          110,820    25,753
 ================= ========== ==========
+
+Detailed route, first round
+---------------------------
+
+One round of the detailed router, on 14 threads (``DETAILED_ROUTE_END_ITERATION=1`` on the
+command line, for time), took 19 minutes and ended with 30,090 violations, against 345,555 after
+run 14's first round::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    513      0    265      0    292      0     31      0
+    EOL                  0    954      0    455      0    369      0    107      0     40      0      1
+    Metal Spacing       74    613      0    887      0    401      0    258      0   1559      0      1
+    Recheck             22   2524      0   2144      0    839      0    352      0    120      0      2
+    Short                0   2805    139   2573     29    833     64    482     90    521      2      4
+    eolKeepOut           0   5097      0   1438      0   2081      0    588      0    516      0      3
+
+    Total wire length = 1342437 um (M2 318414, M3 244296, M4 357696, M5 118880, M6 276795, M7 26352)
+
+M6 carries 277 mm of wire. Not run on run 15: the further rounds of detailed routing, the final
+stage, GDS, extraction, the engine's sign-off run, flat timing, the top's scan shift simulation
+and the bus plan's figures.

@@ -41,3 +41,4 @@ engine_run14,mee_engine,droute_round0,,,,110820,345555,,,,,engine_run14_square_z
 engine_run15,mee_engine,placed,-2.9,-9.9,,,,,,,,engine_run15_abstract_m6.rst
 engine_run15,mee_engine,cts,-0.1,,-17.9,,,,,,,engine_run15_abstract_m6.rst
 engine_run15,mee_engine,grt,,,,25753,,,,,,engine_run15_abstract_m6.rst
+engine_run15,mee_engine,droute_round0,,,,25753,30090,,,,,engine_run15_abstract_m6.rst

@@ -35,7 +35,7 @@ routed, extracted or signed off.
 | Engine placed setup slack at SS | no worse than -45 ps | -2.9 ps, TNS -9.9 ps | engine run 14 |
 | Engine slack after the clock tree | | -0.1 ps setup, -18.0 ps hold (flow, placement parasitics) | engine run 14 |
 | Engine global route | no overflow | overflow 25,753 (110,820 with the old abstract) | engine run 15 (run 14) |
-| Engine detailed route | no violation | 345,555 after its first round (19 min), stopped | engine run 14 |
+| Engine detailed route | no violation | 30,090 after its first round (345,555 with the old abstract), stopped | engine run 15 (run 14) |
 | SLVT share of cells | at most 35% | lane 9.1%, top 7.1% (51,367 cells after the tree), whole 8.8% | lane run 4 (`make figures`), engine run 14 |
 | Lane cells, first synthesis | about 27,000 planned | 31,741 at 16-bit digits (36,269 at 32) | lane run 1 |
 | Top cells | about 16,000 planned | 34,540 synthesized (run 9) | engine run 9 |
@@ -114,9 +114,9 @@ Open:
 - The engine's routing. Its global route overflows by 25,753 (run 15), most of it over the west
   edge of lanes 0 and 4, where the dispatcher's outputs leave the west-zone fence above and below
   the spine and turn east over the first lane, and 22% in the spine. Run 14, with strips over
-  every unreserved M6 track in the lane's abstract, overflowed by 110,820, and its detailed
-  router's first round ended with 345,555 violations, most of them shorts and end-of-line
-  keep-outs on M5 and M6. GDS, extraction, the engine's sign-off run (both modes), flat timing,
+  every unreserved M6 track in the lane's abstract, overflowed by 110,820. The detailed router's
+  first round ends with 30,090 violations in run 15 (345,555 in run 14), most of them
+  end-of-line keep-outs and shorts on M2 to M4. GDS, extraction, the engine's sign-off run (both modes), flat timing,
   the top's scan shift simulation, IR drop and the bus plan's figures wait for a routed top, so
   `make signoff` does not pass yet and its run time is not recorded.
 - Engine hold after the tree: -18.0 ps on a few shift paths (run 14). The tree's mean insertion
