@@ -296,29 +296,32 @@ Top
 
 The first estimate of the die is 444 x 310 um. It is redone from the lane's real size.
 The flow derives die, columns and rows from the lane's LEF, so that lane pins and M6
-tracks stay on the top's grid. With the lane of run 4 the die is 563.652 x 348.030 um,
-with 8.016 um channels, a 40.032 um spine and a west zone of 100 um. The west zone's fence
-is 94.0 x 89.4 um at a density of 0.5, centred on the spine, so the lane buses fan into the
-spine from at most 25 um above or below it, and the dispatcher's broadcasts stay short.
+tracks stay on the top's grid. With the lane of run 4 the die is 563.652 x 397.980 um,
+with 8.016 um channels, a 90.016 um spine and a west zone of 100 um (engine run 16; runs 14
+and 15 had a 40.032 um spine and a die 348.030 um tall). The west zone's fence is 94.0 x 89.6 um
+at a density of 0.5, centred on the spine and no taller than it, so the lane buses leave it
+straight into the spine, and the dispatcher's broadcasts stay short.
 Narrower zones failed both ways: 30 um could not legalize the dispatcher (engine run 9), 64 um
 at 0.4 placed at -355.7 ps, and 46 um at 0.5 (a fence 210.6 um tall) placed at -125.7 ps and
 overflowed its global route by 520,473 over the first lane column (engine runs 11 to 13).
-The fence of 94.0 x 89.4 um placed at -2.9 ps (engine run 14).
+The fence of 94.0 x 89.4 um placed at -2.9 ps (engine run 14), and -4.5 ps in the taller
+spine (engine run 16).
 
-================= ====================== =============================================
-Zone              Extent (um)            Contents
-================= ====================== =============================================
-West zone         x 0 to 30, full height ``ingress_port``, ``dispatcher``,
-                                         ``counter_table_port``, ``axil_regs``,
-                                         ``key_commit``, reset synchronizers
-South row         y 0 to 135             Four lanes, ``MX``
-Spine             y 135 to 175           Docks, request chain stations, repeaters
-North row         y 175 to 310           Four lanes, ``N``
-East zone         x 414 to 444           ``egress_merger``, ``egr_`` port registers
-================= ====================== =============================================
+================= ============================ =============================================
+Zone              Extent (um, engine run 16)   Contents
+================= ============================ =============================================
+West zone         x 0 to 100.032               ``ingress_port``, ``dispatcher``,
+                                               ``counter_table_port``, ``axil_regs``,
+                                               ``key_commit``, reset synchronizers, in a
+                                               fence of 94.0 x 89.6 um about the spine
+South row         y 0.320 to 153.952           Four lanes, ``MX``
+Spine             y 153.952 to 243.968         Docks, repeaters
+North row         y 243.968 to 397.600         Four lanes, ``N``
+East zone         x 533.616 to 563.652         ``egress_merger``, ``egr_`` port registers
+================= ============================ =============================================
 
-The lane columns start at x = 30, 128, 226 and 324, with plain 8 um channels between
-them that hold no cells. The requirement allows 10 um.
+The lane columns start at x = 100.032, 210.432, 320.832 and 431.232, with plain 8.016 um
+channels between them that hold no cells. The requirement allows 10 um.
 
 The top keeps every track on grid with both orientations of the lane (R10):
 
@@ -328,8 +331,9 @@ The top keeps every track on grid with both orientations of the lane (R10):
 * a south-row lane's top edge (y plus its height) is 0.032 um above a multiple of
   0.064 um, which puts its mirrored M6 tracks on the top's
 
-The estimate above breaks these rules (y = 175 is 0.024 um off, x = 128 and 226 are 0.032
-and 0.016 um off) and is snapped when the top is redone. ``make lane-check`` holds the
+The first estimate broke these rules (y = 175 is 0.024 um off, x = 128 and 226 are 0.032
+and 0.016 um off); the columns and rows above keep them (for instance 243.968 = 3,812 x 0.064
+and 153.952 = 2,405.5 x 0.064). ``make lane-check`` holds the
 placed design to them.
 
 Reserved M6 tracks and bus routing
@@ -348,7 +352,12 @@ request chain (about 120). The 40 um spine has 833 M4 and 625 M6 tracks, of whic
 take the reserved M6 tracks over the nearer lanes, with M7 for the drops to the spine
 (R11). Over a lane of column 1 that is 272 input and 148 output signals on 703 tracks.
 The spine keeps the near buses and the request chain. Its cells are fed by via stacks,
-not by M6 straps. The spine height is confirmed at global route from the congestion map.
+not by M6 straps. The spine height was to be confirmed at global route from the congestion
+map, and it was not: with a 40 um spine the global route overflowed by 25,753 (engine run 15),
+77% of it over the west edge of the first lane column, where the dispatcher's outputs left a
+west-zone fence 89.4 um tall and turned east over the lanes, and 22% in the spine. The spine is
+therefore 90 um, as tall as the west zone's fence, and the global route has no overflow (engine
+run 16). At 90 um the spine has about 1,875 M4 and 1,400 M6 tracks.
 
 Repeaters sit in the spine and the zones. A 400 um hop with repeaters takes about 0.3 ns
 at SS (an estimate), so no bus needs a station in the middle of the spine. A bus on

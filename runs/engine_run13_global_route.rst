@@ -31,7 +31,7 @@ measures on the longest paths and sizes each chain from a measured stage delay::
     register_delay: 8 buffers, mean arrival 783.0 ps against 779.7 ps
     axil_clk_delay: 20 buffers, mean arrival 758.2 ps against 765.3 ps
 
-Its tree repair ended at -115.1 ps with TNS -51.9 ns, and hold repair added 8,696 buffers for
+Its tree repair ended at -115.1 ps with TNS -51.9 ns, and the log's last hold-repair line counted 8,696 buffers (its last pass only) for
 +8.4 ps. The mean insertion delay of about 780 ps at the slow corner is large, because the tree
 builder delays every gated branch to the lanes' insertion delay.
 

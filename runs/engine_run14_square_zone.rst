@@ -16,7 +16,7 @@ west-zone fence (um)          40.0 x 210.6         94.0 x 89.4
 placed WNS, TNS               -125.7 ps, -56.5 ns  -2.9 ps, -9.9 ps
 setup after the tree          -115.1 ps            -0.1 ps
 hold after the tree           +8.4 ps              -18.0 ps
-hold buffers in the tree step 8,696                189
+hold buffers after the tree   not counted          4,547
 global route overflow         520,473              110,820
 ============================= ==================== ====================
 
@@ -24,6 +24,11 @@ The balance put the free registers and ``axil_clk`` within 11 ps and 6 ps of the
 registers' mean arrival at the slow corner (796.5 and 788.0 ps against 807.7 ps). Hold repair
 left a few shift paths unrepaired, worst ``u_counter_table_port/stage_valid/SI`` at -18.0 ps,
 which the routed top's ECO has to take.
+
+An earlier version of this record gave 189 hold buffers for run 14 and 8,696 for run 13, from the
+log's closing RSZ-0032 line. That line counts only the repair's last pass. Counted by instance
+name (``hold*``) in the tree stage's database, run 14 holds 4,547 hold buffers, and run 15 the
+same; run 13's database was not kept, so its total is not known.
 
 The global route still overflows::
 

@@ -42,11 +42,14 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LANE_SLOW_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LANE_FAST_LIB)
 
 # FLOORPLAN
-# Zones, channels and spine in um; the lane's outline comes from its LEF.
+# Zones, channels and spine in um; the lane's outline comes from its LEF. The spine is as tall as
+# the west zone's fence (89.6 um), so that the dispatcher's outputs run straight into it: with a
+# 40 um spine they turned over the west edge of the first lane column, and global route overflowed
+# by 25,753 (engine run 15; none in run 16).
 export ENGINE_WEST_ZONE = 100
 export ENGINE_EAST_ZONE = 30
 export ENGINE_CHANNEL = 8
-export ENGINE_SPINE   = 40
+export ENGINE_SPINE   = 90
 ENGINE_GEOMETRY := $(shell awk -v west_zone=$(ENGINE_WEST_ZONE) -v east_zone=$(ENGINE_EAST_ZONE) -v channel=$(ENGINE_CHANNEL) -v spine=$(ENGINE_SPINE) -f $(ENGINE_FLOW)/die.awk $(LANE_LEF) 2>/dev/null)
 export DIE_AREA  = 0 0 $(word 1,$(ENGINE_GEOMETRY)) $(word 3,$(ENGINE_GEOMETRY))
 export CORE_AREA = 0 0.27 $(word 1,$(ENGINE_GEOMETRY)) $(word 2,$(ENGINE_GEOMETRY))
@@ -112,15 +115,18 @@ export MIN_CLK_ROUTING_LAYER = M4
 # overflow (flow/engine/pre_grt.tcl).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(ENGINE_FLOW)/pre_grt.tcl
-# Repair on parasitics from a global route with this overflow took a minute a thousand nets and
-# judged wires that the detailed router will move, so it is left to an ECO on the routed top.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Repair at global route, with a setup margin for what detailed routing adds and a fanout limit
+# for the repair's buffering (flow/engine/pre_grt.tcl). Until run 15 the route overflowed and
+# repair there was left out.
+export SKIP_INCREMENTAL_REPAIR = 0
+export ENGINE_GRT_SETUP_MARGIN = 20
+export ENGINE_MAX_FANOUT = 24
 # The kit has no antenna diode, and the repair after global route found no violation (run 14) but
 # dropped the routes that the stage's extraction then reads.
 export SKIP_ANTENNA_REPAIR = 1
-# Detailed routing stops after 5 rounds, so that a top that does not converge ends with its
+# Detailed routing stops after 15 rounds, so that a top that does not converge ends with its
 # violations listed rather than running on for hours.
-export DETAILED_ROUTE_END_ITERATION = 5
+export DETAILED_ROUTE_END_ITERATION = 15
 
 # FINAL STAGE
 # Sign-off computes the drop from the bumps, so the flow's own drop analysis is left out.

@@ -12,19 +12,27 @@ foreach net [[ord::get_db_block] getNets] {
 utl::info FLW 980 "non-default rule taken off $cleared nets"
 
 # ROUTES WITH OVERFLOW
-# The stage keeps its first route with its overflow, which the congestion report records, and the
-# detailed router decides on the real tracks. It repairs nothing afterwards (SKIP_INCREMENTAL_REPAIR),
-# so its incremental routes change nothing, and with overflow they drop every route: they are left out.
+# The first route keeps its overflow, if any, which the congestion report records, so that a
+# congested floorplan is judged from its map. Incremental routes after the repair then drop every
+# route (engine run 14), and such a run goes no further; since engine run 16 the first route has
+# no overflow.
 if {[info commands ::global_route_strict] eq ""} {
   rename ::global_route ::global_route_strict
   proc ::global_route {args} {
-    if {"-start_incremental" in $args || "-end_incremental" in $args} {
-      utl::info FLW 981 "incremental global route left out"
-      return
-    }
-    if {"-allow_congestion" ni $args} {
+    if {"-start_incremental" ni $args && "-end_incremental" ni $args && "-allow_congestion" ni $args} {
       lappend args -allow_congestion
     }
     return [::global_route_strict {*}$args]
   }
 }
+
+# REPAIR AT GLOBAL ROUTE
+# The routed top of run 16, repaired only after the tree, was 98 ps short at the slow corner on
+# its extraction (against -31 ps after the tree on placement parasitics): nets of 36 to 172 loads
+# in the dispatcher and the merger, and the lane buses to the far column. The repair here sees
+# the global routes. It keeps a setup margin for what detailed routing adds, buffers every net of
+# more than ENGINE_MAX_FANOUT loads, and leaves buffer removal out, since its slew estimate
+# crashed the repair on the routed top (rsz::Resizer::stitchTrees, signal 11).
+set ::env(SETUP_SLACK_MARGIN) $::env(ENGINE_GRT_SETUP_MARGIN)
+set ::env(SKIP_BUFFER_REMOVAL) 1
+set_max_fanout $::env(ENGINE_MAX_FANOUT) [current_design]
