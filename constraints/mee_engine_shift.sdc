@@ -13,7 +13,16 @@ set_timing_derate -late -net_delay 1.05
 # MODE
 # Shift mode holds the scan enable high, so every scan flop takes its scan input and the
 # clock gates stay open.
-set_case_analysis 1 [get_ports scan_en]
+# The project's flat timing leaves scan_en free (ENGINE_SCAN_EN=free): OpenSTA passes no clock edge
+# through a clock gate whose test enable is held at 1, and with scan_en held it timed no path at
+# 35,226 of the 46,228 register clock pins in shift (engine run 17). Free, and with no path timed
+# from it (it does not change during shift), it times shift and functional paths at the shift
+# clocks together. Sign-off holds scan_en at 1.
+if {[info exists ::env(ENGINE_SCAN_EN)] && $::env(ENGINE_SCAN_EN) eq "free"} {
+  set_false_path -from [get_ports scan_en]
+} else {
+  set_case_analysis 1 [get_ports scan_en]
+}
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }

@@ -141,13 +141,16 @@ First review
      - serious
      - The far columns' buses take the reserved M6 tracks over the nearer lanes. Spine
        cells are fed by via stacks. The spine height is confirmed at global route.
-     - Not closed. Engine run 13's global route overflowed by 520,473 with a west-zone
-       fence 210 um tall, and run 14's by 110,820 with a fence of 94 x 89 um (run records and
-       congestion maps in runs/). Most of run 14's listed overflow lay over the first two
-       lane columns, where strips over every unreserved M6 track in the lane's abstract
-       left the router no capacity. With the lane's own M6 shapes as obstructions a trial
-       gave 26,059, and the flow now uses that abstract. The bus plan's figures
-       (``make engine-bus-plan``) wait for a routed top.
+     - Closed at global route, with a taller spine. Engine run 13's global route overflowed
+       by 520,473 with a west-zone fence 210 um tall, run 14's by 110,820 with a fence of
+       94 x 89 um and strips over every unreserved M6 track in the lane's abstract, and run
+       15's by 25,753 with the lane's own M6 shapes as obstructions, 77% of it where the
+       fence's outputs turned over the first lane column to reach a 40 um spine. With the
+       spine as tall as the fence (90 um) the global route has no overflow and detailed
+       routing ends clean (engine runs 16 and 17; congestion maps and pictures in runs/).
+       The bus plan's figures are in the specification (Bus plan of the routed top,
+       ``make engine-bus-plan`` on run 17); they do not separate M6 over the lanes from M6
+       in the spine.
    * - R12
      - At 11 cycles a block the engine carries 102.0 Gb/s with no margin, and one lost
        cycle a page gives 101.97.
@@ -199,8 +202,8 @@ First review
        with four states, and every control output of the engine is known from 20 cycles
        into reset. It sees a register behind a gate only where that register reaches a
        control output, and the mutant in which the reset no longer opens lane 3's key
-       clock gate still survives the bench. Sign-off gatesim of the lane passes (lane run
-       4); the top's is not run yet.
+       clock gate still survives the bench. Sign-off gatesim passes at both levels (lane
+       run 4; engine run 17, 22 items).
    * - R18
      - A flush could race a hit between reading an entry and clearing its dirty bit.
      - minor
@@ -213,8 +216,8 @@ First review
      - The kit's 256 x 128 model ORs writes, and its 64 x 256 model is an empty stub.
      - minor
      - Our own behavioral models of both macros.
-     - Every bench run and ``make latency`` use our models, and so does the lane's sign-off
-       gatesim, which passes (lane run 4). The top's gatesim is not run yet.
+     - Every bench run and ``make latency`` use our models, and so do both levels' sign-off
+       gatesim runs, which pass (lane run 4, 22 items on engine run 17).
    * - R20
      - A clock trunk rooted at the west edge put the east zone's port registers about
        150 ps late against 45 ps allowed.
@@ -223,7 +226,9 @@ First review
      - Not closed. The first pass builds the top's tree with the stock tree builder from
        the west edge, not with the planned trunk, and balances the free registers and
        ``axil_clk`` to the gated registers' mean arrival (engine run 13: 783, 758 and 780 ps
-       at the slow corner). The sign-off clocks check at the top is not run yet.
+       at the slow corner). The sign-off clocks check of engine run 17 fails on port skew:
+       54.7 ps at the slow corner against 45.5 ps, 265 of 1,019 port registers over, with
+       the top's clock insertion from 560 to 804 ps (``make figures``).
    * - R21
      - Sizing the lane from synthesis alone leaves out scan, hold buffers, taps and
        repair, about 8 to 13 points of utilization.
@@ -231,8 +236,8 @@ First review
      - The outline is re-derived from the placed lane.
      - ``make lane-check`` holds the placed lane's utilization between 40 and 52%. Lane
        run 2 re-derived the outline from the utilization after global route, and run 3
-       used it. The present outline (102.384 x 153.632 um) has no run record, and the
-       routed lane is not run yet.
+       used it. The present outline (102.384 x 153.632 um) has no run record of its own;
+       routed in lane run 4, the lane's utilization is 52.0% (``make figures``).
    * - R22
      - The plan gave 17 scan ports without saying which flops each chain holds.
      - minor
@@ -243,8 +248,9 @@ First review
        ``scan_en``. The top's 17 chains are stitched in the flow (``flow/engine/
        scan_stitch.tcl``), the reset synchronizers' flops on none. ``make scan-shift``
        shifts a pattern through both chains of the routed lane (2,217 and 2,403 flops,
-       pass), and fails on a lane netlist with one scan enable tied low. The top's chains
-       wait for a routed top.
+       pass), and fails on a lane netlist with one scan enable tied low. On the routed top
+       (engine run 17) all 17 chains pass: 2,846 to 2,930 flops on each ``clk`` chain with
+       its lane's, and 358 on the ``axil_clk`` chain. Sign-off's crossings check passes.
    * - R23
      - ``in_kind`` has room for four kinds only, with no code left for flush or for the
        lane's answers.

@@ -365,6 +365,47 @@ reserved tracks comes down to a spine repeater once a column (about 98 um). For 
 the bus plan records its layers, stations, repeater spacing, feedthroughs and worst stage
 slack.
 
+Bus plan of the routed top
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+From ``make engine-bus-plan`` on engine run 17 (its final database and the flow's extraction,
+slow-corner Liberty). Each input bus (``in_``, 136 pins) runs from the dispatcher's lane-bus
+registers in the west zone to the lane's input port registers; each output bus (``out_`` and
+``trl_``, 137 pins) from the lane's output port registers to its dock in the spine under the
+lane, and on to the merger. No bus has a station between its registers, and none passes
+through a lane (the lane has no feedthrough). Repeaters are buffers and inverters on the way,
+counted per pin; spacing is the routed length per pin over the repeaters plus one. Slack is the
+worst setup path through the lane's pins of that bus, at the slow corner.
+
+==== ===== ========== ========= ======== ============================== ========
+Lane Bus   Length per Repeaters Spacing  Routed length (mm)             Slack
+           pin (um)   per pin   (um)     M2 / M3 / M4 / M5 / M6 / M7    (ps)
+==== ===== ========== ========= ======== ============================== ========
+0    in    76         1.0       38       1.9 / 1.1 / 5.2 / 0.8 / 1.5 / 0 409.8
+0    out   29         2.1       9        1.6 / 0.8 / 1.1 / 0.2 / 0.3 / 0 284.5
+1    in    204        1.1       97       3.0 / 1.5 / 9.8 / 2.7 / 10.6 / 0.1 320.1
+1    out   18         0.1       16       0.7 / 0.4 / 0.7 / 0.6 / 0.1 / 0 363.7
+2    in    331        2.2       104      9.6 / 3.1 / 16.3 / 3.0 / 13.0 / 0 218.4
+2    out   15         0.0       15       0.3 / 0.2 / 0.8 / 0.7 / 0.0 / 0 477.9
+3    in    444        3.2       106      18.6 / 4.7 / 20.9 / 2.0 / 14.2 / 0 20.0
+3    out   25         0.0       25       0.5 / 0.3 / 1.6 / 0.5 / 0.4 / 0 481.4
+4    in    88         1.0       44       1.1 / 1.2 / 5.7 / 2.3 / 1.6 / 0.1 351.5
+4    out   19         0.2       16       0.8 / 0.7 / 0.5 / 0.4 / 0.3 / 0 268.5
+5    in    214        1.1       102      2.4 / 1.2 / 8.9 / 3.9 / 12.7 / 0.1 249.4
+5    out   21         3.8       4        0.9 / 0.9 / 0.9 / 0.2 / 0.1 / 0 394.2
+6    in    329        2.2       103      9.5 / 2.6 / 20.1 / 3.3 / 9.1 / 0.1 142.1
+6    out   16         0.1       14       0.3 / 0.3 / 0.8 / 0.7 / 0.1 / 0 480.7
+7    in    438        3.4       99       18.4 / 4.0 / 23.0 / 2.2 / 11.9 / 0 40.5
+7    out   28         0.1       26       0.8 / 0.5 / 1.4 / 0.5 / 0.7 / 0 487.3
+==== ===== ========== ========= ======== ============================== ========
+
+The input buses to columns 1 to 3 take M6 for 20 to 44% of their length and repeat about every
+100 um, close to the planned once a column; the script does not tell M6 over a lane from M6 in
+the spine, so the use of the reserved tracks is not measured. The output buses are short, since
+the docks sit under the lanes' output pins. The tightest stages are the input buses to the
+far column, 20.0 ps (lane 3) and 40.5 ps (lane 7); at sign-off (engine run 17) no failing setup
+path goes through a lane pin.
+
 Top pins
 ~~~~~~~~
 

@@ -282,7 +282,8 @@ Not covered
   for it. The busy-lane run prints it for seven lanes (0.1321 records a cycle, about 53 cycles
   a record on each lane) and uses it only as the reference for R14. The workload run covers R12.
 * Scan shift is not exercised by the bench (``scan_en`` is 0). ``make scan-shift`` shifts the
-  lane's routed chains; the top's chains wait for a routed top.
+  lane's routed chains and the routed top's 17 chains through the lanes (engine run 17, all
+  pass).
 * The counter-cache index is not given at the ports, so evictions are provoked with
   pages that share their low 12 bits. The mixed run fails if no dirty write-back occurs.
 * Three readings of the specification are built into the checks: the trailer of an

@@ -44,7 +44,7 @@ flat-timing: $(FLAT_TOP_INPUTS)
 	  start=$$(date +%s); pids=""; \
 	  for mode in $(FLAT_MODES); do \
 	    mkdir -p $(FLAT_OUT)/$${corner}_$$mode; rm -f $(FLAT_OUT)/$${corner}_$$mode/summary.txt; \
-	    FLAT_CORNER=$$corner FLAT_MODE=$$mode ENGINE_MODE=$$mode FLAT_SDC=$(CURDIR)/constraints/mee_engine_$$mode.sdc \
+	    FLAT_CORNER=$$corner FLAT_MODE=$$mode ENGINE_MODE=$$mode ENGINE_SCAN_EN=free FLAT_SDC=$(CURDIR)/constraints/mee_engine_$$mode.sdc \
 	      FLAT_REPORTS=$(FLAT_OUT)/$${corner}_$$mode $(FLAT_STA) > $(FLAT_OUT)/$${corner}_$$mode/sta.log 2>&1 & \
 	    pids="$$pids $$!"; \
 	    if [ $$(echo $$pids | wc -w) -ge $(FLAT_JOBS) ]; then \

@@ -42,3 +42,10 @@ engine_run15,mee_engine,placed,-2.9,-9.9,,,,,,,,engine_run15_abstract_m6.rst
 engine_run15,mee_engine,cts,-0.1,,-17.9,,,,,,,engine_run15_abstract_m6.rst
 engine_run15,mee_engine,grt,,,,25753,,,,,,engine_run15_abstract_m6.rst
 engine_run15,mee_engine,droute_round0,,,,25753,30090,,,,,engine_run15_abstract_m6.rst
+engine_run16,mee_engine,placed,-4.5,-48.2,,,,,,,,engine_run16_tall_spine.rst
+engine_run16,mee_engine,cts,-31.0,-946.7,9.8,,,,,,,engine_run16_tall_spine.rst
+engine_run16,mee_engine,grt,,,,0,,,,,,engine_run16_tall_spine.rst
+engine_run16,mee_engine,routed_rcx,-98.3,-15803.0,-27.9,0,1,,,,,engine_run16_tall_spine.rst
+engine_run17,mee_engine,grt_repaired,-68.6,-2690.5,10.0,0,,,,,,engine_run17_routed.rst
+engine_run17,mee_engine,routed,,,,0,0,7444,59.6,49917,7.8,engine_run17_routed.rst
+engine_run17,mee_engine,signoff,-15.4,-308.7,-6.5,0,0,7444,59.6,49917,7.8,engine_run17_routed.rst

@@ -36,7 +36,7 @@ proc layer_lengths {net} {
         continue
       }
       set layer [[$shape getTechLayer] getName]
-      dict incr lengths $layer 0
+      if {![dict exists $lengths $layer]} { dict set lengths $layer 0.0 }
       dict set lengths $layer [expr {[dict get $lengths $layer] + max([$shape getDX], [$shape getDY]) / 1000.0}]
     }
   }
@@ -105,7 +105,7 @@ foreach lane {0 1 2 3 4 5 6 7} {
       incr nets [llength $path]
       foreach net $path {
         dict for {layer length} [layer_lengths $net] {
-          dict incr totals $layer 0
+          if {![dict exists $totals $layer]} { dict set totals $layer 0.0 }
           dict set totals $layer [expr {[dict get $totals $layer] + $length}]
         }
       }

@@ -359,15 +359,25 @@ foreach clock [all_clocks] {
     continue
   }
   set latency {}
+  set edgeless 0
   foreach pin [all_registers -clock_pins -clock $clock] {
     set where [expr {[scope [get_full_name $pin]] eq "top" ? "top" : "lanes"}]
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
+    # A pin that no rising edge reaches in this mode has an infinite arrival. OpenSTA passes no
+    # edge through a clock gate whose test enable is held at 1, as scan_en holds it in shift.
+    if {[catch {expr {($early + $late) / 2 + 0.0}} middle] || abs($early) > 1e20 || abs($late) > 1e20} {
+      incr edgeless
+      continue
+    }
     if {![dict exists $latency $where]} {
       dict set latency $where [list 0 $early $late 0.0]
     }
     lassign [dict get $latency $where] count low high sum
     dict set latency $where [list [incr count] [expr {min($low, $early)}] [expr {max($high, $late)}] [expr {$sum + ($early + $late) / 2}]]
+  }
+  if {$edgeless} {
+    note "clock $name: $edgeless register clock pins get no rising edge in this mode, so OpenSTA times no path at them here"
   }
   if {[dict size $latency] == 0} {
     fail clocks "clock $name reaches no register"

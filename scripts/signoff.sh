@@ -29,11 +29,16 @@ step() {
   fi
 }
 
-# Passes on SIGNOFF PASS, or on SIGNOFF OPEN while every miss is listed in signoff/pending.
+# Passes on SIGNOFF PASS only: SIGNOFF OPEN, with every miss listed in signoff/pending, still fails here.
 verdict() {
-  signoff run "$@" ${SIGNOFF_RECORD:+--record}
-  local status=$?
-  [ "$status" -eq 0 ]
+  local out
+  out=$(mktemp)
+  signoff run "$@" ${SIGNOFF_RECORD:+--record} | tee "$out"
+  local status=${PIPESTATUS[0]}
+  local last
+  last=$(tail -n 1 "$out")
+  rm -f "$out"
+  [ "$status" -eq 0 ] && [[ "$last" == "SIGNOFF PASS"* ]]
 }
 
 # LANE
@@ -44,6 +49,7 @@ step lane-signoff verdict signoff/mee_lane.toml
 # ENGINE
 step engine-final make --no-print-directory engine-final
 step engine-signoff verdict signoff/mee_engine.toml
+step engine-bus-plan make --no-print-directory engine-bus-plan
 
 # OWN CHECKS
 step scan-shift make --no-print-directory scan-shift

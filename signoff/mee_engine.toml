@@ -1,6 +1,9 @@
 include = "signoff/mee_engine.limits.toml"
 design = "designs/mee_engine.json"
 patience = 4
+# axil_clk is the DPU's divide-by-two of the core clock, its rising edges aligned with clk's at the
+# engine's boundary (specification, Clocking): one synchronous pair, timed together.
+related_clocks = [["axil_clk", "clk"]]
 
 # The lane's views come from its own flow (make lane-abstract). Another folder can be given
 # with -D lane_views=...
@@ -40,3 +43,13 @@ reason = "the flow swaps the top's flops for their scan twins and stitches the 1
 synth = "build/engine/results/asap7/mee_engine/base/1_2_yosys.v"
 odb = "build/engine/results/asap7/mee_engine/base/6_final.odb"
 gds = "build/engine/results/asap7/mee_engine/base/6_final.gds"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp"]
+reason = "the slave answers OKAY (00) or SLVERR (10) to writes and OKAY to every read (interface, AXI4-Lite)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_wstrb"]
+reason = "registers are 32-bit words, so the two low address bits are not decoded, and write strobes are ignored (interface, AXI4-Lite)"

@@ -129,6 +129,8 @@ export SKIP_ANTENNA_REPAIR = 1
 export DETAILED_ROUTE_END_ITERATION = 15
 
 # FINAL STAGE
+# Buffers left without a driven input come out of the routed top before its final database and GDS.
+export PRE_FINAL_REPORT_TCL = $(ENGINE_FLOW)/pre_final.tcl
 # Sign-off computes the drop from the bumps, so the flow's own drop analysis is left out.
 export PWR_NETS_VOLTAGES =
 export GND_NETS_VOLTAGES =

@@ -290,3 +290,9 @@ set last [thread $block [port_net $block "scan_in\[16\]"] $order]
 input_buffer $block "scan_in\[16\]"
 drive_port $block "scan_out\[16\]" $last [[lindex $order end] getLocation]
 utl::info FLW 933 "scan chain 16: [llength $order] flops"
+
+# The repeater strings that global placement put between the lanes' scan outputs and the scan-out
+# ports now have no driver (flow/engine/sweep.tcl).
+source $::env(ENGINE_FLOW)/sweep.tcl
+set removed [engine_sweep_undriven_buffers $block]
+utl::info FLW 939 "[llength $removed] buffers without a driven input taken out"

@@ -7,39 +7,43 @@ over its ciphertext and header. The engine (`mee_engine`) holds eight copies of 
 lane partition (`mee_lane`) in two rows along an east-west spine, and carries 102 Gb/s of
 page traffic at 1.1 GHz in ASAP7.
 
-![Clocked engine, run 14](runs/engine_run14_cts.png)
+![Routed engine, run 17](runs/engine_run17_routed.png)
 
-The engine of run 14 after its clock tree (563.652 x 348.030 um): lanes in grey, the west zone
-(ingress, dispatcher, counter-table port, AXI4-Lite) in blue, the lane docks in orange, the
-egress merger in green, repeaters and the clock tree in black.
+The routed engine of run 17 (563.652 x 397.980 um): lanes in grey, the west zone (ingress,
+dispatcher, counter-table port, AXI4-Lite) in blue, the lane docks in orange, the egress merger
+in green, repeaters and the clock tree in black.
 
 ## Targets and results
 
-The lane signs off. The engine has its scan chains and clock tree and meets setup after the tree,
-but its global route overflows and its detailed route does not converge, so the engine is not yet
-routed, extracted or signed off.
+The lane signs off. The engine is routed to GDS with no global-route overflow and no
+detailed-route violation, and its sign-off run has run whole in both modes: SIGNOFF FAIL, with
+23 checks passed and six failed (equiv, rtl, ir, slack, clocks, electrical). Every miss stands
+in `signoff/pending` with its figure, so the next run reads SIGNOFF OPEN; nothing at the top is
+signed off yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, 4 KiB pages on counter hits | at least 102 Gb/s | 112.09 Gb/s | bench `+test=workload` in `signoff run signoff/mee_engine.toml --only lock,design,bench` |
+| Throughput, 4 KiB pages on counter hits | at least 102 Gb/s | 112.09 Gb/s | bench `+test=workload` in `signoff run signoff/mee_engine.toml`, engine run 17 |
 | Ingress latency, every lane | at most 5 cycles | 5 (4 without a beat ahead) | `make latency` |
 | Egress latency, every lane | at most 5 cycles | 3 | `make latency` |
-| Lane sign-off, every check | SIGNOFF PASS | SIGNOFF PASS mee_lane: 27 passed (power 27.9 mW, IR drop 0.47%, setup +24.7 ps, hold +4.8 ps) | `signoff run signoff/mee_lane.toml --record`, lane run 4 |
+| Lane sign-off, every check | SIGNOFF PASS | SIGNOFF PASS mee_lane: 27 passed (power 27.9 mW, setup +24.7 ps, hold +4.8 ps) | `signoff run signoff/mee_lane.toml --record`, lane run 4, rerun with signoff 1.6d on commit dec7780 |
+| Engine sign-off, every check | SIGNOFF PASS | SIGNOFF FAIL: 23 passed, failed equiv, rtl, ir, slack, clocks, electrical (all listed in `signoff/pending`) | `signoff run signoff/mee_engine.toml --record`, engine run 17 |
+| Engine setup / hold at sign-off | at least 0 | -15.4 ps (SS, 43 endpoints, all in the dispatcher) / -6.5 ps (FF, one input) | engine run 17 |
+| Flat timing, both levels, both modes | at least 0 | setup -136.2 ps (SS func, 22 endpoints into lane 3) and -15.4 ps top to top; hold -1.2 ps (SS), -15.8 ps (FF, 82 input-port endpoints); shift setup +2,487.8 ps | `make flat-timing`, engine run 17 with lane run 4 |
+| Engine IR drop, static | at most 1% | 4.28% VDD, 4.12% VSS | engine run 17 |
+| Engine clock port skew | at most 45.5 ps | 54.7 ps at SS (265 of 1,019 port registers over) | engine run 17 |
+| Engine pin slew | at most 0.32 ns | 241 pins over at SS, worst 0.427 ns | engine run 17 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 46 of 50 on the engine bench | `signoff run ... --only mutants`, in CI |
 | Line and branch coverage | 90% each | pass, all bench runs together | `signoff run ... --only coverage`, in CI |
 | Control outputs after reset | never unknown | known from 20 cycles into reset, 13 outputs | `make xcheck`, in CI |
-| Lane placed setup slack at SS | no worse than -45 ps | +78.9 ps, TNS 0 | lane run 4 (second pass) |
 | Lane utilization, routed | 52% | 52.0% | lane run 4, `make figures` |
 | Lane outline, height / width | 1.5 | 102.384 x 153.632 um (1.501) | lane run 4, `make figures` |
-| Lane scan chains, routed | every chain shifts | 2,217 and 2,403 flops, both pass | `make scan-shift-lane` |
-| Engine placed setup slack at SS | no worse than -45 ps | -2.9 ps, TNS -9.9 ps | engine run 14 |
-| Engine slack after the clock tree | | -0.1 ps setup, -18.0 ps hold (flow, placement parasitics) | engine run 14 |
-| Engine global route | no overflow | overflow 25,753 (110,820 with the old abstract) | engine run 15 (run 14) |
-| Engine detailed route | no violation | 30,090 after its first round (345,555 with the old abstract), stopped | engine run 15 (run 14) |
-| SLVT share of cells | at most 35% | lane 9.1%, top 7.1% (51,367 cells after the tree), whole 8.8% | lane run 4 (`make figures`), engine run 14 |
-| Lane cells, first synthesis | about 27,000 planned | 31,741 at 16-bit digits (36,269 at 32) | lane run 1 |
-| Top cells | about 16,000 planned | 34,540 synthesized (run 9) | engine run 9 |
-| Engine routing, GDS, sign-off, flat timing | the specification's | not reached | open |
+| Scan chains, routed | every chain shifts | lane: 2,217 and 2,403 flops; top: 17 of 17 chains (2,846 to 2,930 flops with the lanes', and 358 on `axil_clk`) | `make scan-shift`, lane run 4 and engine run 17 |
+| Engine global route | no overflow | 0 (25,753 in run 15 with a 40 um spine) | engine runs 16 and 17 |
+| Engine detailed route | no violation | 0 after 8 rounds | engine run 17 |
+| SLVT share of cells | at most 35% | lane 9.1%, top 7.8%, whole 8.9% | `make figures`, lane run 4 and engine run 17 |
+| Engine die | about 444 x 310 um planned | 563.652 x 397.980 um, utilization 59.6% with the lanes | engine run 17 |
+| Top cells | about 16,000 planned | 33,748 synthesized, 49,917 routed (4,539 hold buffers) | engine run 17 |
 
 The RTL was frozen at the content of commit 0d449b4. Since then one RTL change was made, with
 its reason from engine runs 10 and 11: the dispatcher's queue head became a register of its own
@@ -49,9 +53,11 @@ later RTL change needs a reason from a report, a review finding or a failing tes
 same checks.
 
 The figures come from the runs recorded in runs/ (runs/runs.csv and runs/signoff.csv). The lane's
-come from the RTL of commit 0d449b4, whose lane files are unchanged since, and the engine's from
-commit 97584f3 on. The engine's slack is the flow's own timing with placement parasitics. The
-SRAM views are typical only, so every figure through an SRAM is an estimate.
+come from the RTL of commit 0d449b4, whose lane files are unchanged since. The engine's come from
+engine run 17: the flow of commit 0b1fa51 through global route, detailed route and the final
+stage with the sweep of `flow/engine/pre_final.tcl`, which the next commit adds (its stitch
+counterpart did not run in run 17, whose placement is run 16's). The SRAM views are typical
+only, so every figure through an SRAM is an estimate.
 
 ## Using the repository
 
@@ -77,7 +83,7 @@ only add what it does not judge.
 | `make model` | both Murphi models (outside CI, about 2.5 minutes) |
 | `make lane-place`, `lane-final`, `lane-abstract` | the lane flow to GDS and its abstract and timing views |
 | `make engine-place`, `engine-cts`, `engine-grt`, `engine-final` | the top flow with the lane's views, to GDS |
-| `make signoff` | both levels from their sources to GDS, `signoff run` on each, and the checks below |
+| `make signoff` | both levels from their sources to GDS, `signoff run` on each, the bus plan and the checks below; it fails unless both levels read SIGNOFF PASS and every check passes. Not run whole yet: its stages add up to about 4 hours (see Status) |
 | `make scan-shift`, `scan-shift-fails` | shifts a pattern through every chain of the routed netlists |
 | `make xcheck`, `xcheck-fails` | four-state reset check in Icarus on the synthesized netlists |
 | `make flat-timing`, `flat-timing-fails` | flat timing of the top with its eight lanes in OpenSTA, both modes, slow and fast |
@@ -101,31 +107,48 @@ Closed:
 - RTL of every unit at full size, the testbench (eleven runs, built with assertions), the
   latency run, the reference model and both Murphi models, all passing. Coverage runs in CI.
 - The lane: synthesized at 16-bit GHASH digits, placed, routed and signed off (SIGNOFF PASS,
-  27 checks), with its abstract and timing views built by `make lane-abstract`, one session a
-  corner, from the constraints without a driving cell. Its abstract now leaves each pin's own
-  wire out of the obstructions, which had left the top's router no access to the pins.
-- The engine through its clock tree: 17 scan chains stitched as the specification gives them,
-  the tree balanced at the slow corner, setup met within 0.1 ps after the tree (run 14).
-- Own checks written, each with a failing case: scan shift simulation, four-state reset check,
-  flat timing, design figures, and `make signoff` to run them after both levels' sign-off.
+  27 checks, rerun with signoff 1.6d), with its abstract and timing views built by
+  `make lane-abstract`, one session a corner, from the constraints without a driving cell.
+- The engine routed to GDS (run 17): 17 scan chains stitched as the specification gives them,
+  the stock tree balanced at the slow corner, a spine as tall as the west zone's fence, so
+  that global route has no overflow (25,753 with the 40 um spine of run 15), repair at global
+  route, and a detailed route that ends with no violation. The sign-off run has run whole in
+  both modes; every miss is in `signoff/pending`.
+- The top's own checks on the routed netlists: scan shift (17 of 17 chains), figures (SLVT,
+  outline, clocks), the bus plan (in the specification), and flat timing of the top with its
+  eight lanes, which runs and fails on the misses below.
 
-Open:
+Open, by class (engine run 17 unless named):
 
-- The engine's routing. Its global route overflows by 25,753 (run 15), most of it over the west
-  edge of lanes 0 and 4, where the dispatcher's outputs leave the west-zone fence above and below
-  the spine and turn east over the first lane, and 22% in the spine. Run 14, with strips over
-  every unreserved M6 track in the lane's abstract, overflowed by 110,820. The detailed router's
-  first round ends with 30,090 violations in run 15 (345,555 in run 14), most of them
-  end-of-line keep-outs and shorts on M2 to M4. GDS, extraction, the engine's sign-off run (both modes), flat timing,
-  the top's scan shift simulation, IR drop and the bus plan's figures wait for a routed top, so
-  `make signoff` does not pass yet and its run time is not recorded.
-- Engine hold after the tree: -18.0 ps on a few shift paths (run 14). The tree's mean insertion
-  is about 800 ps at the slow corner, because the tree builder delays every gated branch to the
-  lanes' insertion delay.
-- The top's clock tree is the stock tree builder's, not the planned trunk from mid-spine (R20).
+- Timing. Sign-off setup -15.4 ps at SS on 43 endpoints of the dispatcher's queue pop, where
+  the gated launch clock arrives about 100 ps after the free capture clock; hold -6.5 ps at FF
+  on the input `ing_data[33]`. Flat timing: setup -136.2 ps at SS on the input buses to lane 3
+  (a weak repeater with a 332 ps slew at the lane pin, which the lane's timing view takes at
+  its table's edge), and hold -15.8 ps at FF on 82 paths from input ports (flat timing counts
+  the port budgets from the mean over the lanes' registers too, the level's sign-off from the
+  top's own). The next step is an ECO on
+  the routed top (repair on its extraction, then a detailed route: an ECO route in the same
+  session started again from every net, run 16).
+- Electrical. 241 pins over the 0.32 ns slew limit at SS (worst 0.427 ns), 7 at TT.
+- Clocks. Port skew 54.7 ps against 45.5 ps at SS; the top's tree is the stock builder's from
+  the west edge (insertion 560 to 804 ps), not the planned trunk from mid-spine (R20).
+- Power. Static IR drop 4.28% (VDD) and 4.12% (VSS) against 1%; the top's grid down to the
+  lanes needs more straps.
+- Logic. `rtl`: 205 registers of the top unmatched by name (packed 2-D arrays and generate
+  blocks), one differs (`lane_reset[6].stage`) and 9 undecided; not traced further, and the
+  equivalence of the final with the synthesized netlist passes its registers. `equiv`: the 16
+  lane scan inputs that the stitch rewires cannot be declared, since `[[inserted]]` takes only
+  the top's ports (a `tool:` row; the scan shift simulation stands in).
+- Flow. `make signoff` has not run whole, so its run time is not measured. Its stages, timed
+  one by one, add up to about 4 hours: the lane flow 47 minutes (lane run 4's logs), the engine
+  flow 88 minutes (run 16's synthesis to tree and run 17's route and final stage, the detailed
+  route 43 minutes on 10 threads), lane sign-off 38 minutes, engine sign-off 36.5 minutes, scan
+  shift 5, flat timing 7, the rest a few minutes. A clean rebuild now sweeps the stitch's
+  floating repeaters right after global placement; that path has not run yet.
 - RTL paths found at the top and not changed: `engine_id` is not registered before the
   counter-table address sum, and the east zone takes the core reset without a local stage.
-- The lane's hold margin is +4.8 ps alone, and flat timing may find it 4 to 6 ps worse.
+- The lane's hold margin is +4.8 ps alone; flat timing finds the worst lane-internal hold at
+  +2.3 ps (FF).
 - Four mutants survive because no port shows them (doc/verification.rst).
 - The busy-lane run passes at exactly its bound (80.0% of the small records' rate alone).
 - The counter-table tag cannot tell a stale response for the same page from a fresh one, so
