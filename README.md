@@ -55,7 +55,7 @@ same checks.
 The figures come from the runs recorded in runs/ (runs/runs.csv and runs/signoff.csv). The lane's
 come from the RTL of commit 0d449b4, whose lane files are unchanged since. The engine's come from
 engine run 17: the flow of commit 0b1fa51 through global route, detailed route and the final
-stage with the sweep of `flow/engine/pre_final.tcl`, which the next commit adds (its stitch
+stage with the sweep of `flow/engine/pre_final.tcl`, which commit 4006ed0 adds (its stitch
 counterpart did not run in run 17, whose placement is run 16's). The SRAM views are typical
 only, so every figure through an SRAM is an estimate.
 
@@ -134,9 +134,12 @@ Open, by class (engine run 17 unless named):
   the west edge (insertion 560 to 804 ps), not the planned trunk from mid-spine (R20).
 - Power. Static IR drop 4.28% (VDD) and 4.12% (VSS) against 1%; the top's grid down to the
   lanes needs more straps.
-- Logic. `rtl`: 205 registers of the top unmatched by name (packed 2-D arrays and generate
-  blocks), one differs (`lane_reset[6].stage`) and 9 undecided; not traced further, and the
-  equivalence of the final with the synthesized netlist passes its registers. `equiv`: the 16
+- Logic. `rtl`: 205 registers of the top unmatched, one differs (`lane_reset[6].stage`) and 9
+  undecided. Synthesis merged the eight lanes' reset pipelines (`lane_reset[*].stage`) into
+  three shared flops, so the per-lane copies that the RTL places toward each lane are lost, and
+  the merger's grant registers go by the top's net names in the RTL; the registers they feed
+  are unmatched with them (not traced one by one). The equivalence of the final with the
+  synthesized netlist passes its registers, and gatesim passes. `equiv`: the 16
   lane scan inputs that the stitch rewires cannot be declared, since `[[inserted]]` takes only
   the top's ports (a `tool:` row; the scan shift simulation stands in).
 - Flow. `make signoff` has not run whole, so its run time is not measured. Its stages, timed
