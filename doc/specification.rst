@@ -487,7 +487,10 @@ that meets the gated registers' mean arrival at the slow corner, and puts a chai
 root of the short ``axil_clk`` tree to meet the key commit unit's ``clk`` arrival. In
 engine run 14 the gated registers arrive at 807.7 ps on average, the free ones at 796.5 ps
 and the ``axil_clk`` registers at 788.0 ps (slow corner, placement parasitics). The
-insertion delay is large because every gated branch follows the lanes'.
+insertion delay is large because every gated branch follows the lanes'. On the routed top of
+engine run 17, with its sign-off extraction, the top's ``clk`` registers arrive between 560.3
+and 803.6 ps at the slow corner and the port registers spread 54.7 ps about their mean, against
+45.5 ps allowed (sign-off's clocks check, ``make figures``); this is what the trunk is for.
 
 Sizes and margins
 -----------------
