@@ -11,7 +11,7 @@ ENGINE_ORFS     = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*' \
 	$(if $(ENGINE_LANE_VIEWS),LANE_VIEWS=$(abspath $(ENGINE_LANE_VIEWS)))
 
-.PHONY: engine-synth engine-floorplan engine-place engine-cts engine-grt engine-route engine-final engine-early engine-timing engine-image engine-clean
+.PHONY: engine-synth engine-floorplan engine-place engine-cts engine-grt engine-route engine-eco engine-final engine-early engine-timing engine-image engine-clean
 
 engine-synth: $(if $(ENGINE_LANE_VIEWS),,lane-abstract)
 	$(ENGINE_ORFS) synth
@@ -31,8 +31,18 @@ engine-grt: engine-cts
 engine-route: engine-grt
 	$(ENGINE_ORFS) route
 
+# Repair on the routed top's extraction and a new route (flow/engine/eco.tcl), which then stands
+# as 5_route.odb; the final stage starts again from it.
+ENGINE_LOGS := $(ENGINE_BUILD)/logs/asap7/mee_engine/base
+engine-eco: engine-route
+	@mkdir -p $(ENGINE_LOGS)
+	rm -f $(ENGINE_RESULTS)/6_* $(ENGINE_LOGS)/6_*
+	$(ENGINE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/engine/eco.tcl > $(ENGINE_LOGS)/5_4_eco.log 2>&1 \
+	  || { tail -n 30 $(ENGINE_LOGS)/5_4_eco.log; exit 1; }
+	@grep "FLW-099" $(ENGINE_LOGS)/5_4_eco.log
+
 # Fill, extraction, the final database and the GDS with the lanes' own
-engine-final: engine-route
+engine-final: engine-eco
 	$(ENGINE_ORFS) finish
 
 # The early check reads the placed design once it is newer than the netlist, else the netlist.

@@ -82,7 +82,7 @@ only add what it does not judge.
 | `make latency` | worst ingress and egress latency of every lane |
 | `make model` | both Murphi models (outside CI, about 2.5 minutes) |
 | `make lane-place`, `lane-final`, `lane-abstract` | the lane flow to GDS and its abstract and timing views |
-| `make engine-place`, `engine-cts`, `engine-grt`, `engine-final` | the top flow with the lane's views, to GDS |
+| `make engine-place`, `engine-cts`, `engine-grt`, `engine-route`, `engine-eco`, `engine-final` | the top flow with the lane's views, to GDS; `engine-eco` repairs the routed top on its own extraction and routes it again |
 | `make signoff` | both levels from their sources to GDS, `signoff run` on each, the bus plan and the checks below; it fails unless both levels read SIGNOFF PASS and every check passes. Not run whole yet: its stages add up to about 4 hours (see Status) |
 | `make scan-shift`, `scan-shift-fails` | shifts a pattern through every chain of the routed netlists |
 | `make xcheck`, `xcheck-fails` | four-state reset check in Icarus on the synthesized netlists |
