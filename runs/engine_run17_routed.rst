@@ -140,9 +140,9 @@ for all four::
     hold worst endpoints, lane to same lane: 529, worst 2.3 ps               (func, fast)
 
 The worst setup path into lane 3 leaves a BUFx2 repeater (``place17180``) with a 332 ps slew,
-and the lane's first cell then takes 473 ps; the top's sign-off, which times the lane by its
-timing view, saw +20 ps on that bus (the bus plan) because the view's tables end below that
-slew. The same repeaters are among the 241 slew misses. The fast-corner hold misses are paths
+and the lane's first cell then takes 473 ps; the top's own timing, which times the lane by its
+timing view, saw +20 ps on that bus (the bus plan). The 156 ps between the two is not traced
+yet; the view's tables may end below that slew, which was not checked. The same repeaters are among the 241 slew misses. The fast-corner hold misses are paths
 from input ports (``ing_data``, ``ing_cmd_page``, ``ctr_rsp_data``): flat timing counts the port
 budgets from the mean arrival over every register, the lanes' included, while the level's
 sign-off counts them from the top's own registers, so the flat run sees them 9 ps worse. Inside

@@ -12,7 +12,9 @@
 # estimates for the nets that they change. Only new and resized cells move. A detailed route in
 # the same session as the repair started again from every net while the old wires stood (engine
 # run 16, 714,242 violations at a tenth of its first round), so every signal wire is destroyed
-# and the top is routed again from a fresh global route.
+# and the top is routed again from a fresh global route. On run 17 that took slew misses from 241
+# to 76 but lost setup (-15.4 to -39.8 ps) to the new wires and left two markers (engine run 18),
+# so the stage is not in the chain of make engine-final.
 source $::env(SCRIPTS_DIR)/load.tcl
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)

@@ -82,7 +82,7 @@ only add what it does not judge.
 | `make latency` | worst ingress and egress latency of every lane |
 | `make model` | both Murphi models (outside CI, about 2.5 minutes) |
 | `make lane-place`, `lane-final`, `lane-abstract` | the lane flow to GDS and its abstract and timing views |
-| `make engine-place`, `engine-cts`, `engine-grt`, `engine-route`, `engine-eco`, `engine-final` | the top flow with the lane's views, to GDS; `engine-eco` repairs the routed top on its own extraction and routes it again |
+| `make engine-place`, `engine-cts`, `engine-grt`, `engine-route`, `engine-eco`, `engine-final` | the top flow with the lane's views, to GDS; `engine-eco`, outside the chain, repairs the routed top on its own extraction and routes it again (engine run 18: slew misses 241 to 76, setup -15.4 to -39.8 ps, not taken) |
 | `make signoff` | both levels from their sources to GDS, `signoff run` on each, the bus plan and the checks below; it fails unless both levels read SIGNOFF PASS and every check passes. Not run whole yet: its stages add up to about 4 hours (see Status) |
 | `make scan-shift`, `scan-shift-fails` | shifts a pattern through every chain of the routed netlists |
 | `make xcheck`, `xcheck-fails` | four-state reset check in Icarus on the synthesized netlists |
@@ -123,12 +123,13 @@ Open, by class (engine run 17 unless named):
 - Timing. Sign-off setup -15.4 ps at SS on 43 endpoints of the dispatcher's queue pop, where
   the gated launch clock arrives about 100 ps after the free capture clock; hold -6.5 ps at FF
   on the input `ing_data[33]`. Flat timing: setup -136.2 ps at SS on the input buses to lane 3
-  (a weak repeater with a 332 ps slew at the lane pin, which the lane's timing view takes at
-  its table's edge), and hold -15.8 ps at FF on 82 paths from input ports (flat timing counts
+  (a weak repeater with a 332 ps slew at the lane pin; the level's sign-off, which times the
+  lane by its view, saw +20 ps there, and why the two differ by 156 ps is not traced yet), and hold -15.8 ps at FF on 82 paths from input ports (flat timing counts
   the port budgets from the mean over the lanes' registers too, the level's sign-off from the
-  top's own). The next step is an ECO on
-  the routed top (repair on its extraction, then a detailed route: an ECO route in the same
-  session started again from every net, run 16).
+  top's own). The next step is an ECO on the routed top that keeps the unchanged wires: a repair on the routed extraction followed by
+  a whole new route took slew misses from 241 to 76 but lost setup to the new wires (-15.4 to
+  -39.8 ps, engine run 18, not taken), and a route in the repair's session without destroying
+  the old wires restarted from every net (run 16).
 - Electrical. 241 pins over the 0.32 ns slew limit at SS (worst 0.427 ns), 7 at TT.
 - Clocks. Port skew 54.7 ps against 45.5 ps at SS; the top's tree is the stock builder's from
   the west edge (insertion 560 to 804 ps), not the planned trunk from mid-spine (R20).
