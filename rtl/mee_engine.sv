@@ -181,6 +181,9 @@ module mee_engine (
   for (genvar lane = 0; lane < 8; lane++) begin : lane_reset
     logic [LANE_RESET_STAGES-1:0] stage;
 
+    // Synthesis would merge the eight equal pipelines into one, and the copies placed toward
+    // each lane would be lost.
+    (* keep *)
     always_ff @(posedge clk) begin
       stage <= {stage[LANE_RESET_STAGES-2:0], core_rst_n};
     end
