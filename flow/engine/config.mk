@@ -103,7 +103,7 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export LAYER_PARASITICS_FILE = $(ENGINE_ROOT)/flow/lane/rc.tcl
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
-export SLEW_MARGIN = 20
+export SLEW_MARGIN = 30
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
@@ -127,6 +127,13 @@ export SKIP_ANTENNA_REPAIR = 1
 # Detailed routing stops after 15 rounds, so that a top that does not converge ends with its
 # violations listed rather than running on for hours.
 export DETAILED_ROUTE_END_ITERATION = 15
+
+# ECO
+# Repair on the routed top's own extraction (flow/engine/eco.tcl). The slew margin also covers
+# the wires that the router gives the new buffers.
+export ENGINE_ECO_SLEW_MARGIN = 20
+export ENGINE_ECO_SETUP_MARGIN = 10
+export ENGINE_ECO_HOLD_MARGIN = 10
 
 # FINAL STAGE
 # Buffers left without a driven input come out of the routed top before its final database and GDS.

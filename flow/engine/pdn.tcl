@@ -4,15 +4,51 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# STRAP PLACES
+# The lanes' M6 supply pins are so thin that a few um of them cost more than the whole grid
+# above, and the sign-off drop loads a lane at the middle of its pins. So an M7 pair at the
+# minimum spacing straddles that middle in every column, with an M9 pair above it. Both pitches
+# divide the column pitch.
+set micron [[ord::get_db_tech] getDbUnitsPerMicron]
+set columns [lmap column $::env(ENGINE_COLUMNS) {expr {round($column * $micron)}}]
+set column_pitch [expr {[lindex $columns 1] - [lindex $columns 0]}]
+if {$column_pitch % 10 != 0} {
+  utl::error FLW 5 "lane column pitch [expr {$column_pitch / double($micron)}] um is not a multiple of 10 nm"
+}
+set lane_master [[ord::get_db] findMaster mee_lane]
+set lane_pin [$lane_master findMTerm VDD]
+set pin_middle [expr {[lindex $columns 0] + ([[$lane_pin getBBox] xMin] + [[$lane_pin getBBox] xMax]) / 2}]
+
+proc pair_offset {middle pitch width spacing micron} {
+  set offset [expr {($middle % $pitch) - ($width + $spacing) / 2}]
+  if {$offset < 0} {
+    incr offset $pitch
+  }
+  return [expr {$offset / double($micron)}]
+}
+
+set m7_pitch [expr {$column_pitch / 10}]
+set m7_step [expr {$m7_pitch / double($micron)}]
+set m7_offset [pair_offset $pin_middle $m7_pitch 544 72 $micron]
+set m9_pitch [expr {$column_pitch / 5}]
+set m9_offset [pair_offset $pin_middle $m9_pitch 1600 1200 $micron]
+
 # TOP GRID
 # The spine and zone cells are fed from their M2 rails by via stacks up to the M7 straps, so
 # that no M6 strap takes tracks from the buses along the spine.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.16 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 4.0 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 4.0 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.072 -pitch $m7_step -offset $m7_offset
+# Large cells in the east zone (clock buffers, the egress merger) sag on their rails between
+# pairs, so east of the lanes a second pair is set halfway between. The west zone keeps the
+# single pairs, since the dispatcher's routes need the M3 to M6 tracks that the via stacks take.
+set half_offset [format %.3f [expr {fmod($m7_offset + $m7_step / 2, $m7_step)}]]
+set lanes_east [expr {([lindex $columns 3] + [$lane_master getWidth]) / double($micron)}]
+set east_offset [format %.3f [expr {$half_offset + $m7_step * ceil(($lanes_east - $half_offset) / $m7_step)}]]
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.072 -pitch $m7_step -offset $east_offset
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 2.0 -pitch 7.2 -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.2 -pitch [expr {$m9_pitch / double($micron)}] -offset $m9_offset
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid top -layers {M7 M8}

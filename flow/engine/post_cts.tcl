@@ -4,6 +4,7 @@ set ::clock_tree_built 1
 source $::env(ENGINE_SDC)
 estimate_parasitics -placement
 source $::env(ENGINE_FLOW)/clock_balance.tcl
+source $::env(ENGINE_FLOW)/port_balance.tcl
 source $::env(ENGINE_SDC)
 estimate_parasitics -placement
 report_clock_skew
