@@ -424,8 +424,24 @@ Power grid
 ~~~~~~~~~~
 
 The lane has M1 and M2 rails, M5 straps and M6 straps between the reserved tracks, with
-its power pins on M6. The top has an M8 and M9 mesh, M7 straps down to the lanes' M6
-pins, and the standard-cell grid of the spine and zones.
+its power pins on M6. Those pins are 0.032 um wide (about 12 ohm per um), so the top must
+join them close to where a lane draws its current. The top's grid is:
+
+===== ============================================= ==================================
+Layer Straps                                        Joins
+===== ============================================= ==================================
+M9    pairs (1.6 um, 1.2 um apart), 22.08 um pitch  the top's power pins
+M8    1.6 um, 7.2 um pitch                          M9 and M7
+M7    pairs (0.544 um, 0.072 um apart), 11.04 um    the lanes' M6 pins, and the spine and
+      pitch, one pair on each lane's middle; a      zone rails by via stacks from M2
+      second pair between them in the east zone
+M1/M2 followpins                                    standard cells
+===== ============================================= ==================================
+
+Both strap pitches divide the lane column pitch (110.4 um), so every lane sees the same
+grid, and flow/engine/pdn.tcl derives the offsets from the lane's pin. No top strap lies on
+M2 to M6, whose tracks the buses need. The west zone keeps one pair per pitch, since a
+second pair there doubles the via stacks through the dispatcher's routing layers.
 
 Clocking
 --------

@@ -31,9 +31,8 @@ engine-grt: engine-cts
 engine-route: engine-grt
 	$(ENGINE_ORFS) route
 
-# Repair on the routed top's extraction and a new route (flow/engine/eco.tcl), which then stands
-# as 5_route.odb; engine-final after it starts again from there. Not in the chain: on run 17 it
-# took slew misses from 241 to 76 but setup from -15.4 to -39.8 ps, and left 2 DRC markers (run 18).
+# Repair on the routed top's own extraction (flow/engine/eco.tcl), which then stands as
+# 5_route.odb for the final stage.
 ENGINE_LOGS := $(ENGINE_BUILD)/logs/asap7/mee_engine/base
 engine-eco: engine-route
 	@mkdir -p $(ENGINE_LOGS)
@@ -43,7 +42,7 @@ engine-eco: engine-route
 	@grep "FLW-099" $(ENGINE_LOGS)/5_4_eco.log
 
 # Fill, extraction, the final database and the GDS with the lanes' own
-engine-final: engine-route
+engine-final: engine-eco
 	$(ENGINE_ORFS) finish
 
 # The early check reads the placed design once it is newer than the netlist, else the netlist.

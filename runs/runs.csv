@@ -50,3 +50,4 @@ engine_run17,mee_engine,grt_repaired,-68.6,-2690.5,10.0,0,,,,,,engine_run17_rout
 engine_run17,mee_engine,routed,,,,0,0,7444,59.6,49917,7.8,engine_run17_routed.rst
 engine_run17,mee_engine,signoff,-15.4,-308.7,-6.5,0,0,7444,59.6,49917,7.8,engine_run17_routed.rst
 engine_run18,mee_engine,eco_routed_rcx,-39.8,-1252.5,-1.9,0,2,,,,,engine_run18_routed_eco.rst
+engine_run19,mee_engine,eco_routed_rcx,-16.6,-38.7,3.2,0,0,,,,,engine_run19_eco_kept_guides.rst

@@ -129,11 +129,12 @@ export SKIP_ANTENNA_REPAIR = 1
 export DETAILED_ROUTE_END_ITERATION = 15
 
 # ECO
-# Repair on the routed top's own extraction (flow/engine/eco.tcl). The slew margin also covers
-# the wires that the router gives the new buffers.
-export ENGINE_ECO_SLEW_MARGIN = 20
-export ENGINE_ECO_SETUP_MARGIN = 10
-export ENGINE_ECO_HOLD_MARGIN = 10
+# Repair on the routed top's own extraction (flow/engine/eco.tcl). The margins cover what the
+# new route takes back: on run 17 a repair to +10.6 ps of setup came out at -16.6 ps once routed
+# again, and 5 of 241 slew misses stayed with a margin of 20% (engine run 19).
+export ENGINE_ECO_SLEW_MARGIN = 30
+export ENGINE_ECO_SETUP_MARGIN = 35
+export ENGINE_ECO_HOLD_MARGIN = 15
 
 # FINAL STAGE
 # Buffers left without a driven input come out of the routed top before its final database and GDS.
