@@ -181,7 +181,7 @@ set gated {}
 set free {}
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
-  if {![string match SDFH* [[$inst getMaster] getName]] || [string match u_axil_regs/* $name]} {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match u_axil_regs/* $name] || [string match lane_reset* $name]} {
     continue
   }
   set pin [dict get $clock_pins $name/CLK]

@@ -1,0 +1,87 @@
+# REGISTER TREE BRANCHES
+# The tree builder can hang a leaf on a far branch of the register tree and reach it through the
+# long-wire buffers of its net repair: on engine run 20 two west-zone leaves, the core reset
+# synchronizer's among them, hung on a branch at mid-die through 330 um of wire and were clocked
+# 120 ps after the mean. Such a leaf moves to the nearest branch when that one is more than
+# 100 um closer, and the long-wire buffers left without loads go.
+set block [ord::get_db_block]
+set micron [[ord::get_db_tech] getDbUnitsPerMicron]
+
+proc engine_distance {first second} {
+  lassign [$first getLocation] x1 y1
+  lassign [$second getLocation] x2 y2
+  return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+}
+
+proc engine_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+set branches {}
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clkbuf_3_[0-9]+_1_clk_regs$} [$inst getName]]} {
+    lappend branches $inst
+  } elseif {[regexp {^clkbuf_leaf_[0-9]+_clk_regs$} [$inst getName]]} {
+    lappend leaves $inst
+  }
+}
+if {![llength $branches] || ![llength $leaves]} {
+  utl::error FLW 943 "register tree has [llength $branches] level-3 branches and [llength $leaves] leaves"
+}
+
+set moved 0
+foreach leaf $leaves {
+  set current [engine_driver [[$leaf findITerm A] getNet]]
+  while {$current ne "" && [regexp {^(wire|max_length)[0-9]+$} [$current getName]]} {
+    set current [engine_driver [[$current findITerm A] getNet]]
+  }
+  if {$current eq "" || [lsearch -exact $branches $current] < 0} {
+    continue
+  }
+  set nearest $current
+  foreach branch $branches {
+    if {[engine_distance $branch $leaf] < [engine_distance $nearest $leaf]} {
+      set nearest $branch
+    }
+  }
+  if {[engine_distance $current $leaf] - [engine_distance $nearest $leaf] > 100 * $micron} {
+    set input [$leaf findITerm A]
+    $input disconnect
+    $input connect [[$nearest findITerm Y] getNet]
+    incr moved
+  }
+}
+
+set removed 0
+set again 1
+while {$again} {
+  set again 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(wire|max_length)[0-9]+$} [$inst getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
+      continue
+    }
+    set loads 0
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {!$loads && ![llength [$output getBTerms]]} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr removed
+      set again 1
+    }
+  }
+}
+utl::info FLW 944 "$moved register tree leaves moved to a nearer branch, $removed long-wire buffers removed"
