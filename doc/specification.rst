@@ -508,6 +508,19 @@ engine run 17, with its sign-off extraction, the top's ``clk`` registers arrive 
 and 803.6 ps at the slow corner and the port registers spread 54.7 ps about their mean, against
 45.5 ps allowed (sign-off's clocks check, ``make figures``); this is what the trunk is for.
 
+Three steps after the tree stand in for the trunk's balance until it is built:
+
+* The lanes' reset stages (``lane_reset[*].stage``) stand on the spine beside their lanes.
+  They leave the clock for the tree builder and then join their own lane's clock net, so
+  the register tree does not reach along the whole spine for 24 flops.
+* ``flow/engine/tree_branches.tcl`` moves a register-tree leaf that hangs on a far branch
+  to the nearest level-3 branch (engine run 20: two west-zone leaves that the builder fed
+  through 330 um of wire from mid-die, the core reset synchronizer's among them).
+* ``flow/engine/port_balance.tcl`` puts a delay buffer ahead of every port register that
+  is more than 12 ps early against the mean arrival, in up to four rounds. Routing adds
+  about 11 ps more to the egress merger's lead, which is why the threshold is below the
+  30 ps that the limit would allow.
+
 Sizes and margins
 -----------------
 

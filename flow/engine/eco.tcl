@@ -52,6 +52,7 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+source $::env(ENGINE_FLOW)/reset_stages.tcl
 source $::env(ENGINE_FLOW)/pre_grt.tcl
 repair_design -slew_margin $::env(ENGINE_ECO_SLEW_MARGIN) -cap_margin $::env(ENGINE_ECO_SLEW_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(ENGINE_ECO_SETUP_MARGIN) -repair_tns 100 -skip_gate_cloning -skip_buffer_removal -verbose

@@ -10,6 +10,7 @@ foreach flop $::engine_lane_reset_flops {
 utl::info FLW 942 "[llength $::engine_lane_reset_flops] lane reset flops on their lanes' clock nets"
 
 source $::env(ENGINE_FLOW)/tree_branches.tcl
+source $::env(ENGINE_FLOW)/reset_stages.tcl
 
 # CONSTRAINTS AGAIN
 # Port budgets count from the tree's mean arrival, which only exists now.
