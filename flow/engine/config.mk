@@ -69,6 +69,7 @@ export FOOTPRINT_TCL = $(ENGINE_FLOW)/floorplan.tcl
 export MACRO_ROWS_HALO_X = $(shell echo "$(ENGINE_CHANNEL) / 2" | bc -l)
 export MACRO_ROWS_HALO_Y = 0.54
 export PDN_TCL = $(ENGINE_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(ENGINE_FLOW)/east_straps.tcl
 
 # PINS
 export ENGINE_PINS = $(ENGINE_FLOW)/pins.tcl

@@ -44,6 +44,7 @@ report_check_types -max_slew -max_capacitance -violators > $reports/eco_before_e
 # REPAIR
 set block [ord::get_db_block]
 remove_fillers
+source $::env(ENGINE_FLOW)/east_straps.tcl
 source $::env(ENGINE_FLOW)/sweep.tcl
 utl::info FLW 995 "[llength [engine_sweep_undriven_buffers $block]] buffers without a driven input taken out"
 set masters {}
