@@ -148,6 +148,9 @@ First review
        fence's outputs turned over the first lane column to reach a 40 um spine. With the
        spine as tall as the fence (90 um) the global route has no overflow and detailed
        routing ends clean (engine runs 16 and 17; congestion maps and pictures in runs/).
+       Engine run 20's global route has no overflow either (usage 12.6%); its detailed
+       route left markers under two east-zone supply pairs, and after those were taken out
+       the ECO's route ended with 3 M3 markers against supply shapes in the west zone.
        The bus plan's figures are in the specification (Bus plan of the routed top,
        ``make engine-bus-plan`` on run 17); they do not separate M6 over the lanes from M6
        in the spine.
@@ -228,7 +231,12 @@ First review
        ``axil_clk`` to the gated registers' mean arrival (engine run 13: 783, 758 and 780 ps
        at the slow corner). The sign-off clocks check of engine run 17 fails on port skew:
        54.7 ps at the slow corner against 45.5 ps, 265 of 1,019 port registers over, with
-       the top's clock insertion from 560 to 804 ps (``make figures``).
+       the top's clock insertion from 560 to 804 ps (``make figures``). Engine run 20 adds
+       three steps after the tree (specification, Clock tree): the early port registers get
+       delay buffers, far register-tree leaves move to the nearest branch, and the lane
+       reset stages leave the register tree. Its port skew is 56.0 ps at SS on 3 late
+       registers (45.9 ps at TT and FF on 2), still over the limit, and the lane reset
+       stages on the lanes' clock nets break the clock-pin slew limit (119.4 ps at TT).
    * - R21
      - Sizing the lane from synthesis alone leaves out scan, hold buffers, taps and
        repair, about 8 to 13 points of utilization.

@@ -368,7 +368,7 @@ slack.
 Bus plan of the routed top
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-From ``make engine-bus-plan`` on engine run 17 (its final database and the flow's extraction,
+From ``make engine-bus-plan`` on engine run 20 (its final database and the flow's extraction,
 slow-corner Liberty). Each input bus (``in_``, 136 pins) runs from the dispatcher's lane-bus
 registers in the west zone to the lane's input port registers; each output bus (``out_`` and
 ``trl_``, 137 pins) from the lane's output port registers to its dock in the spine under the
@@ -377,34 +377,34 @@ through a lane (the lane has no feedthrough). Repeaters are buffers and inverter
 counted per pin; spacing is the routed length per pin over the repeaters plus one. Slack is the
 worst setup path through the lane's pins of that bus, at the slow corner.
 
-==== ===== ========== ========= ======== ============================== ========
-Lane Bus   Length per Repeaters Spacing  Routed length (mm)             Slack
-           pin (um)   per pin   (um)     M2 / M3 / M4 / M5 / M6 / M7    (ps)
-==== ===== ========== ========= ======== ============================== ========
-0    in    76         1.0       38       1.9 / 1.1 / 5.2 / 0.8 / 1.5 / 0 409.8
-0    out   29         2.1       9        1.6 / 0.8 / 1.1 / 0.2 / 0.3 / 0 284.5
-1    in    204        1.1       97       3.0 / 1.5 / 9.8 / 2.7 / 10.6 / 0.1 320.1
-1    out   18         0.1       16       0.7 / 0.4 / 0.7 / 0.6 / 0.1 / 0 363.7
-2    in    331        2.2       104      9.6 / 3.1 / 16.3 / 3.0 / 13.0 / 0 218.4
-2    out   15         0.0       15       0.3 / 0.2 / 0.8 / 0.7 / 0.0 / 0 477.9
-3    in    444        3.2       106      18.6 / 4.7 / 20.9 / 2.0 / 14.2 / 0 20.0
-3    out   25         0.0       25       0.5 / 0.3 / 1.6 / 0.5 / 0.4 / 0 481.4
-4    in    88         1.0       44       1.1 / 1.2 / 5.7 / 2.3 / 1.6 / 0.1 351.5
-4    out   19         0.2       16       0.8 / 0.7 / 0.5 / 0.4 / 0.3 / 0 268.5
-5    in    214        1.1       102      2.4 / 1.2 / 8.9 / 3.9 / 12.7 / 0.1 249.4
-5    out   21         3.8       4        0.9 / 0.9 / 0.9 / 0.2 / 0.1 / 0 394.2
-6    in    329        2.2       103      9.5 / 2.6 / 20.1 / 3.3 / 9.1 / 0.1 142.1
-6    out   16         0.1       14       0.3 / 0.3 / 0.8 / 0.7 / 0.1 / 0 480.7
-7    in    438        3.4       99       18.4 / 4.0 / 23.0 / 2.2 / 11.9 / 0 40.5
-7    out   28         0.1       26       0.8 / 0.5 / 1.4 / 0.5 / 0.7 / 0 487.3
-==== ===== ========== ========= ======== ============================== ========
+==== ===== ========== ========= ======== ==================================== ========
+Lane Bus   Length per Repeaters Spacing  Routed length (mm)                   Slack
+           pin (um)   per pin   (um)     M2 / M3 / M4 / M5 / M6 / M7          (ps)
+==== ===== ========== ========= ======== ==================================== ========
+0    in    78         1.0       39       2.1 / 1.0 / 5.1 / 0.8 / 1.5 / 0      453.7
+0    out   21         1.4       9        0.9 / 0.8 / 0.8 / 0.2 / 0.2 / 0      238.8
+1    in    202        1.1       96       4.2 / 1.8 / 10.1 / 2.0 / 9.4 / 0     356.8
+1    out   18         0.2       15       0.4 / 0.3 / 1.1 / 0.7 / 0 / 0        367.1
+2    in    327        2.3       99       9.1 / 2.6 / 16.1 / 3.0 / 13.6 / 0.1  221.2
+2    out   16         0.1       15       0.5 / 0.2 / 0.7 / 0.7 / 0.1 / 0      442.0
+3    in    437        3.3       102      17.3 / 4.2 / 20.6 / 1.8 / 15.5 / 0   10.9
+3    out   32         0.0       32       0.6 / 0.3 / 2.6 / 0.5 / 0.3 / 0      505.9
+4    in    90         1.0       45       0.7 / 1.1 / 5.9 / 2.4 / 2.0 / 0.2    353.2
+4    out   20         0.2       16       1.2 / 0.5 / 0.4 / 0.5 / 0 / 0        279.3
+5    in    206        1.1       98       2.4 / 1.1 / 10.7 / 3.0 / 10.5 / 0.2  262.1
+5    out   22         5.9       3        1.2 / 1.0 / 0.8 / 0.1 / 0 / 0        294.6
+6    in    330        2.3       100      9.8 / 2.8 / 17.8 / 3.3 / 11.1 / 0    175.7
+6    out   16         0.0       16       0.2 / 0.2 / 1.0 / 0.8 / 0 / 0        461.0
+7    in    437        3.6       95       18.2 / 4.0 / 22.4 / 2.0 / 12.8 / 0.1 96.6
+7    out   22         0.8       12       0.6 / 0.7 / 1.3 / 0.3 / 0.1 / 0      485.5
+==== ===== ========== ========= ======== ==================================== ========
 
 The input buses to columns 1 to 3 take M6 for 20 to 44% of their length and repeat about every
 100 um, close to the planned once a column; the script does not tell M6 over a lane from M6 in
 the spine, so the use of the reserved tracks is not measured. The output buses are short, since
 the docks sit under the lanes' output pins. The tightest stages are the input buses to the
-far column, 20.0 ps (lane 3) and 40.5 ps (lane 7); at sign-off (engine run 17) no failing setup
-path goes through a lane pin.
+far column, 10.9 ps (lane 3) and 96.6 ps (lane 7); at sign-off (engine run 20) no failing setup
+path goes through a lane pin, while flat timing finds lane 3's input bus 132.6 ps short.
 
 Top pins
 ~~~~~~~~
@@ -433,15 +433,20 @@ Layer Straps                                        Joins
 M9    pairs (1.6 um, 1.2 um apart), 22.08 um pitch  the top's power pins
 M8    1.6 um, 7.2 um pitch                          M9 and M7
 M7    pairs (0.544 um, 0.072 um apart), 11.04 um    the lanes' M6 pins, and the spine and
-      pitch, one pair on each lane's middle; a      zone rails by via stacks from M2
-      second pair between them in the east zone
+      pitch, one pair on each lane's middle; in     zone rails by via stacks from M2
+      the east zone pairs at 537.6, 548.7 and
+      554.2 um
 M1/M2 followpins                                    standard cells
 ===== ============================================= ==================================
 
 Both strap pitches divide the lane column pitch (110.4 um), so every lane sees the same
 grid, and flow/engine/pdn.tcl derives the offsets from the lane's pin. No top strap lies on
 M2 to M6, whose tracks the buses need. The west zone keeps one pair per pitch, since a
-second pair there doubles the via stacks through the dispatcher's routing layers.
+second pair there doubles the via stacks through the dispatcher's routing layers. In the east
+zone, flow/engine/east_straps.tcl takes out the pair 3 um from the die's edge and the half
+pair 9 um inside the zone, whose via stacks blocked the routes among the egress merger's port
+registers and the east pins (engine run 20). That leaves the east pins' output buffers 9 um
+from the nearest strap, and the VSS drop there at 1.21%.
 
 Clocking
 --------

@@ -51,3 +51,6 @@ engine_run17,mee_engine,routed,,,,0,0,7444,59.6,49917,7.8,engine_run17_routed.rs
 engine_run17,mee_engine,signoff,-15.4,-308.7,-6.5,0,0,7444,59.6,49917,7.8,engine_run17_routed.rst
 engine_run18,mee_engine,eco_routed_rcx,-39.8,-1252.5,-1.9,0,2,,,,,engine_run18_routed_eco.rst
 engine_run19,mee_engine,eco_routed_rcx,-16.6,-38.7,3.2,0,0,,,,,engine_run19_eco_kept_guides.rst
+engine_run20,mee_engine,grt,-54.2,-212.0,10.0,0,,,,,,engine_run20_grid_resets_eco.rst
+engine_run20,mee_engine,eco_routed_rcx,-8.4,-15.8,-3.5,0,3,,,,,engine_run20_grid_resets_eco.rst
+engine_run20,mee_engine,signoff,-8.4,-15.8,-2.2,0,3,8076,59.9,57268,7.0,engine_run20_grid_resets_eco.rst

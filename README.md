@@ -7,57 +7,60 @@ over its ciphertext and header. The engine (`mee_engine`) holds eight copies of 
 lane partition (`mee_lane`) in two rows along an east-west spine, and carries 102 Gb/s of
 page traffic at 1.1 GHz in ASAP7.
 
-![Routed engine, run 17](runs/engine_run17_routed.png)
+![Routed engine, run 20](runs/engine_run20_routed.png)
 
-The routed engine of run 17 (563.652 x 397.980 um): lanes in grey, the west zone (ingress,
+The routed engine of run 20 (563.652 x 397.980 um): lanes in grey, the west zone (ingress,
 dispatcher, counter-table port, AXI4-Lite) in blue, the lane docks in orange, the egress merger
 in green, repeaters and the clock tree in black.
 
 ## Targets and results
 
-The lane signs off. The engine is routed to GDS with no global-route overflow and no
-detailed-route violation, and its sign-off run has run whole in both modes: SIGNOFF FAIL, with
-23 checks passed and six failed (equiv, rtl, ir, slack, clocks, electrical). Every miss stands
-in `signoff/pending` with its figure, so the next run reads SIGNOFF OPEN; nothing at the top is
-signed off yet.
+The lane signs off. The engine is routed to GDS and its sign-off run has run whole in both
+modes on engine run 20: @@VERDICT@@. Every miss stands in `signoff/pending` with its figure;
+nothing at the top is signed off yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, 4 KiB pages on counter hits | at least 102 Gb/s | 112.09 Gb/s | bench `+test=workload` in `signoff run signoff/mee_engine.toml`, engine run 17 |
+| Throughput, 4 KiB pages on counter hits | at least 102 Gb/s | 112.09 Gb/s | bench `+test=workload` in `signoff run signoff/mee_engine.toml`, engine run 20 |
 | Ingress latency, every lane | at most 5 cycles | 5 (4 without a beat ahead) | `make latency` |
 | Egress latency, every lane | at most 5 cycles | 3 | `make latency` |
 | Lane sign-off, every check | SIGNOFF PASS | SIGNOFF PASS mee_lane: 27 passed (power 27.9 mW, setup +24.7 ps, hold +4.8 ps) | `signoff run signoff/mee_lane.toml --record`, lane run 4, rerun with signoff 1.6d on commit dec7780 |
-| Engine sign-off, every check | SIGNOFF PASS | SIGNOFF FAIL: 23 passed, failed equiv, rtl, ir, slack, clocks, electrical (all listed in `signoff/pending`) | `signoff run signoff/mee_engine.toml --record`, engine run 17 |
-| Engine setup / hold at sign-off | at least 0 | -15.4 ps (SS, 43 endpoints, all in the dispatcher) / -6.5 ps (FF, one input) | engine run 17 |
-| Flat timing, both levels, both modes | at least 0 | setup -136.2 ps (SS func, 22 endpoints into lane 3) and -15.4 ps top to top; hold -1.2 ps (SS), -15.8 ps (FF, 82 input-port endpoints); shift setup +2,487.8 ps | `make flat-timing`, engine run 17 with lane run 4 |
-| Engine IR drop, static | at most 1% | 4.28% VDD, 4.12% VSS | engine run 17 |
-| Engine clock port skew | at most 45.5 ps | 54.7 ps at SS (265 of 1,019 port registers over) | engine run 17 |
-| Engine pin slew | at most 0.32 ns | 241 pins over at SS, worst 0.427 ns | engine run 17 |
+| Engine sign-off, every check | SIGNOFF PASS | @@ENGINE@@ | `signoff run signoff/mee_engine.toml --record`, engine run 20 |
+| Engine setup / hold at sign-off | at least 0 | -8.4 ps (SS, 6 endpoints in the dispatcher) / -2.2 ps (FF, one endpoint) | engine run 20 (run 17: -15.4 / -6.5 ps) |
+| Flat timing, both levels, both modes | at least 0 | setup -132.6 ps (SS func, 13 of 19 failing endpoints on the input bus into lane 3, which sign-off of the level times at +10.9 ps); hold -2.7 ps (FF, lane 5 reset stage into the lane); shift setup +2,480.7 ps | `make flat-timing`, engine run 20 with lane run 4 |
+| Engine IR drop, static | at most 1% | 0.94% VDD, 1.21% VSS (at an east-edge output buffer) | engine run 20 (run 17: 4.28%, 4.12%) |
+| Engine clock port skew | at most 45.45 ps | 56.0 ps at SS (3 of 1,020 port registers, late), 45.9 ps at TT and FF (2) | engine run 20 (run 17: 54.7 ps, 265 over) |
+| Engine clock-pin slew at TT | at most 60 ps | 119.4 ps on 6 lane reset flops | engine run 20 |
+| Engine pin slew | at most 0.32 ns | 1 pin over at SS (0.328 ns) | engine run 20 (run 17: 241 pins) |
 | Mutants caught | 85% of 30, 70% of 20 in control | 46 of 50 on the engine bench | `signoff run ... --only mutants`, in CI |
 | Line and branch coverage | 90% each | pass, all bench runs together | `signoff run ... --only coverage`, in CI |
 | Control outputs after reset | never unknown | known from 20 cycles into reset, 13 outputs | `make xcheck`, in CI |
 | Lane utilization, routed | 52% | 52.0% | lane run 4, `make figures` |
 | Lane outline, height / width | 1.5 | 102.384 x 153.632 um (1.501) | lane run 4, `make figures` |
-| Scan chains, routed | every chain shifts | lane: 2,217 and 2,403 flops; top: 17 of 17 chains (2,846 to 2,930 flops with the lanes', and 358 on `axil_clk`) | `make scan-shift`, lane run 4 and engine run 17 |
-| Engine global route | no overflow | 0 (25,753 in run 15 with a 40 um spine) | engine runs 16 and 17 |
-| Engine detailed route | no violation | 0 after 8 rounds | engine run 17 |
-| SLVT share of cells | at most 35% | lane 9.1%, top 7.8%, whole 8.9% | `make figures`, lane run 4 and engine run 17 |
-| Engine die | about 444 x 310 um planned | 563.652 x 397.980 um, utilization 59.6% with the lanes | engine run 17 |
-| Top cells | about 16,000 planned | 33,748 synthesized, 49,917 routed (4,539 hold buffers) | engine run 17 |
+| Scan chains, routed | every chain shifts | lane: 2,217 and 2,403 flops; top: 17 of 17 chains (2,846 to 2,932 flops with the lanes', and 358 on `axil_clk`) | `make scan-shift`, lane run 4 and engine run 20 |
+| Engine global route | no overflow | 0 | engine runs 16, 17 and 20 |
+| Engine detailed route | no violation | 3 markers after the ECO's 16 rounds (run 17: 0) | engine run 20 |
+| SLVT share of cells | at most 35% | lane 9.1%, top 7.0%, whole 8.7% | `make figures`, lane run 4 and engine run 20 |
+| Engine die | about 444 x 310 um planned | 563.652 x 397.980 um, utilization 59.9% with the lanes | engine run 20 |
+| Top cells | about 16,000 planned | 57,268 routed, 8,075.6 um2 | engine run 20, `make figures` |
 
-The RTL was frozen at the content of commit 0d449b4. Since then one RTL change was made, with
-its reason from engine runs 10 and 11: the dispatcher's queue head became a register of its own
-(commits d2a4eb7 and 97584f3). It keeps the behaviour cycle for cycle, and the bench, the mutants,
-coverage and the latency run were rerun on it. The RTL of commit 97584f3 is the frozen RTL. A
-later RTL change needs a reason from a report, a review finding or a failing test, and reruns the
-same checks.
+The RTL was frozen at the content of commit 0d449b4. Since then two RTL changes were made, each
+with its reason from a report. The dispatcher's queue head became a register of its own, with
+its reason from engine runs 10 and 11 (commits d2a4eb7 and 97584f3); it keeps the behaviour
+cycle for cycle. A keep attribute on the lane reset pipelines' process (commit 389bd13) keeps
+the eight lanes' copies apart in synthesis, with its reason from engine run 17's rtl check, which
+found them merged into three flops; it changes no behaviour. The bench, the mutants, coverage
+and the latency run were rerun after each. The RTL of commit 389bd13 is the frozen RTL. A later
+RTL change needs a reason from a report, a review finding or a failing test, and reruns the same
+checks.
 
 The figures come from the runs recorded in runs/ (runs/runs.csv and runs/signoff.csv). The lane's
 come from the RTL of commit 0d449b4, whose lane files are unchanged since. The engine's come from
-engine run 17: the flow of commit 0b1fa51 through global route, detailed route and the final
-stage with the sweep of `flow/engine/pre_final.tcl`, which commit 4006ed0 adds (its stitch
-counterpart did not run in run 17, whose placement is run 16's). The SRAM views are typical
-only, so every figure through an SRAM is an estimate.
+engine run 20: the flow of commit a533dc4 from the tree on (synthesis and placement of commit
+72ef462, whose flow files before the tree are the same), and the ECO and final stage of commit
+615b692. A clean rebuild from the present commit also runs `reset_stages.tcl` after the tree and
+`east_straps.tcl` after the grid, which run 20 ran only in its ECO; that path has not run whole.
+The SRAM views are typical only, so every figure through an SRAM is an estimate.
 
 ## Using the repository
 
@@ -82,8 +85,8 @@ only add what it does not judge.
 | `make latency` | worst ingress and egress latency of every lane |
 | `make model` | both Murphi models (outside CI, about 2.5 minutes) |
 | `make lane-place`, `lane-final`, `lane-abstract` | the lane flow to GDS and its abstract and timing views |
-| `make engine-place`, `engine-cts`, `engine-grt`, `engine-route`, `engine-eco`, `engine-final` | the top flow with the lane's views, to GDS; `engine-eco`, outside the chain, repairs the routed top on its own extraction and routes it again (engine run 18: slew misses 241 to 76, setup -15.4 to -39.8 ps, not taken) |
-| `make signoff` | both levels from their sources to GDS, `signoff run` on each, the bus plan and the checks below; it fails unless both levels read SIGNOFF PASS and every check passes. Not run whole yet: its stages add up to about 4 hours (see Status) |
+| `make engine-place`, `engine-cts`, `engine-grt`, `engine-route`, `engine-eco`, `engine-final` | the top flow with the lane's views, to GDS; `engine-eco` repairs the routed top on its own extraction and routes it again on the kept global routes, before the final stage |
+| `make signoff` | both levels from their sources to GDS, `signoff run` on each, the bus plan and the checks below; it fails unless both levels read SIGNOFF PASS and every check passes. Not run whole yet: its stages add up to about 5 hours (see Status) |
 | `make scan-shift`, `scan-shift-fails` | shifts a pattern through every chain of the routed netlists |
 | `make xcheck`, `xcheck-fails` | four-state reset check in Icarus on the synthesized netlists |
 | `make flat-timing`, `flat-timing-fails` | flat timing of the top with its eight lanes in OpenSTA, both modes, slow and fast |
@@ -109,50 +112,50 @@ Closed:
 - The lane: synthesized at 16-bit GHASH digits, placed, routed and signed off (SIGNOFF PASS,
   27 checks, rerun with signoff 1.6d), with its abstract and timing views built by
   `make lane-abstract`, one session a corner, from the constraints without a driving cell.
-- The engine routed to GDS (run 17): 17 scan chains stitched as the specification gives them,
-  the stock tree balanced at the slow corner, a spine as tall as the west zone's fence, so
-  that global route has no overflow (25,753 with the 40 um spine of run 15), repair at global
-  route, and a detailed route that ends with no violation. The sign-off run has run whole in
-  both modes; every miss is in `signoff/pending`.
+- The engine routed to GDS twice (runs 17 and 20) with 17 scan chains stitched as the
+  specification gives them, and its sign-off run whole in both modes on each, every miss in
+  `signoff/pending`. Run 20 brings the static drop from 4.28% to 0.94% (VDD) and 1.21% (VSS)
+  with a grid aligned to the lanes' supply pins, the rtl check from 206 unmatched registers to
+  7 undecided ones by keeping the lane reset pipelines apart, slew misses from 241 to 1 and
+  setup from -15.4 to -8.4 ps with a routed ECO on the kept global routes.
 - The top's own checks on the routed netlists: scan shift (17 of 17 chains), figures (SLVT,
   outline, clocks), the bus plan (in the specification), and flat timing of the top with its
   eight lanes, which runs and fails on the misses below.
 
-Open, by class (engine run 17 unless named):
+Open, by class (engine run 20):
 
-- Timing. Sign-off setup -15.4 ps at SS on 43 endpoints of the dispatcher's queue pop, where
-  the gated launch clock arrives about 100 ps after the free capture clock; hold -6.5 ps at FF
-  on the input `ing_data[33]`. Flat timing: setup -136.2 ps at SS on the input buses to lane 3
-  (a weak repeater with a 332 ps slew at the lane pin; the level's sign-off, which times the
-  lane by its view, saw +20 ps there, and why the two differ by 156 ps is not traced yet), and hold -15.8 ps at FF on 82 paths from input ports (flat timing counts
-  the port budgets from the mean over the lanes' registers too, the level's sign-off from the
-  top's own). The next step is an ECO on the routed top that keeps the unchanged wires: a repair on the routed extraction followed by
-  a whole new route took slew misses from 241 to 76 but lost setup to the new wires (-15.4 to
-  -39.8 ps, engine run 18, not taken), and a route in the repair's session without destroying
-  the old wires restarted from every net (run 16).
-- Electrical. 241 pins over the 0.32 ns slew limit at SS (worst 0.427 ns), 7 at TT.
-- Clocks. Port skew 54.7 ps against 45.5 ps at SS; the top's tree is the stock builder's from
-  the west edge (insertion 560 to 804 ps), not the planned trunk from mid-spine (R20).
-- Power. Static IR drop 4.28% (VDD) and 4.12% (VSS) against 1%; the top's grid down to the
-  lanes needs more straps.
-- Logic. `rtl`: 205 registers of the top unmatched, one differs (`lane_reset[6].stage`) and 9
-  undecided. Synthesis merged the eight lanes' reset pipelines (`lane_reset[*].stage`) into
-  three shared flops, so the per-lane copies that the RTL places toward each lane are lost, and
-  the merger's grant registers go by the top's net names in the RTL; the registers they feed
-  are unmatched with them (not traced one by one). The equivalence of the final with the
-  synthesized netlist passes its registers, and gatesim passes. `equiv`: the 16
-  lane scan inputs that the stitch rewires cannot be declared, since `[[inserted]]` takes only
-  the top's ports (a `tool:` row; the scan shift simulation stands in).
-- Flow. `make signoff` has not run whole, so its run time is not measured. Its stages, timed
-  one by one, add up to about 4 hours: the lane flow 47 minutes (lane run 4's logs), the engine
-  flow 88 minutes (run 16's synthesis to tree and run 17's route and final stage, the detailed
-  route 43 minutes on 10 threads), lane sign-off 38 minutes, engine sign-off 36.5 minutes, scan
-  shift 5, flat timing 7, the rest a few minutes. A clean rebuild now sweeps the stitch's
-  floating repeaters right after global placement; that path has not run yet.
+- Timing. Sign-off setup -8.4 ps at SS on 6 endpoints of the dispatcher's lane buses, hold
+  -2.2 ps at FF on one. The routed ECO's repair saw its new nets without a parasitics estimate,
+  so the new route took back about 27 ps of setup and most of the hold margin; the next ECO
+  estimates them from the incremental global route. Flat timing: setup -132.6 ps at SS on the
+  input bus into lane 3, which the level's sign-off times at +10.9 ps through the lane's view
+  (the difference is not traced yet), and hold -2.7 ps at FF from lane 5's last reset stage
+  into the lane.
+- Electrical. One pin over the 0.32 ns slew limit at SS (0.328 ns).
+- Clocks. Port skew 56.0 ps at SS (one late queue register and others, 3 over) and 45.9 ps at
+  TT and FF (the core reset synchronizer), against 45.45 ps; clock-pin slew 119.4 ps at TT
+  on the six lane reset flops that hang on the lanes' clock nets, against 60 ps. The top's
+  tree is still the stock builder's with three corrections after it, not the trunk from
+  mid-spine (R20).
+- Power. Static drop on VSS 1.21% at an east-edge output buffer, against 1%; the M7 pair
+  nearest the east edge was taken out for routing.
+- Routing and layout. The ECO's detailed route ended with 3 M3 markers against supply shapes,
+  one of them the short that lvs reports; lvs also finds 11 M2 shapes of the database missing
+  from the GDS (not traced yet).
+- Logic. `rtl`: 7 registers of the dispatcher undecided, with the lane scan inputs as the
+  difference elsewhere. `equiv` and `rtl` on macro inputs: the 16 lane scan inputs that the
+  stitch rewires cannot be declared, since `[[inserted]]` takes only the top's ports (two
+  `tool:` rows, tried again with signoff 1.6d; the scan shift simulation stands in).
+- Flow. `make signoff` has not run whole, so its run time is not measured. Timed one by one
+  its stages add up to about 5 hours: the lane flow 47 minutes (lane run 4's logs), the engine
+  flow about 2 hours 45 minutes (run 20: placement 8, tree 7, global route 29, detailed route
+  75 and the ECO 50 minutes on 13 threads), lane sign-off 38 minutes, engine sign-off
+  @@SOTIME@@, scan shift 3, flat timing 7, the rest a few minutes. A clean rebuild from the
+  present commit has not run whole either (it runs the lane reset and east-strap steps at
+  the tree and the grid, where run 20 ran them in its ECO).
 - RTL paths found at the top and not changed: `engine_id` is not registered before the
   counter-table address sum, and the east zone takes the core reset without a local stage.
-- The lane's hold margin is +4.8 ps alone; flat timing finds the worst lane-internal hold at
-  +2.3 ps (FF).
+- The lane's hold margin is +4.8 ps alone.
 - Four mutants survive because no port shows them (doc/verification.rst).
 - The busy-lane run passes at exactly its bound (80.0% of the small records' rate alone).
 - The counter-table tag cannot tell a stale response for the same page from a fresh one, so
