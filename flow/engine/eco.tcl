@@ -105,8 +105,10 @@ detailed_route -output_drc $reports/5_eco_drc.rpt -droute_end_iter $::env(DETAIL
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
+
+# The database is written ahead of the extraction, which drops the router's patches.
+write_db $results/5_route.odb
+write_sdc -no_timestamp $results/5_route.sdc
 extract_and_constrain $results/5_4_eco_after.spef
 slack_line 993 "after the ECO"
 report_check_types -max_slew -max_capacitance -violators > $reports/eco_after_electrical.rpt
-write_db $results/5_route.odb
-write_sdc -no_timestamp $results/5_route.sdc
