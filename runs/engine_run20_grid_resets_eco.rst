@@ -86,8 +86,20 @@ The routed top (cells only, colours as for run 17): 57,268 cells, 8,075.6 um2, u
 Sign-off
 --------
 
-``signoff run signoff/mee_engine.toml --record -j 12`` on the final database (see the table
-below and ``signoff/pending``). Our own checks on the same layout: ``make scan-shift-engine``
+``signoff run signoff/mee_engine.toml --record -j 12`` on the final database, 40 minutes::
+
+    FAIL  routing      4 of 22 items passed, 1941 s
+        note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+    FAIL  drc          2 of 7 items passed, 2400 s
+    FAIL  levels       0 of 1 items passed, 0 s
+        fail mee_lane: build/signoff/mee_lane/report.json says PASS, but changed since: rtl/mee_engine.sv
+    SIGNOFF FAIL mee_engine (not signed off): 19 passed; failed: routing, drc, lvs, clocks, levels;
+        open: equiv, rtl, ir, slack, electrical
+
+The routing and DRC misses (57,865 router markers, 37,102 of them M2 minimum area; 40,252 V1
+enclosure markers in the sampled DRC) come from the ECO writing its database after
+``extract_parasitics``, which dropped the router's patches; ``eco.tcl`` now writes it first.
+Every miss has its row in ``signoff/pending``; no rerun has checked that the rows match. Our own checks on the same layout: ``make scan-shift-engine``
 17 of 17 chains (193 s); ``make figures`` pass (SLVT top 7.0%, whole 8.7%); ``make
 engine-bus-plan`` (lane 3 input bus +10.9 ps, lane 7 +96.6 ps); ``make flat-timing`` fails, as
 it must on these misses: setup -132.6 ps at SS into lane 3's input bus (13 of 19 endpoints),
@@ -103,8 +115,9 @@ IR drop VDD / VSS            4.28% / 4.12%      0.94% / 1.21%
 port skew SS / TT / FF       54.7 / 44.0 / 38.5 56.0 / 45.9 / 45.9
 clock-pin slew at TT         56.4 ps            119.4 ps
 rtl registers not proved     206                7 (undecided)
-router markers               0                  3
+router markers (flow)        0                  3
 lvs                          pass               1 short, 11 M2 shapes not in the GDS
+router markers (sign-off)    0                  57,865 (patches dropped)
 ============================ ================== ==================
 
 What failed or went unchecked

@@ -16,7 +16,8 @@ in green, repeaters and the clock tree in black.
 ## Targets and results
 
 The lane signs off. The engine is routed to GDS and its sign-off run has run whole in both
-modes on engine run 20: @@VERDICT@@. Every miss stands in `signoff/pending` with its figure;
+modes on engine run 20: SIGNOFF FAIL, with 19 checks passed, five failed (routing, drc,
+lvs, clocks, levels) and five open (equiv, rtl, ir, slack, electrical). Every miss stands in `signoff/pending` with its figure;
 nothing at the top is signed off yet.
 
 | Target | Specification | Measured | Run |
@@ -25,7 +26,7 @@ nothing at the top is signed off yet.
 | Ingress latency, every lane | at most 5 cycles | 5 (4 without a beat ahead) | `make latency` |
 | Egress latency, every lane | at most 5 cycles | 3 | `make latency` |
 | Lane sign-off, every check | SIGNOFF PASS | SIGNOFF PASS mee_lane: 27 passed (power 27.9 mW, setup +24.7 ps, hold +4.8 ps) | `signoff run signoff/mee_lane.toml --record`, lane run 4, rerun with signoff 1.6d on commit dec7780 |
-| Engine sign-off, every check | SIGNOFF PASS | @@ENGINE@@ | `signoff run signoff/mee_engine.toml --record`, engine run 20 |
+| Engine sign-off, every check | SIGNOFF PASS | SIGNOFF FAIL: 19 passed; failed routing, drc, lvs, clocks, levels; open equiv, rtl, ir, slack, electrical (all listed in `signoff/pending`) | `signoff run signoff/mee_engine.toml --record`, engine run 20 |
 | Engine setup / hold at sign-off | at least 0 | -8.4 ps (SS, 6 endpoints in the dispatcher) / -2.2 ps (FF, one endpoint) | engine run 20 (run 17: -15.4 / -6.5 ps) |
 | Flat timing, both levels, both modes | at least 0 | setup -132.6 ps (SS func, 13 of 19 failing endpoints on the input bus into lane 3, which sign-off of the level times at +10.9 ps); hold -2.7 ps (FF, lane 5 reset stage into the lane); shift setup +2,480.7 ps | `make flat-timing`, engine run 20 with lane run 4 |
 | Engine IR drop, static | at most 1% | 0.94% VDD, 1.21% VSS (at an east-edge output buffer) | engine run 20 (run 17: 4.28%, 4.12%) |
@@ -139,9 +140,14 @@ Open, by class (engine run 20):
   mid-spine (R20).
 - Power. Static drop on VSS 1.21% at an east-edge output buffer, against 1%; the M7 pair
   nearest the east edge was taken out for routing.
-- Routing and layout. The ECO's detailed route ended with 3 M3 markers against supply shapes,
-  one of them the short that lvs reports; lvs also finds 11 M2 shapes of the database missing
-  from the GDS (not traced yet).
+- Routing and layout. The ECO wrote its database after `extract_parasitics`, which drops the
+  router's patches, so sign-off's router check finds 57,865 markers (37,102 of them M2 minimum
+  area) and the sampled DRC 44,701 (40,252 V1 enclosure), most in the east zone; `eco.tcl`
+  now writes the database first (commit 73dcc69), which has not run yet. The router itself
+  ended with 3 M3 markers against supply shapes, one of them the short that lvs reports; lvs
+  also finds 11 M2 shapes of the database missing from the GDS (not traced yet).
+- Levels. The lane's sign-off report was older than `rtl/mee_engine.sv`, which the keep
+  attribute changed; the lane's sign-off was run again after engine run 20's.
 - Logic. `rtl`: 7 registers of the dispatcher undecided, with the lane scan inputs as the
   difference elsewhere. `equiv` and `rtl` on macro inputs: the 16 lane scan inputs that the
   stitch rewires cannot be declared, since `[[inserted]]` takes only the top's ports (two
@@ -150,7 +156,7 @@ Open, by class (engine run 20):
   its stages add up to about 5 hours: the lane flow 47 minutes (lane run 4's logs), the engine
   flow about 2 hours 45 minutes (run 20: placement 8, tree 7, global route 29, detailed route
   75 and the ECO 50 minutes on 13 threads), lane sign-off 38 minutes, engine sign-off
-  @@SOTIME@@, scan shift 3, flat timing 7, the rest a few minutes. A clean rebuild from the
+  40 minutes (run 20, 12 cores), scan shift 3, flat timing 7, the rest a few minutes. A clean rebuild from the
   present commit has not run whole either (it runs the lane reset and east-strap steps at
   the tree and the grid, where run 20 ran them in its ECO).
 - RTL paths found at the top and not changed: `engine_id` is not registered before the
