@@ -25,7 +25,7 @@ nothing at the top is signed off yet.
 | Throughput, 4 KiB pages on counter hits | at least 102 Gb/s | 112.09 Gb/s | bench `+test=workload` in `signoff run signoff/mee_engine.toml`, engine run 20 |
 | Ingress latency, every lane | at most 5 cycles | 5 (4 without a beat ahead) | `make latency` |
 | Egress latency, every lane | at most 5 cycles | 3 | `make latency` |
-| Lane sign-off, every check | SIGNOFF PASS | SIGNOFF PASS mee_lane: 27 passed (power 27.9 mW, setup +24.7 ps, hold +4.8 ps) | `signoff run signoff/mee_lane.toml --record`, lane run 4, rerun with signoff 1.6d on commit dec7780 |
+| Lane sign-off, every check | SIGNOFF PASS | SIGNOFF PASS mee_lane: 27 passed (power 27.9 mW, setup +24.7 ps, hold +4.8 ps) | `signoff run signoff/mee_lane.toml --record`, lane run 4, rerun with signoff 1.6d on commit 82ac4b8 |
 | Engine sign-off, every check | SIGNOFF PASS | SIGNOFF FAIL: 19 passed; failed routing, drc, lvs, clocks, levels; open equiv, rtl, ir, slack, electrical (all listed in `signoff/pending`) | `signoff run signoff/mee_engine.toml --record`, engine run 20 |
 | Engine setup / hold at sign-off | at least 0 | -8.4 ps (SS, 6 endpoints in the dispatcher) / -2.2 ps (FF, one endpoint) | engine run 20 (run 17: -15.4 / -6.5 ps) |
 | Flat timing, both levels, both modes | at least 0 | setup -132.6 ps (SS func, 13 of 19 failing endpoints on the input bus into lane 3, which sign-off of the level times at +10.9 ps); hold -2.7 ps (FF, lane 5 reset stage into the lane); shift setup +2,480.7 ps | `make flat-timing`, engine run 20 with lane run 4 |
@@ -147,7 +147,8 @@ Open, by class (engine run 20):
   ended with 3 M3 markers against supply shapes, one of them the short that lvs reports; lvs
   also finds 11 M2 shapes of the database missing from the GDS (not traced yet).
 - Levels. The lane's sign-off report was older than `rtl/mee_engine.sv`, which the keep
-  attribute changed; the lane's sign-off was run again after engine run 20's.
+  attribute changed; the lane's sign-off, run again after engine run 20's, reads SIGNOFF PASS
+  (27 checks, 12 minutes), so the next engine run can read it.
 - Logic. `rtl`: 7 registers of the dispatcher undecided, with the lane scan inputs as the
   difference elsewhere. `equiv` and `rtl` on macro inputs: the 16 lane scan inputs that the
   stitch rewires cannot be declared, since `[[inserted]]` takes only the top's ports (two
