@@ -1,9 +1,10 @@
 # PORT REGISTER BALANCE
-# The tree comes from the west edge, so the egress merger's port registers on the east edge see
+# With the clock port on the west edge, the egress merger's port registers on the east edge see
 # their clock about 38 ps ahead of the mean with placement parasitics, and about 50 ps once routed
 # (run 17). Each early port register gets a delay buffer between its leaf net and its clock pin,
-# in rounds, and later registers are left alone. The mean is taken over every clk register, as for
-# the port budgets, and clock gates and the lanes count as no sinks.
+# in rounds; a late one moves to an earlier leaf nearby, or its clock gate does (below). The mean
+# is taken over every clk register, as for the port budgets, and clock gates and the lanes count
+# as no sinks.
 set block [ord::get_db_block]
 
 # Clock pin arrival at a corner, midway between early and late
@@ -147,6 +148,152 @@ for {set round 0} {$round < 4} {incr round} {
   estimate_parasitics -placement
   lassign [port_spread $sinks $ports slow] mean spread arrivals
 }
-lassign [port_spread $sinks $ports slow] mean spread_after
+# LATE REGISTERS
+# The delay buffers only hold back early registers. A port register more than 25 ps after the mean
+# (on engine run 20 the core reset synchronizer behind an overloaded branch, and a dispatcher queue
+# register, 46 and 56 ps once routed) moves to the leaf net within 40 um whose driver is earlier
+# by enough to bring it nearest the mean. Only leaves behind the same clock gate, or behind none
+# as the register is, are candidates, so that no register changes its gating.
+proc port_clock_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return "port [[lindex [$net getBTerms] 0] getName]"
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+proc port_sta_pin {iterm} {
+  return [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+proc port_net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+set late_threshold 25
+set ::late_reach [expr {40 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+set ::leaf_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} {
+    continue
+  }
+  set driver [port_net_driver $net]
+  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set flops 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && ![[[$iterm getInst] getMaster] isBlock]} {
+      incr flops
+    }
+  }
+  if {$flops} {
+    lappend ::leaf_nets $net
+  }
+}
+# Moves a clock input (a register's or a clock gate's) to the leaf net within reach, behind the
+# same root, that brings the register it serves nearest the mean, if that gains 10 ps or more.
+proc port_move_earlier {iterm arrival mean} {
+  set current [$iterm getNet]
+  set current_driver [port_net_driver $current]
+  if {$current_driver eq ""} {
+    return 0
+  }
+  set current_pin [port_sta_pin $current_driver]
+  if {$current_pin eq ""} {
+    return 0
+  }
+  set wire [expr {$arrival - [port_clock_arrival $current_pin slow]}]
+  set root [port_clock_root $current]
+  lassign [[$iterm getInst] getLocation] x y
+  set best ""
+  set best_error [expr {abs($arrival - $::mean)}]
+  foreach net $::leaf_nets {
+    if {$net eq $current} {
+      continue
+    }
+    set driver [port_net_driver $net]
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    if {abs($driver_x - $x) + abs($driver_y - $y) > $::late_reach} {
+      continue
+    }
+    if {[port_clock_root $net] ne $root} {
+      continue
+    }
+    set driver_pin [port_sta_pin $driver]
+    if {$driver_pin eq ""} {
+      continue
+    }
+    set predicted [expr {[port_clock_arrival $driver_pin slow] + $wire}]
+    if {abs($predicted - $mean) < $best_error - 10} {
+      set best $net
+      set best_error [expr {abs($predicted - $mean)}]
+    }
+  }
+  if {$best eq ""} {
+    return 0
+  }
+  $iterm disconnect
+  $iterm connect $best
+  return 1
+}
+
+# A register behind a clock gate whose own leaves are all late is brought forward with its gate:
+# the gate's clock input moves instead, and all its registers with it.
+lassign [port_spread $sinks $ports slow] ::mean spread arrivals
+set moved_late 0
+set moved_gates {}
+dict for {pin arrival} $arrivals {
+  if {$arrival <= $::mean + $late_threshold} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[port_move_earlier $iterm $arrival $::mean]} {
+    incr moved_late
+    continue
+  }
+  set root [port_clock_root [$iterm getNet]]
+  if {$root eq "" || [string match "port *" $root] || [lsearch -exact $moved_gates $root] >= 0} {
+    continue
+  }
+  set gate [$block findInst $root]
+  if {$gate eq "NULL" || [$gate findITerm CLK] eq "NULL"} {
+    continue
+  }
+  if {[port_move_earlier [$gate findITerm CLK] $arrival $::mean]} {
+    lappend moved_gates $root
+  }
+}
+if {$moved_late || [llength $moved_gates]} {
+  estimate_parasitics -placement
+}
+utl::info FLW 975 "$moved_late port registers more than $late_threshold ps late moved to an earlier leaf, [llength $moved_gates] clock gates moved for theirs"
+lassign [port_spread $sinks $ports slow] mean spread_after arrivals
+set worst_pin ""
+dict for {pin arrival} $arrivals {
+  if {$worst_pin eq "" || abs($arrival - $mean) > abs([dict get $arrivals $worst_pin] - $mean)} {
+    set worst_pin $pin
+  }
+}
+utl::info FLW 976 [format "farthest port register at slow: %s, %+.1f ps from the mean" [get_full_name $worst_pin] [expr {[dict get $arrivals $worst_pin] - $mean}]]
 set fast_after [lindex [port_spread $sinks $ports fast] 1]
 utl::info FLW 974 [format "%d port clock buffers for %d port registers, spread from the mean %.1f to %.1f ps at slow (%.1f to %.1f ps at fast)" $added [llength $ports] $spread_before $spread_after $fast_before $fast_after]

@@ -1,13 +1,48 @@
 # LANE RESET STAGES
 # Back on the clock at their lane's own clock pin, which arrives ahead of the registers by the
 # lane's insertion delay. The repair below mends the hold of the path into the first stage.
+# Each lane's later stages hang on a clock buffer of their own, placed between them and fed from the
+# lane's clock net: hung on that net directly, 30 to 110 um of wire from a leaf driver sized for
+# the lane's pin alone gave their clock pins 119 ps of slew at TT against 60 (engine run 20).
 set block [ord::get_db_block]
-foreach flop $::engine_lane_reset_flops {
-  lassign $flop name lane
+set stage_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set stage_buffers 0
+foreach lane {0 1 2 3 4 5 6 7} {
+  set flops {}
+  foreach flop $::engine_lane_reset_flops {
+    lassign $flop name flop_lane
+    if {$flop_lane != $lane} {
+      continue
+    }
+    # The first stage goes on the register tree (reset_stages.tcl).
+    if {[regexp {stage\\?\[0\\?\]} $name]} {
+      [[$block findInst $name] findITerm CLK] connect [[[$block findInst u_lane_$lane] findITerm clk] getNet]
+    } else {
+      lappend flops [$block findInst $name]
+    }
+  }
+  if {![llength $flops]} {
+    continue
+  }
   set lane_clock [[[$block findInst u_lane_$lane] findITerm clk] getNet]
-  [[$block findInst $name] findITerm CLK] connect $lane_clock
+  set buffer [odb::dbInst_create $block $stage_buffer_master "lane_reset_clkbuf_$lane"]
+  set stage_clock [odb::dbNet_create $block "lane_reset_clk_$lane"]
+  $stage_clock setSigType CLOCK
+  set x 0
+  set y 0
+  foreach inst $flops {
+    lassign [$inst getLocation] flop_x flop_y
+    incr x $flop_x
+    incr y $flop_y
+    [$inst findITerm CLK] connect $stage_clock
+  }
+  [$buffer findITerm A] connect $lane_clock
+  [$buffer findITerm Y] connect $stage_clock
+  $buffer setLocation [expr {$x / [llength $flops]}] [expr {$y / [llength $flops]}]
+  $buffer setPlacementStatus PLACED
+  incr stage_buffers
 }
-utl::info FLW 942 "[llength $::engine_lane_reset_flops] lane reset flops on their lanes' clock nets"
+utl::info FLW 942 "[llength $::engine_lane_reset_flops] lane reset flops on their lanes' clock nets behind $stage_buffers clock buffers"
 
 source $::env(ENGINE_FLOW)/tree_branches.tcl
 source $::env(ENGINE_FLOW)/reset_stages.tcl
