@@ -127,7 +127,7 @@ figures: figures-data
 	@$(PYTHON) scripts/figures.py $(FIGURES_OPTIONS) $(FIGURES_OUT) > $(FIGURES_OUT)/summary.txt; status=$$?; \
 	cat $(FIGURES_OUT)/summary.txt; exit $$status
 
-# A 5% limit must fail on the lane's SLVT share.
+# A 5% limit must fail on the lane's SLVT share, and a clock root tolerance of 0.01% on the root.
 figures-fails: figures-data
 	@if $(PYTHON) scripts/figures.py --slvt-limit 5 $(FIGURES_OPTIONS) $(FIGURES_OUT) > $(FIGURES_OUT)/fails.txt; then \
 	  echo "figures passed a 5% SLVT limit"; exit 1; \
@@ -135,4 +135,11 @@ figures-fails: figures-data
 	  echo "figures fail on the lane's SLVT share under a 5% limit, as they must"; \
 	else \
 	  echo "figures failed under a 5% limit, but not on the lane's SLVT share"; cat $(FIGURES_OUT)/fails.txt; exit 1; \
+	fi
+	@if $(PYTHON) scripts/figures.py --root-tolerance 0.01 $(FIGURES_OPTIONS) $(FIGURES_OUT) > $(FIGURES_OUT)/fails_root.txt; then \
+	  echo "figures passed a clock root tolerance of 0.01%"; exit 1; \
+	elif grep "^FIGURES FAIL: top: clk root" $(FIGURES_OUT)/fails_root.txt; then \
+	  echo "figures fail on the clock root under a 0.01% tolerance, as they must"; \
+	else \
+	  echo "figures failed under a 0.01% root tolerance, but not on the root"; cat $(FIGURES_OUT)/fails_root.txt; exit 1; \
 	fi

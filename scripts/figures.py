@@ -8,6 +8,8 @@ parser.add_argument("directory", help="folder with LEVEL_CORNER.txt from scripts
 parser.add_argument("--slvt-limit", type=float, default=35.0, help="highest SLVT share in percent")
 parser.add_argument("--sdc", nargs="+", default=sorted(glob.glob("constraints/*.sdc")))
 parser.add_argument("--development", action="store_true", help="the top is a placed database")
+parser.add_argument("--root-tolerance", type=float, default=10.0,
+                    help="farthest the top's clock root may stand from the die's middle, in percent of the die's side")
 arguments = parser.parse_args()
 
 LEVELS = {"lane": ["clk"], "top": ["clk", "axil_clk"]}
@@ -105,6 +107,29 @@ for level, clocks in LEVELS.items():
             setup = number(figures, level, f"clock_{clock}_setup_skew_ps")
             hold = number(figures, level, f"clock_{clock}_hold_skew_ps")
             print(f"{level} {corner} {clock}: skew {setup:.1f} ps setup, {hold:.1f} ps hold")
+
+# CLOCK ROOT
+# The top's trunk is to be rooted at mid-spine, the die's middle, with equal branches to both zones.
+figures = data[("top", "slow")]
+if figures.get("clocks") == "measured":
+    width = number(figures, "top", "die_width_um")
+    height = number(figures, "top", "die_height_um")
+    roots = int(number(figures, "top", "clock_clk_roots")) if "clock_clk_roots" in figures else 0
+    if not roots:
+        fail("top: no clk root found")
+    for index in range(roots):
+        key = f"clock_clk_root_{index}"
+        if figures.get(key) == "port":
+            fail("top: the clk port itself is a root of the tree")
+            continue
+        root_x = number(figures, "top", f"{key}_x_um")
+        root_y = number(figures, "top", f"{key}_y_um")
+        off_x = 100.0 * abs(root_x - width / 2) / width
+        off_y = 100.0 * abs(root_y - height / 2) / height
+        print(f"top clk root {figures.get(key)} ({figures.get(key + '_loads')} loads) at ({root_x:.1f}, {root_y:.1f}) um, "
+              f"die middle ({width / 2:.1f}, {height / 2:.1f}) um: {off_x:.1f}% and {off_y:.1f}% of the die's sides off, limit {arguments.root_tolerance:g}%")
+        if not (off_x <= arguments.root_tolerance and off_y <= arguments.root_tolerance):
+            fail(f"top: clk root {figures.get(key)} {off_x:.1f}% / {off_y:.1f}% of the die's sides from its middle, above {arguments.root_tolerance:g}%")
 
 # CLOCK SLEW
 print()

@@ -137,5 +137,62 @@ foreach clock [all_clocks] {
     }
   }
 }
+# The clock trunk's roots: from the port, each chain of single-load buffers ends at the buffer whose
+# output first splits. Where that buffer is one of the port's long-wire repeaters (wire*, max_length*)
+# splitting toward two trees (the register tree and the tree of the lanes and gates), each tree's
+# own root counts.
+proc trunk_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+proc trunk_roots {driver net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set loads [trunk_loads $net]
+    if {[llength $loads] != 1} {
+      break
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      break
+    }
+    set driver $inst
+    set net [[$inst findITerm Y] getNet]
+  }
+  if {$driver ne "" && [regexp {^(wire|max_length)[0-9]+$} [$driver getName]]} {
+    set roots {}
+    foreach iterm $loads {
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend roots {*}[trunk_roots $inst [[$inst findITerm Y] getNet]]
+      }
+    }
+    if {[llength $roots]} {
+      return $roots
+    }
+  }
+  return [list $driver]
+}
+if {$level eq "top"} {
+  set roots [trunk_roots "" [[$block findBTerm clk] getNet]]
+  set index 0
+  foreach root $roots {
+    if {$root eq ""} {
+      figure clock_clk_root_$index port
+      continue
+    }
+    set box [$root getBBox]
+    figure clock_clk_root_$index [$root getName]
+    figure clock_clk_root_${index}_loads [llength [trunk_loads [[$root findITerm Y] getNet]]]
+    figure clock_clk_root_${index}_x_um [format %.3f [expr {(([$box xMin] + [$box xMax]) / 2.0 - [$die xMin]) / $dbu}]]
+    figure clock_clk_root_${index}_y_um [format %.3f [expr {(([$box yMin] + [$box yMax]) / 2.0 - [$die yMin]) / $dbu}]]
+    incr index
+  }
+  figure clock_clk_roots $index
+}
 figure clocks measured
 close $out
