@@ -34,10 +34,10 @@ name = "fakeram7_64x256"
 model = ["rtl/macros/fakeram7_64x256.sv"]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_lane_*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps the top's flops for their scan twins and stitches the 17 chains after global placement"
+reason = "the flow swaps the top's flops for their scan twins and stitches the 17 chains after global placement; each of the 16 top chains runs through the top's flops ahead of its lane, so the stitch drives the lanes' scan inputs from those flops, which with scan_en = 0 reach only the unselected inputs of the lanes' scan muxes (make scan-shift-engine shifts every chain through them)"
 
 [files]
 synth = "build/engine/results/asap7/mee_engine/base/1_2_yosys.v"
