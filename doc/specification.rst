@@ -291,6 +291,26 @@ Pins are on M5 along the spine edge. The input bus (``in_``) takes the western h
 the output bus (``out_``, ``trl_``) the eastern half, with ``clk``, ``rst_n`` and scan
 between them. That is 291 pins on about 1,875 M5 tracks.
 
+Lane views
+~~~~~~~~~~
+
+The top reads the lane as an abstract (LEF) and one Liberty view a corner (slow, typical and
+fast), each written by ``write_timing_model`` in a session with only that corner loaded, from
+the routed lane with its extraction and from the lane's constraints without a driving cell
+(``make lane-abstract``). The views' setup and hold constraints at the input pins are scalars,
+taken at an ideal input edge; the clock-to-output arcs are tables over the load. A slow edge at
+a lane input therefore costs nothing in the view, while inside the lane it slows the first
+buffer. On engine run 20, 538 of the 1,144 lane inputs had more than 320 ps of slew at SS, up
+to 972 ps at lane 3's ``in_data[104]`` behind a route with a 7.2 kohm segment, and flat timing
+read that path at -132.6 ps where the top alone, with the same extraction, read +23.7 ps.
+``LANE_INPUT_MAX_TRANSITION`` (ps) gives every data input of the views a ``max_transition``,
+which the top's repair and sign-off then check. At 80 ps (engine run 21) the top's repair put
+8,578 buffers on the buses at placement (1,495 without), the dispatcher's internal paths lost
+75 ps there, and the global route overflowed after its repair. The views are therefore written
+without a limit, the top's sign-off does not see the slew at the lane pins, and flat timing is
+the check that does. A larger limit with views taken at a nominal input edge, so that the
+scalar constraints hold across the allowed band, is the next step.
+
 Top
 ~~~
 
@@ -498,33 +518,50 @@ Clock tree
 * The ``axil_clk`` tree stays in the west zone and is balanced to the ``clk`` arrival
   there, because the paths between the two clocks have one ``clk`` period.
 
-The first pass builds the top's ``clk`` tree with the stock tree builder from the
-``clk`` pin at the spine's height on the west edge, not with the planned trunk. The
-builder puts the lanes and the clock gates on one macro tree, balances the lanes' clock
-pins against the insertion delay in the lane's timing view (202 to 258 ps), and delays
-the gated branches with them, while the free registers get a tree of their own. After the
-tree, ``flow/engine/clock_balance.tcl`` replaces the free registers' delay chain by one
-that meets the gated registers' mean arrival at the slow corner, and puts a chain at the
-root of the short ``axil_clk`` tree to meet the key commit unit's ``clk`` arrival. In
-engine run 14 the gated registers arrive at 807.7 ps on average, the free ones at 796.5 ps
-and the ``axil_clk`` registers at 788.0 ps (slow corner, placement parasitics). The
-insertion delay is large because every gated branch follows the lanes'. On the routed top of
-engine run 17, with its sign-off extraction, the top's ``clk`` registers arrive between 560.3
-and 803.6 ps at the slow corner and the port registers spread 54.7 ps about their mean, against
-45.5 ps allowed (sign-off's clocks check, ``make figures``); this is what the trunk is for.
+The top's ``clk`` tree is the stock tree builder's, and it is rooted at mid-spine: the
+``clk`` pin stands on the west edge at the spine's height, two repeaters carry the clock to
+the middle of the die, and there it splits into the builder's two trees, the register tree
+(``clkbuf_0_clk_regs``) and the tree of the lanes and the clock gates (``clkbuf_0_clk``).
+On engine run 20 both roots stand within 0.2% of the die's sides from its middle
+(280.6, 198.6 and 280.4, 199.1 um against 281.8, 199.0 um), and each tree's first level runs
+west and east through three BUFx8 at the same distances (35, 81 and 127 um), so both zones
+get equal branches (R20). ``make figures`` measures the roots on the final database and fails
+beyond 10% of the die's sides. The taps at each lane column are the builder's own leaves.
 
-Three steps after the tree stand in for the trunk's balance until it is built:
+The builder puts the lanes and the clock gates on one macro tree, balances the lanes' clock
+pins against the insertion delay in the lane's timing view (202 to 258 ps), and delays the
+gated branches with them, while the free registers get a tree of their own. After the tree,
+``flow/engine/clock_balance.tcl`` replaces the free registers' delay chain by one that meets
+the gated registers' mean arrival at the slow corner, and puts a chain at the root of the
+short ``axil_clk`` tree to meet the key commit unit's ``clk`` arrival. In engine run 14 the
+gated registers arrive at 807.7 ps on average, the free ones at 796.5 ps and the ``axil_clk``
+registers at 788.0 ps (slow corner, placement parasitics). The insertion delay is large because
+every gated branch follows the lanes'. On the routed top of engine run 17, with its sign-off
+extraction, the top's ``clk`` registers arrive between 560.3 and 803.6 ps at the slow corner
+and the port registers spread 54.7 ps about their mean, against 45.5 ps allowed.
+
+Steps after the tree balance the port registers and the lane reset stages:
 
 * The lanes' reset stages (``lane_reset[*].stage``) stand on the spine beside their lanes.
-  They leave the clock for the tree builder and then join their own lane's clock net, so
-  the register tree does not reach along the whole spine for 24 flops.
+  They leave the clock for the tree builder, so the register tree does not reach along the
+  whole spine for 24 flops. The first stage of each lane then goes on the nearest leaf of the
+  register tree (``flow/engine/reset_stages.tcl``), since it takes the core reset across the
+  die; the two later stages hang on a BUFx4 of their own, fed from their lane's clock net.
+  Hung on that net directly, 30 to 110 um of wire from a leaf driver sized for the lane's pin
+  alone gave their clock pins 119.4 ps of slew at TT against 60 ps (engine run 20); behind the
+  buffer they read at most 47.4 ps at SS with placement parasitics.
 * ``flow/engine/tree_branches.tcl`` moves a register-tree leaf that hangs on a far branch
   to the nearest level-3 branch (engine run 20: two west-zone leaves that the builder fed
   through 330 um of wire from mid-die, the core reset synchronizer's among them).
 * ``flow/engine/port_balance.tcl`` puts a delay buffer ahead of every port register that
   is more than 12 ps early against the mean arrival, in up to four rounds. Routing adds
   about 11 ps more to the egress merger's lead, which is why the threshold is below the
-  30 ps that the limit would allow.
+  30 ps that the limit would allow. A port register more than 25 ps late moves to an earlier
+  leaf within 40 um behind the same root; behind a clock gate whose leaves are all late, the
+  gate's clock input moves instead. On run 20's placement this took the port registers'
+  spread from 47.8 to 28.0 ps at slow (41.6 to 20.9 ps at fast), moving 2 registers and
+  4 gates, among them the gate of ``queue_entry[1]``, whose ``entry_page[27]`` was the
+  latest port register of run 20 (56.0 ps at SS after routing).
 
 Sizes and margins
 -----------------

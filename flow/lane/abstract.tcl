@@ -37,37 +37,40 @@ write_timing_model -library_name mee_lane_$corner -cell_name mee_lane $views/mee
 # edge at the lane's pin costs the top nothing in them, while inside the lane it slows the first
 # buffer. On engine run 20, 538 of the 1,144 lane inputs had more than 320 ps of slew at SS
 # (972 ps at lane 3's in_data[104], behind a 7.2 kohm route), which neither the top's repair nor its
-# sign-off saw, and flat timing read -132.6 ps where the top read +23.7 ps. Each data input
-# therefore gets a max_transition of 80 ps, in the view's unit (ps), which the top's repair and
-# sign-off check: at SS the lane's first input buffer is then at most about 13 ps slower than the
-# view assumes. The clock pin is left to the clock tree's own slew limit.
-set lane_input_max_transition 80
-set file [open $views/mee_lane_$corner.lib]
-set lines [split [read $file] "\n"]
-close $file
-set output {}
-set pin ""
-set limited 0
-foreach line $lines {
-  lappend output $line
-  if {[regexp {^\s*pin\("?([^")]+)"?\)\s*\{} $line -> pin]} {
-    continue
+# sign-off saw, and flat timing read -132.6 ps where the top read +23.7 ps. LANE_INPUT_MAX_TRANSITION
+# (ps) gives each data input a max_transition, which the top's repair and sign-off check. At 80 ps
+# the top's repair inserted 8,578 buffers at placement (1,495 without) and its global route
+# overflowed (engine run 21), so the views are written without a limit until a larger one,
+# with views taken at a nominal input edge, is tried. The clock pin is left to the clock tree.
+set lane_input_max_transition [expr {[info exists ::env(LANE_INPUT_MAX_TRANSITION)] ? $::env(LANE_INPUT_MAX_TRANSITION) : ""}]
+if {$lane_input_max_transition ne ""} {
+  set file [open $views/mee_lane_$corner.lib]
+  set lines [split [read $file] "\n"]
+  close $file
+  set output {}
+  set pin ""
+  set limited 0
+  foreach line $lines {
+    lappend output $line
+    if {[regexp {^\s*pin\("?([^")]+)"?\)\s*\{} $line -> pin]} {
+      continue
+    }
+    if {$pin ne "" && $pin ne "clk" && [regexp {^(\s*)direction : input;} $line -> indent]} {
+      lappend output "${indent}max_transition : $lane_input_max_transition;"
+      incr limited
+    }
+    if {[regexp {^\s*direction :} $line]} {
+      set pin ""
+    }
   }
-  if {$pin ne "" && $pin ne "clk" && [regexp {^(\s*)direction : input;} $line -> indent]} {
-    lappend output "${indent}max_transition : $lane_input_max_transition;"
-    incr limited
+  if {!$limited} {
+    error "no input pin found in $views/mee_lane_$corner.lib"
   }
-  if {[regexp {^\s*direction :} $line]} {
-    set pin ""
-  }
+  set file [open $views/mee_lane_$corner.lib w]
+  puts -nonewline $file [join $output "\n"]
+  close $file
+  puts "max_transition of $lane_input_max_transition ps on $limited input pins of mee_lane_$corner"
 }
-if {!$limited} {
-  error "no input pin found in $views/mee_lane_$corner.lib"
-}
-set file [open $views/mee_lane_$corner.lib w]
-puts -nonewline $file [join $output "\n"]
-close $file
-puts "max_transition of $lane_input_max_transition ps on $limited input pins of mee_lane_$corner"
 report_checks -path_delay max -format end > $views/mee_lane_$corner.checks
 
 # LAYOUT VIEW
