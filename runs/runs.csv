@@ -54,3 +54,6 @@ engine_run19,mee_engine,eco_routed_rcx,-16.6,-38.7,3.2,0,0,,,,,engine_run19_eco_
 engine_run20,mee_engine,grt,-54.2,-212.0,10.0,0,,,,,,engine_run20_grid_resets_eco.rst
 engine_run20,mee_engine,eco_routed_rcx,-8.4,-15.8,-3.5,0,3,,,,,engine_run20_grid_resets_eco.rst
 engine_run20,mee_engine,signoff,-8.4,-15.8,-2.2,0,3,8076,59.9,57268,7.0,engine_run20_grid_resets_eco.rst
+engine_run21,mee_engine,placed,-77.9,-12197.0,-29.5,,,8015,,49199,,engine_run21_lane_input_slew.rst
+engine_run21,mee_engine,cts,-152.6,-39105.3,9.9,,,,,,,engine_run21_lane_input_slew.rst
+engine_run21,mee_engine,grt,,,,37,,,,,,engine_run21_lane_input_slew.rst
