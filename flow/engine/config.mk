@@ -133,10 +133,13 @@ export DETAILED_ROUTE_END_ITERATION = 15
 # Repair on the routed top's own extraction (flow/engine/eco.tcl). The margins cover what the
 # new route takes back: on run 17 a repair to +10.6 ps of setup came out at -16.6 ps once routed
 # again, and 5 of 241 slew misses stayed with a margin of 20% (engine run 19). On run 20 the new
-# route took 18.5 ps of hold at FF (+15.0 repaired, -3.5 after), so the hold margin is 25 ps.
+# route took 18.5 ps of hold at FF (+15.0 repaired, -3.5 after), part of it from new nets timed
+# without wires. A hold margin of 25 ps found 11,942 endpoints below it on run 22 and was still
+# adding buffers after 20 minutes, stuck at +14.1 ps on a shift path, so the margin stays 15 ps
+# and the new nets' estimates (eco.tcl) are to take the rest.
 export ENGINE_ECO_SLEW_MARGIN = 30
 export ENGINE_ECO_SETUP_MARGIN = 35
-export ENGINE_ECO_HOLD_MARGIN = 25
+export ENGINE_ECO_HOLD_MARGIN = 15
 
 # FINAL STAGE
 # Buffers left without a driven input come out of the routed top before its final database and GDS.
