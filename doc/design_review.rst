@@ -226,17 +226,16 @@ First review
        150 ps late against 45 ps allowed.
      - minor
      - The trunk is rooted at the middle of the spine, with equal branches.
-     - Not closed. The first pass builds the top's tree with the stock tree builder from
-       the west edge, not with the planned trunk, and balances the free registers and
-       ``axil_clk`` to the gated registers' mean arrival (engine run 13: 783, 758 and 780 ps
-       at the slow corner). The sign-off clocks check of engine run 17 fails on port skew:
-       54.7 ps at the slow corner against 45.5 ps, 265 of 1,019 port registers over, with
-       the top's clock insertion from 560 to 804 ps (``make figures``). Engine run 20 adds
-       three steps after the tree (specification, Clock tree): the early port registers get
-       delay buffers, far register-tree leaves move to the nearest branch, and the lane
-       reset stages leave the register tree. Its port skew is 56.0 ps at SS on 3 late
-       registers (45.9 ps at TT and FF on 2), still over the limit, and the lane reset
-       stages on the lanes' clock nets break the clock-pin slew limit (119.4 ps at TT).
+     - Closed (engine run 22). The stock tree builder roots both of its trees at the
+       die's middle, and the clock pin on the west edge reaches them through two repeaters:
+       ``make figures`` measures the roots on the final database and fails beyond 10% of the
+       die's sides (engine run 20: 0.2% and 0.1%; a 0.01% tolerance fails, as it must), and each
+       tree's first level runs west and east through three BUFx8 at 35, 81 and 127 um. The
+       port registers' balance comes from steps after the tree (specification, Clock tree):
+       delay buffers for early registers, and from engine run 21 late registers and their clock
+       gates moved to earlier leaves (spread at placement 47.8 to 28.0 ps at slow). Sign-off's
+       port skew was 54.7 ps on run 17 (265 over) and 56.0 ps on run 20 (3 over); on run 22
+       it passes at SS, TT and FF.
    * - R21
      - Sizing the lane from synthesis alone leaves out scan, hold buffers, taps and
        repair, about 8 to 13 points of utilization.

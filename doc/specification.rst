@@ -388,7 +388,7 @@ slack.
 Bus plan of the routed top
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-From ``make engine-bus-plan`` on engine run 20 (its final database and the flow's extraction,
+From ``make engine-bus-plan`` on engine run 22 (its final database and the flow's extraction,
 slow-corner Liberty). Each input bus (``in_``, 136 pins) runs from the dispatcher's lane-bus
 registers in the west zone to the lane's input port registers; each output bus (``out_`` and
 ``trl_``, 137 pins) from the lane's output port registers to its dock in the spine under the
@@ -401,30 +401,31 @@ worst setup path through the lane's pins of that bus, at the slow corner.
 Lane Bus   Length per Repeaters Spacing  Routed length (mm)                   Slack
            pin (um)   per pin   (um)     M2 / M3 / M4 / M5 / M6 / M7          (ps)
 ==== ===== ========== ========= ======== ==================================== ========
-0    in    78         1.0       39       2.1 / 1.0 / 5.1 / 0.8 / 1.5 / 0      453.7
-0    out   21         1.4       9        0.9 / 0.8 / 0.8 / 0.2 / 0.2 / 0      238.8
-1    in    202        1.1       96       4.2 / 1.8 / 10.1 / 2.0 / 9.4 / 0     356.8
-1    out   18         0.2       15       0.4 / 0.3 / 1.1 / 0.7 / 0 / 0        367.1
-2    in    327        2.3       99       9.1 / 2.6 / 16.1 / 3.0 / 13.6 / 0.1  221.2
-2    out   16         0.1       15       0.5 / 0.2 / 0.7 / 0.7 / 0.1 / 0      442.0
-3    in    437        3.3       102      17.3 / 4.2 / 20.6 / 1.8 / 15.5 / 0   10.9
-3    out   32         0.0       32       0.6 / 0.3 / 2.6 / 0.5 / 0.3 / 0      505.9
-4    in    90         1.0       45       0.7 / 1.1 / 5.9 / 2.4 / 2.0 / 0.2    353.2
-4    out   20         0.2       16       1.2 / 0.5 / 0.4 / 0.5 / 0 / 0        279.3
-5    in    206        1.1       98       2.4 / 1.1 / 10.7 / 3.0 / 10.5 / 0.2  262.1
-5    out   22         5.9       3        1.2 / 1.0 / 0.8 / 0.1 / 0 / 0        294.6
-6    in    330        2.3       100      9.8 / 2.8 / 17.8 / 3.3 / 11.1 / 0    175.7
-6    out   16         0.0       16       0.2 / 0.2 / 1.0 / 0.8 / 0 / 0        461.0
-7    in    437        3.6       95       18.2 / 4.0 / 22.4 / 2.0 / 12.8 / 0.1 96.6
-7    out   22         0.8       12       0.6 / 0.7 / 1.3 / 0.3 / 0.1 / 0      485.5
+0    in    78         1.0       39       1.9 / 1.0 / 5.8 / 0.9 / 1.1 / 0      441.4
+0    out   21         1.6       8        1.0 / 0.8 / 0.9 / 0.2 / 0 / 0        264.5
+1    in    200        1.1       95       3.8 / 1.6 / 9.0 / 2.0 / 10.9 / 0     370.2
+1    out   18         0.2       15       0.4 / 0.3 / 0.9 / 0.7 / 0.2 / 0      355.4
+2    in    326        2.3       99       9.9 / 2.6 / 16.5 / 2.9 / 12.3 / 0    156.0
+2    out   16         0.1       14       0.3 / 0.2 / 0.9 / 0.7 / 0 / 0        443.7
+3    in    437        3.3       102      17.8 / 4.4 / 19.9 / 1.7 / 15.7 / 0   -2.2
+3    out   32         0.0       32       0.7 / 0.3 / 2.5 / 0.5 / 0.3 / 0      500.3
+4    in    89         1.0       45       0.6 / 1.0 / 6.1 / 2.4 / 1.9 / 0.2    406.8
+4    out   20         0.3       15       1.0 / 0.5 / 0.6 / 0.5 / 0 / 0        244.6
+5    in    205        1.1       98       2.5 / 1.4 / 9.6 / 2.7 / 11.5 / 0.2   295.4
+5    out   22         4.8       4        1.2 / 0.9 / 0.7 / 0.1 / 0 / 0        306.1
+6    in    329        2.3       100      9.1 / 2.6 / 18.6 / 3.3 / 11.0 / 0.2  193.0
+6    out   16         0.0       16       0.2 / 0.2 / 1.0 / 0.8 / 0 / 0        473.2
+7    in    437        3.6       95       18.1 / 4.0 / 22.6 / 2.0 / 12.7 / 0.1 122.1
+7    out   23         0.8       13       0.6 / 0.7 / 1.3 / 0.3 / 0.2 / 0      482.0
 ==== ===== ========== ========= ======== ==================================== ========
 
 The input buses to columns 1 to 3 take M6 for 20 to 44% of their length and repeat about every
 100 um, close to the planned once a column; the script does not tell M6 over a lane from M6 in
 the spine, so the use of the reserved tracks is not measured. The output buses are short, since
 the docks sit under the lanes' output pins. The tightest stages are the input buses to the
-far column, 10.9 ps (lane 3) and 96.6 ps (lane 7); at sign-off (engine run 20) no failing setup
-path goes through a lane pin, while flat timing finds lane 3's input bus 132.6 ps short.
+far column, -2.2 ps (lane 3, the top's worst path of run 22, by the flow's extraction) and
+122.1 ps (lane 7); on run 20 they read 10.9 and 96.6 ps, while flat timing found lane 3's input
+bus 132.6 ps short, from the slew at the lane pins that the views do not count (Lane views).
 
 Top pins
 ~~~~~~~~

@@ -57,3 +57,8 @@ engine_run20,mee_engine,signoff,-8.4,-15.8,-2.2,0,3,8076,59.9,57268,7.0,engine_r
 engine_run21,mee_engine,placed,-77.9,-12197.0,-29.5,,,8015,,49199,,engine_run21_lane_input_slew.rst
 engine_run21,mee_engine,cts,-152.6,-39105.3,9.9,,,,,,,engine_run21_lane_input_slew.rst
 engine_run21,mee_engine,grt,,,,37,,,,,,engine_run21_lane_input_slew.rst
+engine_run22,mee_engine,placed,-3.7,-4.2,,,,,,,,engine_run22_clean_rebuild.rst
+engine_run22,mee_engine,cts,-1.1,-1.1,9.9,,,,,,,engine_run22_clean_rebuild.rst
+engine_run22,mee_engine,grt,-18.0,-18.0,10.0,0,,,,,,engine_run22_clean_rebuild.rst
+engine_run22,mee_engine,routed_rcx,-45.7,-550.7,-5.9,0,3,,,,,engine_run22_clean_rebuild.rst
+engine_run22,mee_engine,eco_routed_rcx,-2.2,-2.3,9.8,0,5,,,,,engine_run22_clean_rebuild.rst

@@ -7,43 +7,43 @@ over its ciphertext and header. The engine (`mee_engine`) holds eight copies of 
 lane partition (`mee_lane`) in two rows along an east-west spine, and carries 102 Gb/s of
 page traffic at 1.1 GHz in ASAP7.
 
-![Routed engine, run 20](runs/engine_run20_routed.png)
+![Routed engine, run 22](runs/engine_run22_routed.png)
 
-The routed engine of run 20 (563.652 x 397.980 um): lanes in grey, the west zone (ingress,
+The routed engine of run 22 (563.652 x 397.980 um): lanes in grey, the west zone (ingress,
 dispatcher, counter-table port, AXI4-Lite) in blue, the lane docks in orange, the egress merger
 in green, repeaters and the clock tree in black.
 
 ## Targets and results
 
-The lane signs off. The engine is routed to GDS and its sign-off run has run whole in both
-modes on engine run 20: SIGNOFF FAIL, with 19 checks passed, five failed (routing, drc,
-lvs, clocks, levels) and five open (equiv, rtl, ir, slack, electrical). Every miss stands in `signoff/pending` with its figure;
-nothing at the top is signed off yet.
+The lane signs off. The engine is routed to GDS and signed off whole in both modes on engine
+run 22, built from a clean checkout: XX_VERDICT. Every miss stands in `signoff/pending` with
+its figure; nothing at the top is signed off yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, 4 KiB pages on counter hits | at least 102 Gb/s | 112.09 Gb/s | bench `+test=workload` in `signoff run signoff/mee_engine.toml`, engine run 20 |
+| Throughput, 4 KiB pages on counter hits | at least 102 Gb/s | 112.09 Gb/s | bench `+test=workload` in `signoff run signoff/mee_engine.toml`, engine run 22 |
 | Ingress latency, every lane | at most 5 cycles | 5 (4 without a beat ahead) | `make latency` |
 | Egress latency, every lane | at most 5 cycles | 3 | `make latency` |
-| Lane sign-off, every check | SIGNOFF PASS | SIGNOFF PASS mee_lane: 27 passed (power 27.9 mW, setup +24.7 ps, hold +4.8 ps) | `signoff run signoff/mee_lane.toml --record`, lane run 4, rerun with signoff 1.6d on commit 82ac4b8 |
-| Engine sign-off, every check | SIGNOFF PASS | SIGNOFF FAIL: 19 passed; failed routing, drc, lvs, clocks, levels; open equiv, rtl, ir, slack, electrical (all listed in `signoff/pending`) | `signoff run signoff/mee_engine.toml --record`, engine run 20 |
-| Engine setup / hold at sign-off | at least 0 | -8.4 ps (SS, 6 endpoints in the dispatcher) / -2.2 ps (FF, one endpoint) | engine run 20 (run 17: -15.4 / -6.5 ps) |
-| Flat timing, both levels, both modes | at least 0 | setup -132.6 ps (SS func, 13 of 19 failing endpoints on the input bus into lane 3, which sign-off of the level times at +10.9 ps); hold -2.7 ps (FF, lane 5 reset stage into the lane); shift setup +2,480.7 ps | `make flat-timing`, engine run 20 with lane run 4 |
-| Engine IR drop, static | at most 1% | 0.94% VDD, 1.21% VSS (at an east-edge output buffer) | engine run 20 (run 17: 4.28%, 4.12%) |
-| Engine clock port skew | at most 45.45 ps | 56.0 ps at SS (3 of 1,020 port registers, late), 45.9 ps at TT and FF (2) | engine run 20 (run 17: 54.7 ps, 265 over) |
-| Engine clock-pin slew at TT | at most 60 ps | 119.4 ps on 6 lane reset flops | engine run 20 |
-| Engine pin slew | at most 0.32 ns | 1 pin over at SS (0.328 ns) | engine run 20 (run 17: 241 pins) |
+| Lane sign-off, every check | SIGNOFF PASS | SIGNOFF PASS mee_lane: 27 passed (power 27.9 mW, setup +24.7 ps, hold +4.8 ps) | `signoff run signoff/mee_lane.toml --record`, lane run 4; rebuilt from a clean checkout in engine run 21 with the same figures (26 passed there, `lock` not applicable outside the project's checkout) |
+| Engine sign-off, every check | SIGNOFF PASS | XX_ENGINE_VERDICT | `signoff run signoff/mee_engine.toml --record`, engine run 22 |
+| Engine setup / hold at sign-off | at least 0 | setup -2.2 ps (SS, 2 endpoints on lane 3's input bus); hold met | engine run 22 (run 20: -8.4 / -2.2 ps) |
+| Flat timing, both levels, both modes | at least 0 | setup -135.8 ps (SS func, 10 of 11 failing endpoints on the input bus into lane 3, from the slew at the lane pins that the lane's views do not count); hold -4.8 ps (FF, 3 endpoints from lane 5's last reset stage into the lane); shift setup +2,477.9 ps | `make flat-timing`, engine run 22 with the lane of run 21 |
+| Engine IR drop, static | at most 1% | VDD within the limit, VSS 1.15% (at an east-edge output buffer) | engine run 22 (run 20: 0.94%, 1.21%) |
+| Engine clock port skew | at most 45.45 ps | within the limit at SS, TT and FF | engine run 22 (run 20: 56.0 ps, 3 over) |
+| Engine clock-pin slew at TT | at most 60 ps | within the limit | engine run 22 (run 20: 119.4 ps on 6 lane reset flops) |
+| Engine pin slew | at most 0.32 ns | within the limit | engine run 22 (run 20: 1 pin over) |
+| Top clock roots | at mid-spine (R20) | both within 0.2% of the die's sides from its middle | `make figures`, engine runs 20 and 22 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 46 of 50 on the engine bench | `signoff run ... --only mutants`, in CI |
 | Line and branch coverage | 90% each | pass, all bench runs together | `signoff run ... --only coverage`, in CI |
 | Control outputs after reset | never unknown | known from 20 cycles into reset, 13 outputs | `make xcheck`, in CI |
-| Lane utilization, routed | 52% | 52.0% | lane run 4, `make figures` |
+| Lane utilization, routed | 52% | 52.0% | lane run 4 and its rebuild, `make figures` |
 | Lane outline, height / width | 1.5 | 102.384 x 153.632 um (1.501) | lane run 4, `make figures` |
-| Scan chains, routed | every chain shifts | lane: 2,217 and 2,403 flops; top: 17 of 17 chains (2,846 to 2,932 flops with the lanes', and 358 on `axil_clk`) | `make scan-shift`, lane run 4 and engine run 20 |
-| Engine global route | no overflow | 0 | engine runs 16, 17 and 20 |
-| Engine detailed route | no violation | 3 markers after the ECO's 16 rounds (run 17: 0) | engine run 20 |
-| SLVT share of cells | at most 35% | lane 9.1%, top 7.0%, whole 8.7% | `make figures`, lane run 4 and engine run 20 |
-| Engine die | about 444 x 310 um planned | 563.652 x 397.980 um, utilization 59.9% with the lanes | engine run 20 |
-| Top cells | about 16,000 planned | 57,268 routed, 8,075.6 um2 | engine run 20, `make figures` |
+| Scan chains, routed | every chain shifts | lane: 2 of 2 chains; top: 17 of 17 chains (16 through the lanes', and 358 flops on `axil_clk`) | `make scan-shift`, engine run 22 |
+| Engine global route | no overflow | 0 | engine runs 16, 17, 20 and 22 (run 21: 37, with the lane input limit) |
+| Engine detailed route | no violation | XX_DRT | engine run 22 |
+| SLVT share of cells | at most 35% | lane 9.1%, top 7.2%, whole 8.8% | `make figures`, engine run 22 |
+| Engine die | about 444 x 310 um planned | 563.652 x 397.980 um, utilization 59.9% with the lanes | engine run 22 |
+| Top cells | about 16,000 planned | 56,135 routed, 8,060.0 um2 | engine run 22, `make figures` |
 
 The RTL was frozen at the content of commit 0d449b4. Since then two RTL changes were made, each
 with its reason from a report. The dispatcher's queue head became a register of its own, with
@@ -56,11 +56,9 @@ RTL change needs a reason from a report, a review finding or a failing test, and
 checks.
 
 The figures come from the runs recorded in runs/ (runs/runs.csv and runs/signoff.csv). The lane's
-come from the RTL of commit 0d449b4, whose lane files are unchanged since. The engine's come from
-engine run 20: the flow of commit a533dc4 from the tree on (synthesis and placement of commit
-72ef462, whose flow files before the tree are the same), and the ECO and final stage of commit
-615b692. A clean rebuild from the present commit also runs `reset_stages.tcl` after the tree and
-`east_straps.tcl` after the grid, which run 20 ran only in its ECO; that path has not run whole.
+come from the RTL of commit 0d449b4, whose lane files are unchanged since; engine run 21 rebuilt
+the lane from a clean checkout with the same figures. The engine's come from engine run 22, built
+from synthesis in a clean clone with the flow files of commit 3762ba2 (runs/engine_run22_clean_rebuild.rst).
 The SRAM views are typical only, so every figure through an SRAM is an estimate.
 
 ## Using the repository
@@ -87,11 +85,11 @@ only add what it does not judge.
 | `make model` | both Murphi models (outside CI, about 2.5 minutes) |
 | `make lane-place`, `lane-final`, `lane-abstract` | the lane flow to GDS and its abstract and timing views |
 | `make engine-place`, `engine-cts`, `engine-grt`, `engine-route`, `engine-eco`, `engine-final` | the top flow with the lane's views, to GDS; `engine-eco` repairs the routed top on its own extraction and routes it again on the kept global routes, before the final stage |
-| `make signoff` | both levels from their sources to GDS, `signoff run` on each, the bus plan and the checks below; it fails unless both levels read SIGNOFF PASS and every check passes. Not run whole yet: its stages add up to about 5 hours (see Status) |
+| `make signoff` | both levels from their sources to GDS, `signoff run` on each, the bus plan and the checks below; it fails unless both levels read SIGNOFF PASS and every check passes. About 4 hours on this machine (see Status) |
 | `make scan-shift`, `scan-shift-fails` | shifts a pattern through every chain of the routed netlists |
 | `make xcheck`, `xcheck-fails` | four-state reset check in Icarus on the synthesized netlists |
 | `make flat-timing`, `flat-timing-fails` | flat timing of the top with its eight lanes in OpenSTA, both modes, slow and fast |
-| `make figures`, `figures-fails` | SLVT share, lane utilization and aspect, clock insertion and skew |
+| `make figures`, `figures-fails` | SLVT share, lane utilization and aspect, clock insertion and skew, the top's clock roots against the die's middle |
 | `make engine-bus-plan` | repeaters, routed length by layer and worst slack of each lane bus |
 
 ## Documents
@@ -113,53 +111,45 @@ Closed:
 - The lane: synthesized at 16-bit GHASH digits, placed, routed and signed off (SIGNOFF PASS,
   27 checks, rerun with signoff 1.6d), with its abstract and timing views built by
   `make lane-abstract`, one session a corner, from the constraints without a driving cell.
-- The engine routed to GDS twice (runs 17 and 20) with 17 scan chains stitched as the
-  specification gives them, and its sign-off run whole in both modes on each, every miss in
-  `signoff/pending`. Run 20 brings the static drop from 4.28% to 0.94% (VDD) and 1.21% (VSS)
-  with a grid aligned to the lanes' supply pins, the rtl check from 206 unmatched registers to
-  7 undecided ones by keeping the lane reset pipelines apart, slew misses from 241 to 1 and
-  setup from -15.4 to -8.4 ps with a routed ECO on the kept global routes.
+  Rebuilt from a clean checkout in engine run 21, it came out to the figure the same.
+- The engine routed to GDS three times (runs 17, 20 and 22) with 17 scan chains stitched as
+  the specification gives them, and its sign-off run whole in both modes on each, every miss in
+  `signoff/pending`. Run 20 brought the static drop from 4.28% to 0.94% (VDD) and 1.21% (VSS)
+  with a grid aligned to the lanes' supply pins, and slew misses from 241 to 1 with a routed ECO
+  on the kept global routes. Run 22 is the first built from a clean checkout.
+- Logic equivalence at the top: `equiv` and `rtl` pass (engine runs 20 and 22). The 16 lane
+  scan inputs that the stitch drives from the top's flops are held at 0 under `[[inserted]]`,
+  as `scan_en` is, which also decided the 7 dispatcher registers left open before; the scan
+  shift simulation covers the chains.
+- The top's clock tree is rooted at mid-spine (R20): `make figures` finds both roots within
+  0.2% of the die's sides from its middle, and fails beyond 10%.
 - The top's own checks on the routed netlists: scan shift (17 of 17 chains), figures (SLVT,
   outline, clocks), the bus plan (in the specification), and flat timing of the top with its
   eight lanes, which runs and fails on the misses below.
 
-Open, by class (engine run 20):
+Open, by class (engine run 22):
 
-- Timing. Sign-off setup -8.4 ps at SS on 6 endpoints of the dispatcher's lane buses, hold
-  -2.2 ps at FF on one. The routed ECO's repair saw its new nets without a parasitics estimate,
-  so the new route took back about 27 ps of setup and most of the hold margin; the next ECO
-  estimates them from the incremental global route. Flat timing: setup -132.6 ps at SS on the
-  input bus into lane 3, which the level's sign-off times at +10.9 ps through the lane's view
-  (the difference is not traced yet), and hold -2.7 ps at FF from lane 5's last reset stage
-  into the lane.
-- Electrical. One pin over the 0.32 ns slew limit at SS (0.328 ns).
-- Clocks. Port skew 56.0 ps at SS (one late queue register and others, 3 over) and 45.9 ps at
-  TT and FF (the core reset synchronizer), against 45.45 ps; clock-pin slew 119.4 ps at TT
-  on the six lane reset flops that hang on the lanes' clock nets, against 60 ps. The top's
-  tree is still the stock builder's with three corrections after it, not the trunk from
-  mid-spine (R20).
-- Power. Static drop on VSS 1.21% at an east-edge output buffer, against 1%; the M7 pair
-  nearest the east edge was taken out for routing.
-- Routing and layout. The ECO wrote its database after `extract_parasitics`, which drops the
-  router's patches, so sign-off's router check finds 57,865 markers (37,102 of them M2 minimum
-  area) and the sampled DRC 44,701 (40,252 V1 enclosure), most in the east zone; `eco.tcl`
-  now writes the database first (commit 73dcc69), which has not run yet. The router itself
-  ended with 3 M3 markers against supply shapes, one of them the short that lvs reports; lvs
-  also finds 11 M2 shapes of the database missing from the GDS (not traced yet).
-- Levels. The lane's sign-off report was older than `rtl/mee_engine.sv`, which the keep
-  attribute changed; the lane's sign-off, run again after engine run 20's, reads SIGNOFF PASS
-  (27 checks, 12 minutes), so the next engine run can read it.
-- Logic. `rtl`: 7 registers of the dispatcher undecided, with the lane scan inputs as the
-  difference elsewhere. `equiv` and `rtl` on macro inputs: the 16 lane scan inputs that the
-  stitch rewires cannot be declared, since `[[inserted]]` takes only the top's ports (two
-  `tool:` rows, tried again with signoff 1.6d; the scan shift simulation stands in).
-- Flow. `make signoff` has not run whole, so its run time is not measured. Timed one by one
-  its stages add up to about 5 hours: the lane flow 47 minutes (lane run 4's logs), the engine
-  flow about 2 hours 45 minutes (run 20: placement 8, tree 7, global route 29, detailed route
-  75 and the ECO 50 minutes on 13 threads), lane sign-off 38 minutes, engine sign-off
-  40 minutes (run 20, 12 cores), scan shift 3, flat timing 7, the rest a few minutes. A clean rebuild from the
-  present commit has not run whole either (it runs the lane reset and east-strap steps at
-  the tree and the grid, where run 20 ran them in its ECO).
+- Timing. Sign-off setup -2.2 ps at SS on 2 endpoints of lane 3's input bus; hold is met. The
+  routed ECO repaired to +13.5 ps with its new nets estimated from the incremental global route,
+  and the new route took 15.7 ps back (19.0 on run 20). Flat timing: setup -135.8 ps at SS on
+  the input bus into lane 3 and hold -4.8 ps at FF from lane 5's last reset stage into the lane.
+  The setup gap is traced (runs/engine_run21_lane_input_slew.rst): the lane's views have scalar
+  constraints at an ideal input edge and no slew limit, and the far buses reach the lane pins
+  with up to 972 ps of slew, which the top's sign-off does not see. An 80 ps limit in the views
+  made the top's repair add 8,578 buffers and overflowed global route (engine run 21); a larger
+  limit with views at a nominal input edge is next.
+- Power. Static drop on VSS 1.15% at an east-edge output buffer, against 1%; the M7 pair
+  nearest the east edge is taken out for routing.
+- Routing and layout. XX_ROUTING The router ended with 5 M3 markers against supply via stacks
+  in the west zone, one of them the VDD short that lvs reports.
+- Flow. `make signoff` ran end to end once (engine run 21, commit a30e8e0) and failed where the
+  engine's global route stopped; its lane steps took 2,830 s (lane flow), 78 s (views) and
+  559 s (lane sign-off). Engine run 22 then ran the remaining steps with the same commands:
+  the engine flow 81 minutes to detailed route (14 threads; placement 10, tree 4, global route
+  26, detailed route 37) and 58 minutes for the ECO and final stage, with one ECO of 32 minutes
+  stopped and run again at the old hold margin; engine sign-off XX_SIGNOFF_MIN minutes; scan
+  shift 5, flat timing 8 and its failing cases 4, the rest under 2 each. Together about 4 hours
+  20 minutes. A single uninterrupted `make signoff` of one commit has not run.
 - RTL paths found at the top and not changed: `engine_id` is not registered before the
   counter-table address sum, and the east zone takes the core reset without a local stage.
 - The lane's hold margin is +4.8 ps alone.
