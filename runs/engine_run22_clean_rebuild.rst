@@ -103,3 +103,25 @@ From ``scripts/signoff.sh``'s steps, run one by one on the final databases:
   top to top -0.1 ps. Hold -4.8 ps at FF in both modes (3 endpoints, ``lane_reset[5].stage[2]``
   into ``u_lane_5/lane_rst_n``; run 20: -2.7 ps). ``shift`` at SS passes (setup +2,477.9 ps).
   ``flat-timing-fails`` fails on both its cases, as it must.
+
+Sign-off
+--------
+
+``signoff run signoff/mee_engine.toml --record`` on the clone (36 minutes, all cores)::
+
+    SIGNOFF FAIL mee_engine (not signed off): 20 passed; failed: drc, lvs, slack, clocks, electrical, levels; open: routing, ir
+
+* Passed, among others: equiv and rtl (6 of 6 each, with the lane scan inputs held at 0),
+  bench (112.09 Gb/s), power (234.4 mW), grid, macros, parasitics, sdc, constrained, goals.
+* Real misses: setup -2.2 ps at SS on 2 endpoints (``u_dispatcher/lane_bus[3].bus_data[33]`` to
+  ``u_lane_3/in_data[33]``); lvs, one short of VDD to ``net32630`` and ``u_dispatcher/net33213``
+  on M3; routing, the router's own 5 markers; ir, VSS 1.147% (8.03 mV) at ``output908`` on the
+  east edge, VDD within the limit.
+* Failed only on pending rows of run 20 that nothing failed under any more, now removed: drc
+  (no judged marker on 456 of 2,280 windows, against 44,701 on run 20), clocks (port skew and
+  clock-pin slew pass), electrical (no slew miss), levels, hold, and lvs's gds/wires.
+* ``lock`` does not apply in the clone, which has no lock beside it; ``signoff run --only lock``
+  in the project's own checkout passes.
+
+Figures (runs/signoff.csv): cell area 8,060.0 um2, wire length 1,232,670 um, setup -2.2 ps,
+hold +10.3 ps, 42,026 timed endpoints.

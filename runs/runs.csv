@@ -62,3 +62,4 @@ engine_run22,mee_engine,cts,-1.1,-1.1,9.9,,,,,,,engine_run22_clean_rebuild.rst
 engine_run22,mee_engine,grt,-18.0,-18.0,10.0,0,,,,,,engine_run22_clean_rebuild.rst
 engine_run22,mee_engine,routed_rcx,-45.7,-550.7,-5.9,0,3,,,,,engine_run22_clean_rebuild.rst
 engine_run22,mee_engine,eco_routed_rcx,-2.2,-2.3,9.8,0,5,,,,,engine_run22_clean_rebuild.rst
+engine_run22,mee_engine,signoff,-2.2,-2.3,10.3,0,5,8060,59.9,56135,7.2,engine_run22_clean_rebuild.rst

@@ -16,8 +16,11 @@ in green, repeaters and the clock tree in black.
 ## Targets and results
 
 The lane signs off. The engine is routed to GDS and signed off whole in both modes on engine
-run 22, built from a clean checkout: XX_VERDICT. Every miss stands in `signoff/pending` with
-its figure; nothing at the top is signed off yet.
+run 22, built from a clean checkout: SIGNOFF FAIL, with 20 checks passed. Its real misses are
+four: setup -2.2 ps on 2 endpoints, one VDD short (lvs), the router's last 5 markers (routing)
+and 1.15% of VSS drop (ir), each in `signoff/pending` with its figure; the other failures were
+pending rows of run 20 that nothing failed under any more (drc, clocks, electrical, levels, hold),
+now removed. Nothing at the top is signed off yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -25,7 +28,7 @@ its figure; nothing at the top is signed off yet.
 | Ingress latency, every lane | at most 5 cycles | 5 (4 without a beat ahead) | `make latency` |
 | Egress latency, every lane | at most 5 cycles | 3 | `make latency` |
 | Lane sign-off, every check | SIGNOFF PASS | SIGNOFF PASS mee_lane: 27 passed (power 27.9 mW, setup +24.7 ps, hold +4.8 ps) | `signoff run signoff/mee_lane.toml --record`, lane run 4; rebuilt from a clean checkout in engine run 21 with the same figures (26 passed there, `lock` not applicable outside the project's checkout) |
-| Engine sign-off, every check | SIGNOFF PASS | XX_ENGINE_VERDICT | `signoff run signoff/mee_engine.toml --record`, engine run 22 |
+| Engine sign-off, every check | SIGNOFF PASS | SIGNOFF FAIL: 20 passed; misses in slack (setup), lvs (1 short), routing (5 markers), ir (VSS), all in `signoff/pending`; drc, clocks, electrical and levels failed only on stale pending rows, since removed | `signoff run signoff/mee_engine.toml --record`, engine run 22 |
 | Engine setup / hold at sign-off | at least 0 | setup -2.2 ps (SS, 2 endpoints on lane 3's input bus); hold met | engine run 22 (run 20: -8.4 / -2.2 ps) |
 | Flat timing, both levels, both modes | at least 0 | setup -135.8 ps (SS func, 10 of 11 failing endpoints on the input bus into lane 3, from the slew at the lane pins that the lane's views do not count); hold -4.8 ps (FF, 3 endpoints from lane 5's last reset stage into the lane); shift setup +2,477.9 ps | `make flat-timing`, engine run 22 with the lane of run 21 |
 | Engine IR drop, static | at most 1% | VDD within the limit, VSS 1.15% (at an east-edge output buffer) | engine run 22 (run 20: 0.94%, 1.21%) |
@@ -40,7 +43,7 @@ its figure; nothing at the top is signed off yet.
 | Lane outline, height / width | 1.5 | 102.384 x 153.632 um (1.501) | lane run 4, `make figures` |
 | Scan chains, routed | every chain shifts | lane: 2 of 2 chains; top: 17 of 17 chains (16 through the lanes', and 358 flops on `axil_clk`) | `make scan-shift`, engine run 22 |
 | Engine global route | no overflow | 0 | engine runs 16, 17, 20 and 22 (run 21: 37, with the lane input limit) |
-| Engine detailed route | no violation | XX_DRT | engine run 22 |
+| Engine detailed route | no violation | 5 markers after the ECO's route (run 20: 3) | engine run 22 |
 | SLVT share of cells | at most 35% | lane 9.1%, top 7.2%, whole 8.8% | `make figures`, engine run 22 |
 | Engine die | about 444 x 310 um planned | 563.652 x 397.980 um, utilization 59.9% with the lanes | engine run 22 |
 | Top cells | about 16,000 planned | 56,135 routed, 8,060.0 um2 | engine run 22, `make figures` |
@@ -140,14 +143,16 @@ Open, by class (engine run 22):
   limit with views at a nominal input edge is next.
 - Power. Static drop on VSS 1.15% at an east-edge output buffer, against 1%; the M7 pair
   nearest the east edge is taken out for routing.
-- Routing and layout. XX_ROUTING The router ended with 5 M3 markers against supply via stacks
-  in the west zone, one of them the VDD short that lvs reports.
+- Routing and layout. Sign-off's router check finds only the router's own last 5 markers, all
+  M3 wires against supply via stacks in the west zone (two of them shorts to VDD, one of which
+  lvs reports); on run 20 it found 57,865 from router patches that the ECO's database had lost,
+  which writing the database ahead of the extraction mended. The sampled DRC (456 of 2,280 windows) finds no judged marker.
 - Flow. `make signoff` ran end to end once (engine run 21, commit a30e8e0) and failed where the
   engine's global route stopped; its lane steps took 2,830 s (lane flow), 78 s (views) and
   559 s (lane sign-off). Engine run 22 then ran the remaining steps with the same commands:
   the engine flow 81 minutes to detailed route (14 threads; placement 10, tree 4, global route
   26, detailed route 37) and 58 minutes for the ECO and final stage, with one ECO of 32 minutes
-  stopped and run again at the old hold margin; engine sign-off XX_SIGNOFF_MIN minutes; scan
+  stopped and run again at the old hold margin; engine sign-off 36 minutes; scan
   shift 5, flat timing 8 and its failing cases 4, the rest under 2 each. Together about 4 hours
   20 minutes. A single uninterrupted `make signoff` of one commit has not run.
 - RTL paths found at the top and not changed: `engine_id` is not registered before the
