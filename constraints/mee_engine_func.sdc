@@ -10,6 +10,15 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
+# The lanes' timing views hold one clock-to-output delay per arc, the lane's nominal arrival, and the
+# early derate above would take only 5% off it: on lane run 6's routed lane the earliest arrival at an
+# output is 0.886 of the view's delay at FF and 0.898 at SS (scan_out[0]; the data outputs 0.892 and
+# 0.908). An early derate of 0.88 on the view cells gives the top's hold checks the lane's earliest
+# launch, which flat timing sees; the late side keeps 1.05.
+if {[llength [get_lib_cells -quiet */mee_lane]] > 0} {
+  set_timing_derate -early -cell_delay 0.88 [get_lib_cells */mee_lane]
+}
+
 # MODE
 # Functional mode holds the scan enable low, so the clock gates' test inputs and the
 # scan muxes are not timed. The flow runs in mode flow with scan_en left free, so that

@@ -352,9 +352,10 @@ Engine ID
 
 ``engine_id[1:0]`` gives the engine's position in the DPU and must differ between the four
 engines, since it separates their counter-table entries and their pads. The chip ties it to
-constants. It enters the counter-table address sum without a register and is copied into every
-lane at each key commit, so it must never change while the core is out of reset. Its budget is
-364 ps, like the resets.
+constants. A register on ``clk`` at the pin takes it into the counter-table address sum and into
+every lane at each key commit, so it must be stable at least one ``clk`` cycle before ``rst_n`` is
+released and must never change while the core is out of reset. Its budget is 364 ps, like the
+resets.
 
 Scan
 ----

@@ -20,7 +20,8 @@ Port            Dir   Description
 ``rst_n``       in    Core reset, active low, asserted asynchronously, released
                       synchronously by a two-stage synchronizer on ``clk``
 ``axil_rst_n``  in    AXI4-Lite reset, active low, two-stage synchronizer on ``axil_clk``
-``engine_id``   in    2-bit position of the engine in the DPU, static
+``engine_id``   in    2-bit position of the engine in the DPU, static; registered on ``clk``
+                      at the pin, so it must be stable before ``rst_n`` is released
 ``scan_en``     in    Scan shift enable, 0 in functional mode
 ``scan_in``     in    17 scan chain inputs
 ``scan_out``    out   17 scan chain outputs (east edge)

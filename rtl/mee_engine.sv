@@ -87,6 +87,15 @@ module mee_engine (
     .rst_n_sync  (axil_reset_n)
   );
 
+  // ENGINE ID
+  // The strap is static; a register at the pin takes its input delay off the counter-table
+  // address sum, where the unregistered strap missed setup at the slow corner.
+  logic [1:0] engine_id_q;
+
+  always_ff @(posedge clk) begin
+    engine_id_q <= engine_id;
+  end
+
   // LANE SIGNALS
   logic [7:0]        lane_rst_n;
   logic [7:0]        in_up;
@@ -238,7 +247,7 @@ module mee_engine (
     .clk             (clk),
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
-    .engine_id       (engine_id),
+    .engine_id       (engine_id_q),
     .fabric_up       (fabric_up),
     .cmd_valid       (cmd_valid),
     .cmd_taken       (cmd_taken),
@@ -290,7 +299,7 @@ module mee_engine (
     .clk             (clk),
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
-    .engine_id       (engine_id),
+    .engine_id       (engine_id_q),
     .table_base      (table_base),
     .request_valid   (request_valid),
     .request_write   (request_write),

@@ -30,10 +30,11 @@ step() {
 }
 
 # Passes on SIGNOFF PASS only: SIGNOFF OPEN, with every miss listed in signoff/pending, still fails here.
+# SIGNOFF_RECORD=1 writes the figures to runs/signoff.csv; SIGNOFF_RELEASE=1 applies the release bars.
 verdict() {
   local out
   out=$(mktemp)
-  signoff run "$@" ${SIGNOFF_RECORD:+--record} | tee "$out"
+  signoff run "$@" ${SIGNOFF_RECORD:+--record} ${SIGNOFF_RELEASE:+--release} | tee "$out"
   local status=${PIPESTATUS[0]}
   local last
   last=$(tail -n 1 "$out")
