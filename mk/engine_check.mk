@@ -5,7 +5,7 @@ ENGINE_FLOORPLAN_ODB ?= $(ENGINE_RESULTS)/3_place.odb
 ENGINE_FLOORPLAN_CHECK = ENGINE_CONFIG=flow/engine/config.mk ENGINE_DIE=flow/engine/die.awk \
 	openroad -no_init -threads 2 -exit scripts/check_engine_floorplan.tcl
 
-.PHONY: engine-floorplan-check engine-floorplan-check-fails engine-clock-census
+.PHONY: engine-floorplan-check engine-floorplan-check-fails engine-clock-census engine-clock-branches
 
 engine-floorplan-check:
 	ENGINE_ODB=$(ENGINE_FLOORPLAN_ODB) $(ENGINE_FLOORPLAN_CHECK)
@@ -39,3 +39,17 @@ engine-clock-census:
 	    openroad -no_init -threads 2 -exit scripts/clock_census.tcl > $(ENGINE_CENSUS)/$$corner.log 2>&1 & pids="$$pids $$!"; \
 	done; for pid in $$pids; do wait $$pid || status=1; done; \
 	cat $(ENGINE_CENSUS)/slow/summary.txt $(ENGINE_CENSUS)/fast/summary.txt; exit $$status
+
+# REGISTER TREE BRANCHES
+# Load and slew of the register tree's level-3 branches on the routed top, and the same with every
+# branch resized in the timer only (scripts/clock_branches.tcl), at the slow and typical corners.
+ENGINE_BRANCHES = $(ENGINE_BUILD)/branches
+engine-clock-branches:
+	@mkdir -p $(ENGINE_BRANCHES)
+	@status=0; pids=""; for corner in slow typical; do \
+	  BRANCH_CORNER=$$corner BRANCH_REPORTS=$(ENGINE_BRANCHES) BRANCH_ODB=$(ENGINE_RESULTS)/6_final.odb \
+	    BRANCH_SPEF=$(CURDIR)/build/signoff/mee_engine/parasitics/%CORNER%.spef \
+	    BRANCH_LANE_VIEWS=$(abspath $(FLAT_LANE_VIEWS)) BRANCH_SDC=$(CURDIR)/constraints/mee_engine_func.sdc \
+	    openroad -no_init -threads 2 -exit scripts/clock_branches.tcl > $(ENGINE_BRANCHES)/$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; for pid in $$pids; do wait $$pid || status=1; done; \
+	cat $(ENGINE_BRANCHES)/slow.txt $(ENGINE_BRANCHES)/typical.txt; exit $$status
