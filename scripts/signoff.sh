@@ -30,12 +30,22 @@ step() {
 }
 
 # Passes on SIGNOFF PASS only: SIGNOFF OPEN, with every miss listed in signoff/pending, still fails here.
-# SIGNOFF_RECORD=1 writes the figures to runs/signoff.csv; SIGNOFF_RELEASE=1 applies the release bars.
+# SIGNOFF_RECORD=1 writes the figures to runs/signoff.csv. SIGNOFF_RELEASE=1 then runs the level
+# again with the release bars, which compare the figures with that record (the command refuses
+# --release and --record in one run), into a folder of its own; its verdict decides the step.
 verdict() {
+  local config="$1"
+  shift
   local out
   out=$(mktemp)
-  signoff run "$@" ${SIGNOFF_RECORD:+--record} ${SIGNOFF_RELEASE:+--release} | tee "$out"
+  signoff run "$config" "$@" ${SIGNOFF_RECORD:+--record} | tee "$out"
   local status=${PIPESTATUS[0]}
+  if [ -n "${SIGNOFF_RELEASE:-}" ]; then
+    local name
+    name=$(basename "$config" .toml)
+    signoff run "$config" "$@" --release --out "build/signoff/${name}_release" | tee "$out"
+    status=${PIPESTATUS[0]}
+  fi
   local last
   last=$(tail -n 1 "$out")
   rm -f "$out"
