@@ -291,7 +291,59 @@ input_buffer $block "scan_in\[16\]"
 drive_port $block "scan_out\[16\]" $last [[lindex $order end] getLocation]
 utl::info FLW 933 "scan chain 16: [llength $order] flops"
 
-# UNDRIVEN REPEATERS
+# CHAIN HEADS
+# Timing-driven global placement buffers the pre-stitch net from a scan input to its lane, and the
+# chain took that string's last net as its head: scan_in[6] ran 0.64 ns east to x = 466 um and back
+# to its first flop 15 um from the west edge (engine run 26, global route). Each head moves to the
+# output of its port's input buffer, and the string, now unloaded, goes.
+proc port_buffer_net {block port_name} {
+  set net [port_net $block $port_name]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      return [[$inst findITerm Y] getNet]
+    }
+  }
+  return $net
+}
+proc head_pin {net} {
+  for {set depth 0} {$depth < 100} {incr depth} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        return $iterm
+      }
+      if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set next [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+    if {$next eq "" || $next eq "NULL"} {
+      return ""
+    }
+    set net $next
+  }
+  return ""
+}
+set moved_heads 0
+for {set chain 0} {$chain < 17} {incr chain} {
+  set start [port_buffer_net $block "scan_in\[$chain\]"]
+  set head [head_pin $start]
+  if {$head eq ""} {
+    utl::error FLW 929 "no SI pin found behind scan_in\[$chain\]"
+  }
+  if {[$head getNet] ne $start} {
+    $head disconnect
+    $head connect $start
+    incr moved_heads
+  }
+}
 source $::env(ENGINE_FLOW)/sweep.tcl
+set unloaded [engine_sweep_unloaded_buffers $block]
+utl::info FLW 928 "$moved_heads chain heads moved to their port buffers, [llength $unloaded] unloaded buffers taken out"
+
+# UNDRIVEN REPEATERS
 set removed [engine_sweep_undriven_buffers $block]
 utl::info FLW 939 "[llength $removed] buffers without a driven input taken out"
