@@ -82,3 +82,23 @@ while {$again} {
   }
 }
 utl::info FLW 944 "$moved register tree leaves moved to a nearer branch, $removed long-wire buffers removed"
+
+# BRANCH DRIVE
+# A BUFx8 branch carrying 56 to 57 fF of leaves and wire left its output at 105 to 110 ps at SS and
+# its leaves about 18 ps late, which set the top's port skew (engine run 25, make
+# engine-clock-branches). Each level-3 branch becomes a BUFx16f, which the timer put at 45 to 49 ps
+# on the same wires; detailed placement after the tree legalizes the larger cells.
+set branch_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+if {$branch_master eq "NULL"} {
+  utl::error FLW 926 "no BUFx16f_ASAP7_75t_L master for the register tree branches"
+}
+set resized 0
+foreach branch $branches {
+  if {[[$branch getMaster] getName] ne [$branch_master getName]} {
+    if {![$branch swapMaster $branch_master]} {
+      utl::error FLW 927 "[$branch getName] could not take [$branch_master getName]"
+    }
+    incr resized
+  }
+}
+utl::info FLW 925 "$resized of [llength $branches] register tree branches resized to [$branch_master getName]"
