@@ -334,9 +334,27 @@ The clock pin is given the same two edges, so that a late lane clock is timed at
 constraints, clock-to-output) and an early one at an ideal edge (setup constraints); the top's
 tree delivered 44 to 143 ps there on engine run 22 at SS, and the pin carries no limit.
 
-The long bus routes go to the upper layers by the global router's resistance-aware layer
-assignment on its most critical nets, since lane 3's input bus had 17.8 mm on M2 and none on
-M7 on engine run 22.
+The long bus routes were sent to the upper layers by the global router's resistance-aware layer
+assignment on its most critical nets (lane 3's input bus had 17.8 mm on M2 and none on M7 on
+engine run 22), until that assignment's incremental route after the repair ended in congestion
+(engine run 24). The router's own assignment places them now; on engine run 25 one lane pin
+came out over the limit (``u_lane_2/in_data[109]``, 165 ps at SS, a 115 um last stage on M2 to
+M5 from a BUFx16f), and four more lay between 120 and 140 ps, of 1,136 lane inputs.
+
+Hold out of the lanes
+^^^^^^^^^^^^^^^^^^^^^
+
+A Liberty view has one clock-to-output table an arc, and ``write_timing_model`` fills it with the
+lane's nominal arrival at the output. The top's early derate takes only 5% off it, while the
+lane's own earliest arrival, with its tree's early derate and its fastest clock edge, is lower.
+On lane run 6, timed alone with its extraction and a 1.44 fF load, the earliest arrival at an
+output is 0.886 of the view's delay at FF and 0.898 at SS (``scan_out[0]``: 204.0 against
+230.4 ps at FF), 0.892 and 0.908 on the data outputs. The top's constraints give the view cells
+an early cell derate of 0.88 (``get_lib_cells */mee_lane``, applied only where the lanes are
+views), so that the top's repair and sign-off see hold out of a lane no later than flat timing
+does. On engine run 25's routed top this moved the worst lane-launched hold path at FF from
++12.7 to -1.1 ps (``dock[4].u_lane_dock/request_valid``), against -5.2 ps in flat timing; the
+late side keeps 1.05, so the views' clock-to-output stays harsher than flat in setup.
 
 Top
 ~~~
@@ -618,8 +636,9 @@ Lane   Setup into (views, flat) Hold into (views, flat)  Setup out of           
 ====== ======================== ======================== ======================== ========================
 
 The remaining gap is on the lanes' outputs at FF, where flat timing reads hold 8 to 15 ps worse
-than the views' clock-to-output arcs give. Its cause is not traced yet, and flat timing is the
-check that holds it (-5.2 ps on run 25).
+than the views' clock-to-output arcs give: the views hold the lane's nominal clock-to-output, of
+which the top's early derate took only 5% (Hold out of the lanes). The view cells now carry an
+early derate of 0.88.
 
 The setup gap is the slew at the lane pins (Lane views). The hold gap of 13 to 24 ps on every
 lane, and the 10 to 27 ps of setup on the outputs, come from the lane's clock pin: the views
@@ -677,7 +696,14 @@ Steps after the tree balance the port registers and the lane reset stages:
   buffer they read at most 47.4 ps at SS with placement parasitics.
 * ``flow/engine/tree_branches.tcl`` moves a register-tree leaf that hangs on a far branch
   to the nearest level-3 branch (engine run 20: two west-zone leaves that the builder fed
-  through 330 um of wire from mid-die, the core reset synchronizer's among them).
+  through 330 um of wire from mid-die, the core reset synchronizer's among them). It then
+  makes every level-3 branch a BUFx16f: on engine run 25 the BUFx8 branches that carried 56
+  to 57 fF of leaves and wire left 105 to 110 ps at SS and their leaves about 18 ps late, the
+  latest port registers among them (``make engine-clock-branches``; resized in the timer
+  alone, the same branches read 45 to 49 ps). One clock pin over 60 ps at TT on run 25
+  (``u_counter_table_port/request_taken[2]``, 65.8 ps) lies behind a leaf whose own 30 fF net
+  keeps it there with the branch resized (75.3 ps at SS); the leaf's net, not its branch, is
+  the cause.
 * ``flow/engine/port_balance.tcl`` puts a delay buffer ahead of every port register that
   is more than 12 ps early against the mean arrival, in up to four rounds. Routing adds
   about 11 ps more to the egress merger's lead, which is why the threshold is below the
@@ -795,7 +821,11 @@ flops into the lane's chain 0, and then through a share of the east flops to
 1, and then through dock L and a share of the east flops. Each share is a strip of
 flops by position, and each segment is ordered by clock net and then in strips, so that
 most shift paths stay inside one branch of the tree. The port buffers of the scan ports
-move beside their ports.
+move beside their ports. Timing-driven global placement buffers the pre-stitch net from each
+scan input to its lane, so the stitch moves every chain's head to the output of its port
+buffer and takes the repeater string out: on engine run 26 the string still led the chain,
+and ``scan_in[6]`` ran 0.64 ns east to x = 466 um and back to a first flop 15 um from the
+west edge (-325 ps after the global route's repair).
 
 ======= ============ ================ ============
 Chains  top, ahead   lane chain       top, behind
@@ -808,9 +838,11 @@ Chains  top, ahead   lane chain       top, behind
 The counts are those of engine run 14.
 
 The flow times the design in a mode of its own, with ``scan_en`` free, so that the shift
-paths get hold repair too. Its constraints leave out the setup of paths from ``scan_en``
-and ``scan_in``, which only count in shift mode at 5 ns. The sign-off modes have no such
-exception: ``func`` holds ``scan_en`` at 0 and ``shift`` at 1.
+paths get hold repair too. Its constraints leave out the setup of paths from ``scan_en``,
+which only counts in shift mode at 5 ns. The scan inputs keep their setup, since the sign-off's
+``func`` mode times a scan input into its chain's first SI pin at the port budget (engine run
+25: -376.1 ps from ``scan_in[14]``). The sign-off modes have no exception here: ``func`` holds
+``scan_en`` at 0 and ``shift`` at 1.
 
 Cell mix
 ~~~~~~~~
