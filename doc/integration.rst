@@ -7,26 +7,27 @@ dispatcher, counter-table port, AXI4-Lite registers) and the east zone (egress m
 every signal pin on the west and east edges and its supply pins on M9. It runs ``clk`` at
 909 ps and ``axil_clk`` at 1,818 ps.
 
-Every figure here comes from engine run 22, the top built from a clean checkout with the flow
-files of commit 3762ba2 and the lane of lane run 4 as rebuilt in engine run 21. Layout figures
-are read from the routed database by ``scripts/integration_pins.tcl``. Clock figures come from
+The figures here come from engine run 26, the top built by ``make signoff`` from a clean checkout
+of commit 4069b94 with the lane of the same commit (lane run 7). Layout figures are read from the
+routed database by ``scripts/integration_pins.tcl``. Clock figures come from
 ``scripts/integration_clocks.tcl`` in OpenSTA with the sign-off parasitics and the lane's timing
-views, one corner a session. Sign-off figures are those of ``signoff run
-signoff/mee_engine.toml`` on run 22 (signoff 1.6d). The engine is not signed off, and the open
-items are listed at the end.
+views, one corner a session. Sign-off of run 26 had not finished when these notes were written,
+so the sign-off figures (IR drop and power, slacks, throughput, verdict and open items) are still
+those of ``signoff run signoff/mee_engine.toml`` on engine run 22 (signoff 1.6d), and each is
+marked as such. The engine is not signed off, and the open items are listed at the end.
 
 Outline and placement
 ---------------------
 
 ======================= ==================================================================
-Item                    Engine run 22
+Item                    Engine run 26
 ======================= ==================================================================
 Die                     (0, 0) to (563.652, 397.980) um, 224,322 um2
 Core rows               y 0.270 to 397.710 um, the whole width
 Manufacturing grid      0.001 um
 Signal pin layers       M4 and M6 (horizontal), west and east edges only
 Supply pin layer        M9 (vertical), 25 straps a net
-Cells                   56,135 at the top, 8 lanes, utilization 59.9% with the lanes
+Cells                   60,232 at the top, 8 lanes, utilization 60.3% with the lanes
 ======================= ==================================================================
 
 The engine's track grid is the platform's, counted from its own origin:
@@ -111,11 +112,11 @@ Layer West (um) East (um) South     North     Tracks clear across the      Chip 
 ===== ========= ========= ========= ========= ============================ ===============
 M1    0.000     0.000     0.261     0.261     0 of 15,657                  no
 M2    0.000     0.000     0.256     0.256     1 of 1,474                   no
-M3    0.025     0.007     0.253     0.253     37 of 15,657                 no
+M3    0.025     0.007     0.253     0.253     6 of 15,657                  no
 M4    0.025     0.001     0.247     0.247     11 of 8,292                  no
-M5    0.037     0.001     0.243     0.243     290 of 11,743                no
-M6    0.016     0.001     0.243     0.243     1,429 of 6,219               no
-M7    0.053     0.025     0.243     0.243     6,816 of 8,807               no
+M5    0.037     0.001     0.243     0.243     286 of 11,743                no
+M6    0.016     0.001     0.243     0.243     1,465 of 6,219               no
+M7    0.053     0.025     0.243     0.243     6,785 of 8,807               no
 M8    0.000     0.000     3.470     0.510     2,664 of 4,974               between straps
 M9    16.544    12.788    3.470     0.510     5,945 of 7,045               between straps
 Pad   none      none      none      none      4,974 of 4,974               yes
@@ -126,7 +127,7 @@ the lanes' obstructions) comes within the layer's width and spacing anywhere alo
 carry the engine's signal routing (sign-off allows signals up to M7) and the lanes' own layers,
 so the chip routes over the engine only on M8 and M9 between the engine's straps, and on Pad.
 The engine was extracted with nothing above it but its own straps, so a chip wire over it adds
-coupling that the figures of run 22 do not count. We have not measured how much.
+coupling that the figures of run 26 do not count. We have not measured how much.
 
 The M1 and M2 followpins and the M8 straps run to the west and east edges and carry supply pin
 stubs there (VSS at y = 0.270 + 0.540 k um and VDD at 0.540 + 0.540 k um on M2). A chip row that
@@ -160,7 +161,7 @@ to ideal, because the chip's grid is not modelled here.
 
 The limit is 3% per rail, shared out as 2.0% inside a lane and 1.0% at the top (specification,
 section IR drop). Sign-off takes the percentage of the typical supply of 0.7 V, at the power of
-the workload run (234.4 mW at TT, of which 223.2 mW are the eight lanes at 27.9 mW each):
+run 22's workload run (234.4 mW at TT, of which 223.2 mW are the eight lanes at 27.9 mW each):
 
 ===== ============================== ============================== ==============
 Rail  Lane (share 2.0%)              Top (share 1.0%)               Both
@@ -192,47 +193,48 @@ paths between the clocks. Let d be the arrival of ``axil_clk`` at its pin minus 
 Corner clk to axil   clk to axil   axil to clk   axil to clk   Allowed d (ps)
        setup (ps)    hold (ps)     setup (ps)    hold (ps)
 ====== ============= ============= ============= ============= ====================
-SS     132.7         12.5          207.8         148.5         -132.7 to +12.5
-TT     310.3         25.7          431.6         79.4          -79.4 to +25.7
-FF     406.0         35.2          564.9         29.1          -29.1 to +35.2
+SS     81.6          71.9          205.1         127.4         -81.6 to +71.9
+TT     280.4         73.2          438.8         56.0          -56.0 to +73.2
+FF     388.2         75.1          577.2         6.9           -6.9 to +75.1
 ====== ============= ============= ============= ============= ====================
 
 A late ``axil_clk`` eats the hold slack of the paths into it and the setup slack of the paths
 out of it, and an early one the other two. The slacks include the constraints' uncertainty
-(25 ps setup, 8 ps hold) and 5% derates. Over all three corners, ``axil_clk`` must arrive at its
-pin between 29.1 ps before and 12.5 ps after ``clk``.
+(25 ps setup, 8 ps hold), their 5% derates and the early cell derate of 0.88 that they give the
+lanes' timing views (specification, section Hold out of the lanes). Over all three corners,
+``axil_clk`` must arrive at its pin between 6.9 ps before and 71.9 ps after ``clk``.
 
 Insertion delay is the arrival of the rising edge from the clock port to the register clock
 pins, each pin taken at the mean of its early and late arrival (without the 5% derates, as
 sign-off's clock figures are). The lanes' registers are the lane clock pin's arrival plus the
-clock tree path of the lane's timing view (202.1 to 258.2 ps at SS, 151.9 to 199.0 ps at TT and
-123.1 to 165.1 ps at FF). The views give no mean, so the lanes are left out of the means.
+clock tree path of the lane's timing view (196.4 to 270.8 ps at SS, 149.1 to 203.4 ps at TT and
+121.4 to 165.8 ps at FF). The views give no mean, so the lanes are left out of the means.
 
 ====== ==================== ==================== ============== ====================
-Corner ``clk``, 9,273 top   ``clk``, 8 lane      ``clk``, lane  ``axil_clk``, 360
+Corner ``clk``, 9,275 top   ``clk``, 8 lane      ``clk``, lane  ``axil_clk``, 360
        registers (ps)       pins (ps)            registers (ps) registers (ps)
        min / mean / max     min / mean / max     min to max     min / mean / max
 ====== ==================== ==================== ============== ====================
-SS     379.8 / 631.3 /      348.1 / 380.2 /      550.2 to 674.7 694.5 / 698.3 / 703.0
-       709.5                416.5
-TT     293.2 / 475.6 /      266.2 / 296.3 /      418.0 to 533.7 509.6 / 513.6 / 518.2
-       537.6                334.7
-FF     241.0 / 388.1 /      219.7 / 250.1 /      342.8 to 454.5 400.2 / 404.4 / 409.1
-       440.4                289.4
+SS     404.1 / 679.8 /      372.2 / 393.9 /      568.6 to 694.1 638.0 / 640.6 / 643.4
+       749.5                423.2
+TT     313.7 / 519.0 /      290.7 / 309.5 /      439.8 to 542.3 468.8 / 471.2 / 473.6
+       581.4                338.9
+FF     263.2 / 428.4 /      245.3 / 262.8 /      366.7 to 457.8 368.6 / 371.1 / 373.5
+       485.4                291.9
 ====== ==================== ==================== ============== ====================
 
-With the 5% derates the extremes are 356.4 and 757.2 ps for ``clk`` at SS. The port budgets
+With the 5% derates the extremes are 379.0 and 795.1 ps for ``clk`` at SS. The port budgets
 below count from the mean arrival over the top's registers of each clock, the means in the
-table, which are also the clock figures of run 22's sign-off.
+table.
 The chip's tree must therefore balance its flops at the engine's ports against that mean, at
 each corner, as if the engine were one sink with that insertion delay. The engine's own port
-registers (1,020 on ``clk``, 92 on ``axil_clk``) lie within 43.7 ps of the mean at SS, against the
-45.45 ps that sign-off allows inside the engine. The mean falls by 243.2 ps (``clk``) and 293.9 ps
+registers (1,008 on ``clk``, 92 on ``axil_clk``) lie within 42.4 ps of the mean at SS, against the
+45.45 ps that sign-off allows inside the engine. The mean falls by 251.4 ps (``clk``) and 269.5 ps
 (``axil_clk``) from SS to FF, and whatever the chip's tree does not follow comes out of the port
 budgets.
 
-The ``clk`` pin drives 88 um of wire to a BUFx12f repeater, 18.3 to 18.7 fF in all, and the
-``axil_clk`` pin 6.3 to 6.4 fF. The constraints drive both with a BUFx4 cell.
+The ``clk`` pin drives 99 um of wire to a BUFx12f repeater, 19.4 to 19.9 fF in all, and the
+``axil_clk`` pin 6.7 to 6.8 fF. The constraints drive both with a BUFx4 cell.
 
 Resets
 ------
@@ -291,8 +293,8 @@ Ports                                              Clock        In (ps)  Out (ps
 every port in shift mode                           both         2,000    2,000    40.0
 ================================================== ============ ======== ======== ===========
 
-With these budgets sign-off finds -2.2 ps of setup at SS on two endpoints inside the engine
-(lane 3's input bus) and at least +10.3 ps of hold (FF).
+With these budgets sign-off of engine run 22 finds -2.2 ps of setup at SS on two endpoints
+inside the engine (lane 3's input bus) and at least +10.3 ps of hold (FF).
 
 Ingress credits
 ---------------
@@ -362,18 +364,17 @@ Scan
 
 The engine has 17 chains. Chains 0 to 15 run through the top's ``clk`` flops and one lane chain
 each, and chain 16 through the 358 ``axil_clk`` flops. No chain crosses between the clocks. In
-engine run 22 the chains are:
+engine run 26 the chains are:
 
 =============== ============ ==================== ======= ==========
 Chain           Clock        Flops (top + lane)   Length  Polarity
 =============== ============ ==================== ======= ==========
-0, 10           ``clk``      713 + 2,217          2,930   true
-2, 8            ``clk``      714 + 2,217          2,931   inverted
-4, 6, 12, 14    ``clk``      715 + 2,217          2,932   true
-1, 3, 7, 9,     ``clk``      445 + 2,403          2,848   true
+0               ``clk``      713 + 2,183          2,896   true
+2, 8, 10        ``clk``      714 + 2,183          2,897   inverted
+4, 6, 12, 14    ``clk``      715 + 2,183          2,898   true
+1, 3, 7, 9,     ``clk``      445 + 2,437          2,882   true
 11, 15
-5               ``clk``      443 + 2,403          2,846   true
-13              ``clk``      444 + 2,403          2,847   inverted
+5, 13           ``clk``      444 + 2,437          2,881   inverted
 16              ``axil_clk`` 358                  358     true
 =============== ============ ==================== ======= ==========
 
@@ -381,33 +382,34 @@ Chain i runs from ``scan_in[i]`` on the west edge to ``scan_out[i]`` on the east
 2L and 2L+1 pass through lane L's chains 0 and 1. The polarity comes from the inverting
 stages on the chain and can change with every build, so the test patterns must take it from the
 netlist they are made for. ``make scan-shift`` shifted a random pattern through all 17
-chains of the routed netlist (engine run 22). A load takes 2,932 shifts, 14.7 us at 200 MHz.
+chains of the routed netlist (engine run 26 with lane run 7), and every chain passed. A load takes
+2,898 shifts, 14.5 us at 200 MHz.
 
 In shift mode both clock ports run at 200 MHz (5 ns), with ``scan_en`` at 1, which also holds
-every clock gate open. Sign-off times shift with 2,000 ps outside the engine on every port and
-finds +2,467.2 ps of setup at SS and +10.3 ps of hold at FF.
+every clock gate open. Sign-off times shift with 2,000 ps outside the engine on every port, and
+on engine run 22 it found +2,467.2 ps of setup at SS and +10.3 ps of hold at FF.
 
 Neither mode times a change of ``scan_en``. Functional mode holds it at 0 and shift mode at 1.
 We timed it with its case analysis lifted, in a functional session (``clk`` at 909 ps, its 364 ps
 budget, the SDC's derates).
-It reaches its 9,692 pins through buffers that the flow placed without timing them, since the
-flow leaves the enable's setup out, and the farthest (``u_egress_merger/egr_data[31]``) sits
-behind 73 buffers in series:
+It reaches its 9,694 pins through buffers that the flow placed without timing them, since the
+flow leaves the enable's setup out, and the farthest (``u_egress_merger/egr_data[46]``) sits
+behind 91 buffers in series:
 
 ====== ========== =========== ============== ================== ==========
 Corner Nearest    Farthest    Setup slack at Needed from the    Hold slack
        pin (ps)   pin (ps)    909 ps (ps)    launching edge     (ps)
                                              (ps)
 ====== ========== =========== ============== ================== ==========
-SS     180.2      5,180.3     -4,827.3       5,736.3            +90.6
-TT     132.0      3,568.2     -3,177.5       4,086.5            +44.9
-FF     105.2      2,752.4     -2,346.1       3,255.1            +23.3
+SS     78.9       5,681.6     -5,332.1       6,241.1            +28.5
+TT     55.0       3,922.6     -3,535.6       4,444.6            +28.2
+FF     41.1       3,019.8     -2,612.8       3,521.8            +15.9
 ====== ========== =========== ============== ================== ==========
 
 The needed time is the period less the slack, from the ``clk`` edge that launches the change
 with 364 ps outside the engine to the edge that first relies on it. The enable therefore cannot
 change between two functional-speed edges, and at SS not between two shift edges either. The
-chip must leave at least 5.74 ns between the ``clk`` edge that launches a change of ``scan_en``
+chip must leave at least 6.25 ns between the ``clk`` edge that launches a change of ``scan_en``
 and the next clock edge, for instance by suppressing one pulse of both clocks at 200 MHz. Hold
 is met with 0 ps outside the engine.
 
@@ -421,7 +423,7 @@ view only and no layout. These rest on them and are estimates:
   view at every corner
 * the clock tree paths of the lanes' timing views, and so the lane registers' insertion above,
   since the SRAM clock pins load the lane's tree with their typical capacitance at every corner
-* the power of 234.4 mW, in which each lane counts its two SRAMs at 15.2 mW (their Liberty
+* the power of 234.4 mW (run 22), in which each lane counts its two SRAMs at 15.2 mW (their Liberty
   power and the 5 and 4 mW that we add for them), and so the supply currents and the drop above
 * the GDS, in which the SRAMs are empty boxes. DRC and the connectivity trace take them as
   their LEF pins, so the engine's GDS is not complete for the chip
@@ -429,25 +431,26 @@ view only and no layout. These rest on them and are estimates:
 The port budgets, the insertion at the top's registers and the pin map do not pass through an
 SRAM.
 
-The engine is not signed off. Sign-off of run 22 reads SIGNOFF FAIL with 20 checks passed, and
-its open items are:
+The engine is not signed off. Run 26's verdict had not been written when these notes were
+taken. Sign-off of run 22 reads SIGNOFF FAIL with 20 checks passed, and its open items are:
 
 * setup -2.2 ps at SS on 2 endpoints of lane 3's input bus
 * VSS drop 1.15% against the top's 1.0%, at an output buffer on the east edge
 * 5 router markers, M3 wires against supply via stacks in the west zone
 * one short of VDD to two signal nets on M3 in the west zone, which the connectivity trace reports
 
-Beyond these, flat timing of the top with its eight lanes finds -135.8 ps of setup at SS on
-lane 3's input bus (the slew at the lane pins, which the lane's views do not count) and -4.8 ps
-of hold at FF from lane 5's last reset stage into the lane. Sign-off's DRC ran on 456 of the
-die's 2,280 windows, the kit has no LVS deck, equivalence was proved with ``scan_en`` at 0 only,
-and one RC set serves every corner.
+Beyond these, flat timing of engine run 26 with its eight lanes finds -197.8 ps of setup at SS
+from ``scan_in[6]`` into the first flop of its chain, and -8.8 ps of hold at FF on 184
+endpoints, the worst from ``ing_data[57]`` into the ingress port's register, with -3.1 ps inside
+the lanes. Every path into and out of the lanes passes (lane 3's input bus at +44.7 ps of
+setup). Run 22's sign-off DRC ran on 456 of the die's 2,280 windows, the kit has no LVS deck,
+equivalence was proved with ``scan_en`` at 0 only, and one RC set serves every corner.
 
-``make handoff`` writes the engine's LEF abstract and Liberty views from run 22. The abstract
+``make handoff`` writes the engine's LEF abstract and Liberty views from run 26. The abstract
 obstructs M1 to M9 over the whole outline, so with it the chip routes over the engine on Pad
 only, and routing on M8 and M9 between the straps needs an abstract with the drawn shapes of
 those layers. The views' clock tree paths are written without the driving cell and differ from
-the insertion above (``clk`` at FF, 225.8 to 279.3 ps in the view against 241.0 to 440.4 ps at
+the insertion above (``clk`` at FF, 247.8 to 477.7 ps in the view against 263.2 to 485.4 ps at
 the top's registers here). We have not traced the difference, so the chip should balance
 against the figures of this note until it is.
 

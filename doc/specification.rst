@@ -640,6 +640,26 @@ than the views' clock-to-output arcs give: the views hold the lane's nominal clo
 which the top's early derate took only 5% (Hold out of the lanes). The view cells now carry an
 early derate of 0.88.
 
+On engine run 26, with lane run 7's views (the same lane) and that derate, the views read setup
+into and out of every lane and hold out of seven lanes more harshly than flat timing. Hold into
+six lanes is read 0.6 to 7.9 ps more kindly, and hold out of lane 7 by 1.0 ps, all with positive
+slack in flat timing:
+
+====== ======================== ======================== ======================== ========================
+Lane   Setup into (views, flat) Hold into (views, flat)  Setup out of             Hold out of
+====== ======================== ======================== ======================== ========================
+0      115.6, 139.9             28.7, 28.1               282.5, 297.5             10.2, 10.8
+1      187.8, 218.3             26.4, 23.0               365.3, 374.2             11.4, 14.1
+2      129.8, 165.4             19.5, 11.6               406.7, 408.5             16.4, 21.8
+3      16.9, 44.7               26.3, 23.3               360.0, 372.1             11.5, 12.8
+4      147.5, 171.4             39.7, 42.1               252.8, 266.3             12.3, 13.7
+5      248.1, 279.4             20.2, 15.4               369.5, 375.9             16.0, 19.7
+6      151.7, 175.8             81.8, 86.8               386.5, 397.3             12.0, 13.5
+7      62.4, 84.4               22.2, 23.4               314.9, 333.1             14.7, 13.7
+====== ======================== ======================== ======================== ========================
+
+The hold gap into the lanes is not traced; flat timing is the check that holds it.
+
 The setup gap is the slew at the lane pins (Lane views). The hold gap of 13 to 24 ps on every
 lane, and the 10 to 27 ps of setup on the outputs, come from the lane's clock pin: the views
 were taken with an ideal clock edge there, while the top's tree delivered 44 to 143 ps of

@@ -77,3 +77,9 @@ engine_run25,mee_engine,grt,20.1,0.0,5.4,0,,,,,,engine_run25_routed.rst
 engine_run25,mee_engine,routed_rcx,-22.8,-299.0,-5.3,0,7,,,,,engine_run25_routed.rst
 engine_run25,mee_engine,eco_routed_rcx,-2.1,-2.1,5.4,0,1,,,,,engine_run25_routed.rst
 engine_run25,mee_engine,signoff,-376.1,-1856.0,,0,1,8638,60.2,57973,6.5,engine_run25_routed.rst
+lane_run7,mee_lane,signoff,43.7,0.0,1.7,0,,4829,52.0,,,engine_run26_release.rst
+engine_run26,mee_engine,placed,-232.6,-232.6,,,,,,,,engine_run26_release.rst
+engine_run26,mee_engine,cts,-306.0,-322.2,9.9,,,,,,,engine_run26_release.rst
+engine_run26,mee_engine,grt,-324.9,,,0,,,,,,engine_run26_release.rst
+engine_run26,mee_engine,routed_rcx,-242.2,-1190.3,-10.9,0,3,,,,,engine_run26_release.rst
+engine_run26,mee_engine,eco_routed_rcx,-241.6,-241.9,7.9,0,3,,,,,engine_run26_release.rst

@@ -7,54 +7,57 @@ over its ciphertext and header. The engine (`mee_engine`) holds eight copies of 
 lane partition (`mee_lane`) in two rows along an east-west spine, and carries 102 Gb/s of
 page traffic at 1.1 GHz in ASAP7.
 
-![Routed engine, run 25](runs/engine_run25_routed.png)
+![Routed engine, run 26](runs/engine_run26_routed.png)
 
-The routed engine of run 25 (563.652 x 397.980 um): lanes in grey, the west zone (ingress,
-dispatcher, counter-table port, AXI4-Lite) in blue, the lane docks in orange, the egress merger
-in green, repeaters and the clock tree in black.
+The routed engine of run 26, the release build (563.652 x 397.980 um): lanes in grey, the west
+zone (ingress, dispatcher, counter-table port, AXI4-Lite) in blue, the lane docks in orange, the
+egress merger in green, repeaters and the clock tree in black.
 
 ## Targets and results
 
-The lane signs off: lane run 6 (commit 209a762) reads SIGNOFF PASS with 27 checks. The engine
-is not signed off. Engine run 25 is the top of `make signoff` on
-commit badfa9a (engine run 24), continued from its global route with the flow of commit
-925d04c after that run stopped there; it was built with the views of lane run 5, the lane of
-the same `make signoff`, which missed setup by 9.6 ps inside GHASH and was closed again as lane
-run 6. Every real miss is in `signoff/pending` with its figure.
+Every figure below comes from the release build of commit 4069b94 (lane run 7 and engine run
+26, runs/engine_run26_release.rst), built by `make signoff` from a clean checkout with an empty
+build folder, unless the row names another run. The lane signs off: SIGNOFF PASS mee_lane with
+27 checks, and 28 with the release bars. The engine is not signed off: two real misses remain,
+one scan-input path in setup and the static IR drop at the east edge, and both are in
+`signoff/pending` with their figures. That `make signoff` did not run whole: the sign-off
+command refused `--release` together with `--record`, so both sign-off steps failed at once, and
+after the top's flow each remaining step ran on its own on the same build (the record gives the
+order and times).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, 4 KiB pages on counter hits | at least 102 Gb/s | 112.09 Gb/s | bench `+test=workload` in `signoff run`, lane run 6 and engine run 25 |
-| Ingress latency, every lane | at most 5 cycles | 5 (4 without a beat ahead) | `make latency`, engine run 24 |
-| Egress latency, every lane | at most 5 cycles | 3 | `make latency`, engine run 24 |
-| Lane sign-off, every check | SIGNOFF PASS | SIGNOFF PASS mee_lane: 27 passed (setup +43.7 ps, hold +1.7 ps, power 27.8 mW, die 15,729 um2 against 15,730) | `signoff run signoff/mee_lane.toml --record`, lane run 6, commit 209a762, clean clone |
-| Engine sign-off, every check | SIGNOFF PASS | not signed off: real misses in slack (setup from a scan input, below), electrical (1 lane pin at 165 ps against 150), clocks (port skew 49.4 ps on 25 registers, 1 clock pin at 65.8 ps at TT), ir (VSS 1.08%); lvs finds no short (run 22: 1); the routing and drc checks had not finished when these figures were taken (the router's own report: 1 marker) | `signoff run signoff/mee_engine.toml --record`, engine run 25 (runs/signoff.csv still holds run 22's engine figures) |
-| Engine setup / hold at sign-off | at least 0 | setup -376.1 ps at SS on 10 endpoints, all from `scan_in[14]` into its chain's first SI pin, which the flow left untimed (fixed in the constraints since); the lane buses pass, lane 3's input bus at +44.7 ps (run 22: -2.2 ps); hold met | engine run 25 (run 22: -2.2 / +10.3 ps) |
-| Flat timing, both levels, both modes | at least 0 | setup -330.7 ps at SS (the same scan input; the lane-to-lane -9.6 ps is lane run 5's GHASH miss), hold -5.2 ps at FF on lane output paths and -7.9 ps top to top; every input bus passes, lane 3's at +73.6 ps (run 22: -135.8 ps) | `make flat-timing`, engine run 25 with lane run 5 (run 22: -135.8 / -4.8 ps) |
-| Lane boundary, views against flat | views not kinder than flat | setup into and out of every lane read more harshly by the views than by flat timing (10 to 34 ps); hold into the lanes within 7 ps; hold out of the lanes still 8 to 15 ps kinder in the views (specification, Lane boundary) | `make lane-boundary`, engine run 25 (run 22: views kinder by 61 to 157 ps in setup, 13 to 24 ps in hold) |
-| Engine IR drop, static | at most 1% | VSS 1.08% at a register-tree clock buffer in the west zone; the east edge no longer the worst | engine run 25 (run 22: VSS 1.15%) |
-| Engine routing and LVS | no marker, no short | 1 marker after the ECO's route (an M3 short to VSS in the west zone, which no via repair took), no lvs short | engine run 25 (run 22: 5 markers, 1 short) |
-| Engine clock port skew | at most 45.45 ps | 49.4 ps at SS on 25 of 1,020 port registers (run 22: within the limit) | engine run 25 |
-| Top hold buffers | not specified | not counted on run 25 yet | `make engine-clock-census`, engine run 25 (run 22: 12,019, runs/engine_run22_clock_census.rst) |
-| Mutants caught | 85% of 30, 70% of 20 in control | 46 of 50 on the engine bench | `signoff run ... --only mutants`, in CI |
-| Line and branch coverage | 90% each | pass, all bench runs together | `signoff run ... --only coverage`, in CI |
-| Control outputs after reset | never unknown | known from 20 cycles into reset, 13 outputs | `make xcheck`, in CI and engine run 24 |
-| Lane utilization, routed | 52% | 52.0% | lane run 6, `make figures` |
-| Lane outline, height / width | 1.5 | 102.384 x 153.632 um (1.501) | lane run 6 |
-| Scan chains, routed | every chain shifts | 17 of 17 chains (lane run 5 inside) | `make scan-shift`, engine run 25 |
-| Engine global route | no overflow | 0 | engine run 25 (run 24 stopped on congestion of its incremental route) |
-| SLVT share of cells | at most 35% | lane 9.2%, top 6.5%, whole 8.7% | `make figures`, engine run 25 |
-| Engine die | about 444 x 310 um planned | 563.652 x 397.980 um, utilization 60.2% with the lanes | engine run 25 |
-| Top cells | about 16,000 planned | 57,973 routed, 8,638.4 um2 | engine run 25 |
+| Throughput, 4 KiB pages on counter hits | at least 102 Gb/s | 112.09 Gb/s | bench `+test=workload` in `signoff run`, lane run 7 and engine run 26 |
+| Ingress latency, every lane | at most 5 cycles | 5 (4 without a beat ahead) | `make latency`, release build |
+| Egress latency, every lane | at most 5 cycles | 3 | `make latency`, release build |
+| Lane sign-off, every check | SIGNOFF PASS | SIGNOFF PASS mee_lane: 27 passed (setup +43.7 ps, hold +1.7 ps, power 27.8 mW, die 15,729 um2 against 15,730); with `--release`, 28 passed | `signoff run signoff/mee_lane.toml --record`, then `--release`, lane run 7 |
+| Engine sign-off, every check | SIGNOFF PASS | not signed off: real misses in slack (one scan input, below) and ir (below); electrical, clocks (port skew, clock pin slew), lvs, equiv, bench, power and the others pass; routing finds 1 marker (below); the drc check had not finished when these figures were taken | `signoff run signoff/mee_engine.toml --record`, engine run 26 |
+| Engine release run | SIGNOFF PASS | the first release run was killed by the machine's memory limit at 897 s, beside the recorded run; the second had not finished when this was written | `signoff run signoff/mee_engine.toml --release`, engine run 26 |
+| Engine setup / hold at sign-off | at least 0 | setup -245.1 ps at SS on 2 of 20,431 endpoints, from `scan_in[6]` into its chain's first SI pin through a repeater string left by the scan stitch (fixed in the flow since, not run); every lane bus passes, lane 3's input bus at +16.9 ps with the views; hold met | engine run 26 (run 25: -376.1 ps, the same cause) |
+| Flat timing, both levels, both modes | at least 0 | setup -197.8 ps at SS (the same scan input), hold +2.3 ps at SS; at FF hold -8.8 ps on 173 ingress port registers (`ing_data`, `ing_cmd_page`) and -3.1 ps inside the lanes; every lane boundary passes in flat timing, hold out of the lanes at +10.8 ps (run 25: -5.2 ps) | `make flat-timing`, engine run 26 with lane run 7 |
+| Lane boundary, views against flat | views not kinder than flat | setup into and out of every lane and hold out of 7 lanes read more harshly by the views; hold into 6 lanes 0.6 to 7.9 ps kinder in the views (all positive), hold out of lane 7 1.0 ps kinder (specification, Lane boundary) | `make lane-boundary`, engine run 26 (run 25: hold out of the lanes 8 to 15 ps kinder) |
+| Engine IR drop, static | at most 1% | VSS 1.04%, VDD 1.01%, both at egress merger cells on the east edge | engine run 26 (run 25: VSS 1.08% in the west zone) |
+| Engine routing and LVS | no marker, no short | the ECO's route ended with 3 M3 markers against VSS in the west zone, and sign-off's routing check finds 1 (M3 spacing, VSS to `net23798` at 84.8, 232.4 um); lvs finds no short | engine run 26 (run 25: 1 marker) |
+| Engine clock port skew | at most 45.45 ps | within the limit (run 25: 49.4 ps on 25 registers) | engine run 26 |
+| Top hold buffers | not specified | 13,124 (21.8% of 60,232 cells): 3,061 at the lane boundary (the views' new early derate), 2,977 on scan hops, 2,616 on port paths, 2,290 between trees, 2,180 other; clk insertion 379 / 680 / 795 ps at SS (min / mean / max) | `make engine-clock-census`, engine run 26 (run 22: 12,019; insertion 541 / 632 / 757 ps) |
+| Mutants caught | 85% of 30, 70% of 20 in control | 46 of 50: 27 of 30, 19 of 20 in control (the four survivors of run 25) | `signoff run`, engine run 26 |
+| Line and branch coverage | 90% each | pass, all bench runs together | `signoff run`, engine run 26, and CI |
+| Control outputs after reset | never unknown | known from 20 cycles into reset, 13 outputs | `make xcheck`, release build |
+| Lane utilization, routed | 52% | 51.7% (cells, taps and macros over the core) | `make figures`, release build |
+| Lane outline, height / width | 1.5 | 102.384 x 153.632 um (1.501) | lane run 7 |
+| Scan chains, routed | every chain shifts | 17 of 17 chains | `make scan-shift`, release build |
+| Engine global route | no overflow | 0 | engine run 26 |
+| SLVT share of cells | at most 35% | lane 9.4%, top 6.6%, whole 8.9% | `make figures`, release build |
+| Engine die | about 444 x 310 um planned | 563.652 x 397.980 um, utilization 60.3% with the lanes | engine run 26 |
+| Top cells | about 16,000 planned | 60,232 routed, 8,834.2 um2 | engine run 26 |
 
-The RTL is frozen at commit 389bd13 (the lane files at 0d449b4). Two RTL changes were made
+The RTL is frozen at commit 4069b94 (the lane files at 0d449b4). Three RTL changes were made
 after the first freeze, each with its reason from a report: the dispatcher's queue head became
-a register of its own (engine runs 10 and 11, commits d2a4eb7 and 97584f3), and a keep
-attribute holds the eight lanes' reset pipelines apart in synthesis (engine run 17's rtl check,
-commit 389bd13). The bench, the mutants, coverage and the latency run were rerun after each.
-Engine run 22's reports now put two RTL paths near or over the limit (`engine_id` into the
-lane bus, +8.6 ps; the core reset into the egress gate's enable, -0.1 ps, both at SS with the
-lanes' views), which gives the reason for the next RTL change (Status).
+a register of its own (engine runs 10 and 11, commits d2a4eb7 and 97584f3), a keep attribute
+holds the eight lanes' reset pipelines apart in synthesis (engine run 17's rtl check, commit
+389bd13), and `engine_id` goes through a register at the pin (engine run 25: -3.2 ps into the
+counter-table address, commit 4069b94). The bench, the mutants, coverage and the latency run
+were rerun after each.
 
 The figures come from the runs recorded in runs/ (runs/runs.csv, runs/signoff.csv). The SRAM
 views are typical only, so every figure through an SRAM is an estimate.
@@ -112,55 +115,55 @@ Closed:
 
 - RTL of every unit at full size, the testbench (eleven runs, built with assertions), the
   latency run, the reference model and both Murphi models, all passing. Coverage runs in CI.
-- The lane, signed off at the budgets of the routed top (lane run 6, SIGNOFF PASS, 27 checks):
-  the input bus with 70% of the period outside and an earliest arrival of 40 ps, so that its
-  input paths carry no hold buffers; views at the 150 ps input edge that the top guarantees,
-  derived in the specification (Lane views), with that limit on every input pin.
-- The engine routed to GDS five times (runs 17, 20, 22, 25), with 17 scan chains as the
-  specification gives them and its sign-off run whole in both modes each time. Logic
-  equivalence at the top passes (`equiv`, `rtl`).
+- The lane, signed off at the budgets of the routed top (lane run 7, SIGNOFF PASS with 27
+  checks, and with 28 under the release bars): the input bus with 70% of the period outside and
+  an earliest arrival of 40 ps, views at the 150 ps input edge that the top guarantees, derived
+  in the specification (Lane views), with that limit on every input pin.
+- The engine routed to GDS six times (runs 17, 20, 22, 25, 26), with 17 scan chains as the
+  specification gives them and its sign-off run whole in both modes. Logic equivalence at the
+  top passes (`equiv`, `rtl`).
+- The lane boundary: every lane bus passes at sign-off and in flat timing, and the views read
+  the boundary no more kindly than flat timing except hold into six lanes (by at most 7.9 ps, all
+  positive). Hold out of the lanes, 8 to 15 ps kinder in the views on run 25, is now read more
+  harshly by them: the view cells carry an early derate of 0.88, measured on the lane
+  (specification, Hold out of the lanes).
+- Electrical and clocks at the top: no lane pin over the 150 ps limit, port skew and clock-pin
+  slew within their limits on run 26.
+- `engine_id` is registered at the pin (its path missed by 3.2 ps on run 25).
 - The top's clock tree is rooted at mid-spine (R20); `make figures` checks it.
 - The lanes' placements are read back from the placed top (R10, `make engine-floorplan-check`,
-  passing on runs 22 and 24, and failing on a lane moved by a fraction of a track).
-- The hand-off (`make handoff`) builds and reads back every view from the final databases,
-  and the integration notes (doc/integration.rst, figures of engine run 22) cover placement,
-  power, clocks, resets, budgets and scan.
-- `make signoff` ran once without a break from a clean clone (engine run 24, commit badfa9a,
-  2 h 16 min) and stopped at the lane's setup and the top's global route, both fixed since.
+  passing on the release build, and failing on a lane moved by a fraction of a track).
+- The hand-off (`make handoff`) builds and reads back every view from the release build's
+  databases (66 files with a manifest), and the integration notes (doc/integration.rst) cover
+  placement, power, clocks, resets, budgets and scan.
 
-Open, by class (engine run 25):
+Open, by class (engine run 26):
 
-- Timing. Sign-off setup -376.1 ps at SS on 10 endpoints, every one from `scan_in[14]` into
-  the first SI pin of its chain, 0.79 ns of buffered route that the flow left out of its setup
-  (the engine's flow mode now times the scan inputs). The lane buses pass at sign-off and in
-  flat timing (lane 3's input bus +44.7 and +73.6 ps; run 22: -2.2 and -135.8 ps). Flat timing
-  also fails hold by 5.2 ps at FF on lane output paths into the docks, 8 to 15 ps worse than
-  the views give (not traced), and by 7.9 ps top to top. `engine_id` now fails setup by 3.2 ps
-  into the lane bus (run 22: +8.6 ps), the reason for registering it.
-- Electrical and clocks. One lane input pin at 165 ps against the views' 150 ps limit
-  (`u_lane_2/in_data[109]`), the top's port skew at 49.4 ps against 45.45 on 25 registers, and
-  one clock pin at 65.8 ps against 60 at TT, all three new on run 25.
-- Power. Static drop on VSS 1.08% at a register-tree clock buffer in the west zone (run 22:
-  1.15% at an east-edge port buffer, which the port-buffer move fixed).
-- Routing. The ECO's route ended with 1 marker, an M3 short to VSS in the west zone that the
-  supply-via repair did not take; lvs finds no short.
-- Flow. No single `make signoff` of one commit has read SIGNOFF PASS at both levels. Engine run
-  25 continued run 24's tree with a later flow, and its lane (run 5) is not the signed-off one
-  (run 6). The next `make signoff` of the current commit rebuilds both.
-- Clock tree and hold buffers. Engine run 22 carried 12,019 hold buffers (21.4% of its cells):
-  2,845 on scan hops, most of them added by the ECO's 15 ps hold margin; 3,132 on port paths,
-  where the port budgets count from a reference flop with no common clock path to the
-  capturing flop (51 ps of OCV); 1,841 between the trees (1,151 from `axil_clk` into `clk`);
-  1,227 at the lane boundary. The measures (a longer common path, a shorter tree, the ECO
-  margin on scan hops) are estimated in runs/engine_run22_clock_census.rst and not yet made.
-- RTL paths at the top: `engine_id` is not registered before its fan-out into the lane bus and
-  the counter-table address (+8.6 ps at SS on run 22), and the east zone takes the core reset
-  without a local stage (-0.1 ps into the egress gate's enable on run 22). Both now have their
-  reason for a register; neither is changed yet.
+- Timing. Sign-off setup -245.1 ps at SS on 2 endpoints, from `scan_in[6]` into its chain's first
+  SI pin: timing-driven global placement buffered the pre-stitch net from the port to lane 3, and
+  the scan stitch took the tail of that string as the chain's head, so the chain runs 0.64 ns
+  east and back. Commit bfe4059 moves every chain head to its port buffer and removes the
+  strings (checked on run 26's placed database, not run in the flow). Flat timing at FF fails
+  hold by 8.8 ps on 173 ingress port registers and by 3.1 ps inside the lanes, which the top's
+  sign-off passes (not traced).
+- Power. Static drop 1.04% on VSS and 1.01% on VDD at the egress merger's cells on the east
+  edge, beyond the last M7 strap pair.
+- Routing. The ECO's route ended with 3 M3 markers against VSS in the west zone, near supply via
+  stacks, as on runs 22 and 25.
+- Flow. No single `make signoff` of one commit has read SIGNOFF PASS at both levels. The
+  release build's `make signoff` stopped its two sign-off steps at once (`--release` with
+  `--record`, fixed in `scripts/signoff.sh` since) and ran its later steps one by one.
+- Clock tree and hold buffers. Engine run 22 carried 12,019 hold buffers (21.4% of its cells),
+  and the measures of runs/engine_run22_clock_census.rst are not made. The register tree's
+  level-3 branches become BUFx16f since commit 40ddadf (run 25: 105 to 110 ps at SS on BUFx8
+  branches carrying 56 to 57 fF), not run in the flow.
+- The east zone takes the core reset without a local stage (-0.1 ps into the egress gate's
+  enable on run 22, +50 ps on run 25).
 - `scan_en` reaches the egress flops through 73 buffers in series (5.2 ns at SS), since no mode
   times its change; doc/integration.rst gives the rule for the chip.
 - The lane's hold margin is +1.7 ps alone.
-- Four mutants survive because no port shows them (doc/verification.rst).
+- Four mutants survive on the engine bench and five on the lane's own draw, because no port
+  shows them (doc/verification.rst).
 - The busy-lane run passes at exactly its bound (80.0% of the small records' rate alone).
 - The counter-table tag cannot tell a stale response for the same page from a fresh one, so
   the table must reset with the core (doc/interface.rst, Counter table).
@@ -169,7 +172,12 @@ Open, by class (engine run 25):
 
 ## Release
 
-No release has been made. Release 1.0 is to be built, from a clean checkout with an empty build
-folder, by `make signoff` (which ends with `make handoff`) of the release commit, with
-`signoff run signoff/NAME.toml --release` on both levels; this README's figures will then be that
-run's. The candidate is the current commit, whose `make signoff` has not run.
+Release 1.0 is commit 4069b94, built from a clean checkout with an empty build folder by
+`make signoff` (the flow of both levels to GDS, and then, one by one on the same build, the
+recorded sign-off of each level, its release run, the bus plan, flat timing, the lane boundary,
+figures, scan shift, the four-state check, latency, the floorplan check and `make handoff`).
+The engine is not signed off, so the release goes out from its best routed database with every
+open item in `signoff/pending`. The lane reads SIGNOFF PASS under the release bars; the engine's
+release run had not finished when this was written (the first was killed by the machine's memory limit). The commits after 4069b94 change records, documents,
+report scripts and three flow steps that have not run yet (the release run's order in
+`scripts/signoff.sh`, the scan chain heads and the register tree's branch drive).
