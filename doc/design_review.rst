@@ -139,8 +139,10 @@ First review
        placements back from the placed top (orientation, M5 pins and M6 shapes on the top's
        tracks, slots, channels): on engine run 22's placed and final databases it passes (56
        passes, every lane FIRM, 0 of 291 M5 pins and 0 of 470 M6 shapes off track, channels
-       8.016 um). Its failing case, ``make engine-floorplan-check-fails`` (lane 6 moved by a
-       fraction of a track), has no recorded run.
+       8.016 um), and on engine run 26's placed database it passes again. Its failing case,
+       ``make engine-floorplan-check-fails`` (lane 6 moved by a fraction of a track), fails
+       as it must on run 26 (the lane off its slot, 291 of 291 M5 pins and 448 of 448 M6
+       shapes off track, 0.032 um into the spine).
    * - R11
      - About 1,250 wires cross every x of the spine against about 1,100 usable M4 and M6
        tracks.
@@ -246,7 +248,8 @@ First review
        delay buffers for early registers, and from engine run 21 late registers and their clock
        gates moved to earlier leaves (spread at placement 47.8 to 28.0 ps at slow). Sign-off's
        port skew was 54.7 ps on run 17 (265 over) and 56.0 ps on run 20 (3 over); on run 22
-       it passes at SS, TT and FF.
+       it passes at SS, TT and FF, on run 25 it failed again (49.4 ps on 25 registers), and on
+       run 26, the release build, it passes.
    * - R21
      - Sizing the lane from synthesis alone leaves out scan, hold buffers, taps and
        repair, about 8 to 13 points of utilization.
@@ -268,8 +271,8 @@ First review
        ``make scan-shift`` shifts a pattern through both chains of the routed lane (2,217
        and 2,403 flops, pass), and fails on a lane netlist with one scan enable tied low. On
        the routed top (engine run 17) all 17 chains pass: 2,846 to 2,930 flops on each
-       ``clk`` chain with its lane's, and 358 on the ``axil_clk`` chain; on engine run 22
-       all 17 pass again. Sign-off's crossings check passes.
+       ``clk`` chain with its lane's, and 358 on the ``axil_clk`` chain; on engine runs 22 and
+       26 all 17 pass again (run 26: 2,881 to 2,898 flops on each ``clk`` chain). Sign-off's crossings check passes.
    * - R23
      - ``in_kind`` has room for four kinds only, with no code left for flush or for the
        lane's answers.
