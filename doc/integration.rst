@@ -11,10 +11,9 @@ The figures here come from engine run 26, the top built by ``make signoff`` from
 of commit 4069b94 with the lane of the same commit (lane run 7). Layout figures are read from the
 routed database by ``scripts/integration_pins.tcl``. Clock figures come from
 ``scripts/integration_clocks.tcl`` in OpenSTA with the sign-off parasitics and the lane's timing
-views, one corner a session. Sign-off of run 26 had not finished when these notes were written,
-so the sign-off figures (IR drop and power, slacks, throughput, verdict and open items) are still
-those of ``signoff run signoff/mee_engine.toml`` on engine run 22 (signoff 1.6d), and each is
-marked as such. The engine is not signed off, and the open items are listed at the end.
+views, one corner a session. Sign-off figures are those of ``signoff run
+signoff/mee_engine.toml --record`` on run 26 (signoff 1.6d). The engine is not signed off, and
+the open items are listed at the end.
 
 Outline and placement
 ---------------------
@@ -161,19 +160,19 @@ to ideal, because the chip's grid is not modelled here.
 
 The limit is 3% per rail, shared out as 2.0% inside a lane and 1.0% at the top (specification,
 section IR drop). Sign-off takes the percentage of the typical supply of 0.7 V, at the power of
-run 22's workload run (234.4 mW at TT, of which 223.2 mW are the eight lanes at 27.9 mW each):
+the workload run (234.2 mW at TT, of which 222.5 mW are the eight lanes at 27.8 mW each):
 
 ===== ============================== ============================== ==============
 Rail  Lane (share 2.0%)              Top (share 1.0%)               Both
 ===== ============================== ============================== ==============
-VDD   0.45% (3.12 mV)                0.93% (6.52 mV, ``output753``) 1.38%
-VSS   0.47% (3.28 mV)                1.15% (8.03 mV, ``output908``) 1.62%
+VDD   0.46% (3.23 mV)                1.01% (7.09 mV, egress merger) 1.47%
+VSS   0.53% (3.70 mV)                1.04% (7.27 mV, egress merger) 1.57%
 ===== ============================== ============================== ==============
 
-The lane's figures come from its sign-off beside engine run 22, with its M6 pins ideal, and
-the top's from engine run 22. The worst points of the two levels lie in different places (the
-top's at output buffers on the east edge), so their sum is an upper bound. The top's VSS drop is
-over its share and stands in the open items. The engine draws about 335 mA from each rail at
+The lane's figures come from its sign-off (lane run 7), with its M6 pins ideal, and the top's
+from engine run 26. The worst points of the two levels lie in different places (the top's at
+the egress merger's cells on the east edge), so their sum is an upper bound. Both of the top's
+drops are over its share and stand in the open items. The engine draws about 335 mA from each rail at
 0.7 V, or 13.4 mA a strap on average.
 
 Clocks
@@ -293,8 +292,9 @@ Ports                                              Clock        In (ps)  Out (ps
 every port in shift mode                           both         2,000    2,000    40.0
 ================================================== ============ ======== ======== ===========
 
-With these budgets sign-off of engine run 22 finds -2.2 ps of setup at SS on two endpoints
-inside the engine (lane 3's input bus) and at least +10.3 ps of hold (FF).
+With these budgets sign-off of engine run 26 finds -245.1 ps of setup at SS on two endpoints,
+both from ``scan_in[6]`` into the first flop of its chain (open items), every other path
+passing, and at least +5.8 ps of hold (FF).
 
 Ingress credits
 ---------------
@@ -318,7 +318,7 @@ ingress port register to the lane's input register       4
 ======================================================== ======
 
 Two beats in 31 cycles keep up with a lane, which consumes one beat in 20 cycles, and the
-throughput of 112.09 Gb/s on the workload run was measured at this bound (engine run 22). Every
+throughput of 112.09 Gb/s on the workload run was measured at this bound (engine run 26). Every
 register that the chip puts on ``ing_credit`` or on the ingress beat between the engine and the
 fabric counts inside the 24 cycles. By the same count a lane would keep up to a bound of 33
 cycles, which no run has tried.
@@ -387,7 +387,7 @@ chains of the routed netlist (engine run 26 with lane run 7), and every chain pa
 
 In shift mode both clock ports run at 200 MHz (5 ns), with ``scan_en`` at 1, which also holds
 every clock gate open. Sign-off times shift with 2,000 ps outside the engine on every port, and
-on engine run 22 it found +2,467.2 ps of setup at SS and +10.3 ps of hold at FF.
+on engine run 26 it found +2,209.9 ps of setup at SS and +5.8 ps of hold at FF.
 
 Neither mode times a change of ``scan_en``. Functional mode holds it at 0 and shift mode at 1.
 We timed it with its case analysis lifted, in a functional session (``clk`` at 909 ps, its 364 ps
@@ -423,7 +423,7 @@ view only and no layout. These rest on them and are estimates:
   view at every corner
 * the clock tree paths of the lanes' timing views, and so the lane registers' insertion above,
   since the SRAM clock pins load the lane's tree with their typical capacitance at every corner
-* the power of 234.4 mW (run 22), in which each lane counts its two SRAMs at 15.2 mW (their Liberty
+* the power of 234.2 mW (run 26), in which each lane counts its two SRAMs at 15.2 mW (their Liberty
   power and the 5 and 4 mW that we add for them), and so the supply currents and the drop above
 * the GDS, in which the SRAMs are empty boxes. DRC and the connectivity trace take them as
   their LEF pins, so the engine's GDS is not complete for the chip
@@ -431,19 +431,22 @@ view only and no layout. These rest on them and are estimates:
 The port budgets, the insertion at the top's registers and the pin map do not pass through an
 SRAM.
 
-The engine is not signed off. Run 26's verdict had not been written when these notes were
-taken. Sign-off of run 22 reads SIGNOFF FAIL with 20 checks passed, and its open items are:
+The engine is not signed off. Sign-off of run 26 reads SIGNOFF FAIL with 23 checks passed, and
+its open items are:
 
-* setup -2.2 ps at SS on 2 endpoints of lane 3's input bus
-* VSS drop 1.15% against the top's 1.0%, at an output buffer on the east edge
-* 5 router markers, M3 wires against supply via stacks in the west zone
-* one short of VDD to two signal nets on M3 in the west zone, which the connectivity trace reports
+* setup -245.1 ps at SS on 2 endpoints, from ``scan_in[6]`` into the first flop of its chain
+  through a repeater string that the scan stitch left in place (a flow fix exists, not yet run)
+* static drop of 1.04% on VSS and 1.01% on VDD against the top's 1.0%, at the egress merger's
+  cells on the east edge
+* 1 routing marker, an M3 spacing violation against VSS in the west zone
+
+Electrical and clock checks pass on run 26 (they failed only on their pending rows of run 25).
 
 Beyond these, flat timing of engine run 26 with its eight lanes finds -197.8 ps of setup at SS
 from ``scan_in[6]`` into the first flop of its chain, and -8.8 ps of hold at FF on 184
 endpoints, the worst from ``ing_data[57]`` into the ingress port's register, with -3.1 ps inside
 the lanes. Every path into and out of the lanes passes (lane 3's input bus at +44.7 ps of
-setup). Run 22's sign-off DRC ran on 456 of the die's 2,280 windows, the kit has no LVS deck,
+setup). Run 26's sign-off DRC ran on 456 of the die's 2,280 windows, the kit has no LVS deck,
 equivalence was proved with ``scan_en`` at 0 only, and one RC set serves every corner.
 
 ``make handoff`` writes the engine's LEF abstract and Liberty views from run 26. The abstract

@@ -41,7 +41,7 @@ lane-abstract                   118 s        pass
 lane sign-off, ``--record``     2,389 s      SIGNOFF PASS mee_lane: 27 passed (``-j 4``)
 lane sign-off, ``--release``    2,120 s      SIGNOFF PASS mee_lane: 28 passed (``-j 4``)
 engine-final (14 threads)       11,400 s     pass (ECO included)
-engine sign-off, ``--record``   running      not finished when written (drc last)
+engine sign-off, ``--record``   5,322 s      SIGNOFF FAIL mee_engine: 23 passed (``-j 8``)
 engine sign-off, ``--release``  897 s        killed (out of memory), run again, not finished when written
 scan-shift, scan-shift-fails    385 s, 56 s  pass, pass (17 of 17 chains)
 xcheck, xcheck-fails            103 s, 84 s  pass, pass
@@ -130,7 +130,10 @@ The recorded run (``signoff run signoff/mee_engine.toml --record``, signoff 1.6d
     OPEN  routing      5 of 6 items passed, 3174 s
             fail rules/Metal_Spacing/M3: 1 in .../routing/violations.txt: VSS and net23798 at 84.825 232.447 um
     PASS  mutants      2 of 2 items passed, 3389 s
-    (drc still running when this record was written)
+    PASS  drc          3 of 3 items passed, 5322 s
+            note: the deck ran on 456 of the die's 2280 windows; --seed draws others
+    figures: ... cell_area_um2=8834.2 ... power_mw=234.25 period_ns=0.909 setup_slack_ns=-0.24512 hold_slack_ns=0.005765 ...
+    SIGNOFF FAIL mee_engine (not signed off): 23 passed; failed: ir, clocks, electrical; open: routing, slack
 
 Three of run 25's misses are gone: no lane pin over the 150 ps limit, the port skew and the
 clock-pin slew within their limits. Their pending rows are taken out, and the rows for slack,

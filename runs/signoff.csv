@@ -1,17 +1,17 @@
 name,figure,value
 mee_engine,bench_throughput_gbps,112.09
-mee_engine,cell_area_um2,8060.04
+mee_engine,cell_area_um2,8834.17
 mee_engine,core_area_um2,224018
 mee_engine,die_area_um2,224322
 mee_engine,excepted_endpoints,0
 mee_engine,exceptions,2
-mee_engine,hold_slack_ns,0.010287
+mee_engine,hold_slack_ns,0.005765
 mee_engine,period_ns,0.909
-mee_engine,power_mw,234.391
-mee_engine,setup_slack_ns,-0.002177
-mee_engine,synth_cells,33790
-mee_engine,timed_endpoints,42026
-mee_engine,wire_length_um,1.23267e+06
+mee_engine,power_mw,234.247
+mee_engine,setup_slack_ns,-0.245124
+mee_engine,synth_cells,33794
+mee_engine,timed_endpoints,42034
+mee_engine,wire_length_um,1.24022e+06
 mee_lane,bench_throughput_gbps,112.09
 mee_lane,cell_area_um2,4829.3
 mee_lane,core_area_um2,15180.9
