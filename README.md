@@ -86,7 +86,7 @@ only add what it does not judge.
 | `make model` | both Murphi models (outside CI, about 2.5 minutes) |
 | `make lane-place`, `lane-final`, `lane-abstract` | the lane flow to GDS and its abstract and timing views |
 | `make engine-place`, `engine-cts`, `engine-grt`, `engine-route`, `engine-eco`, `engine-final` | the top flow with the lane's views, to GDS; `engine-eco` repairs the routed top on its own extraction and routes it again on the kept global routes, before the final stage |
-| `make signoff` | both levels from their sources to GDS, `signoff run` on each, the bus plan, the checks below and the hand-off; it fails unless both levels read SIGNOFF PASS and every check passes. About 4 hours 20 minutes on this machine by its steps' times; the one run without a break (engine run 24) stopped after 2 h 16 min |
+| `make signoff` | both levels from their sources to GDS, `signoff run` on each, the bus plan, the checks below and the hand-off; it fails unless both levels read SIGNOFF PASS and every check passes. `SIGNOFF_RECORD=1` writes runs/signoff.csv, and `SIGNOFF_RELEASE=1` adds a release run after each recorded one. On the release build the flow took 4 h 24 min to both GDS (lane 64 min, top 3 h 10 min with its ECO), and the engine's recorded sign-off 89 min beside other runs |
 | `make scan-shift`, `scan-shift-fails` | shifts a pattern through every chain of the routed netlists |
 | `make xcheck`, `xcheck-fails` | four-state reset check in Icarus on the synthesized netlists |
 | `make flat-timing`, `flat-timing-fails` | flat timing of the top with its eight lanes in OpenSTA, both modes, slow and fast |
