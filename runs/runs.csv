@@ -83,3 +83,4 @@ engine_run26,mee_engine,cts,-306.0,-322.2,9.9,,,,,,,engine_run26_release.rst
 engine_run26,mee_engine,grt,-324.9,,,0,,,,,,engine_run26_release.rst
 engine_run26,mee_engine,routed_rcx,-242.2,-1190.3,-10.9,0,3,,,,,engine_run26_release.rst
 engine_run26,mee_engine,eco_routed_rcx,-241.6,-241.9,7.9,0,3,,,,,engine_run26_release.rst
+engine_run26,mee_engine,signoff,-245.1,-245.4,5.8,0,1,8834,60.3,60232,6.6,engine_run26_release.rst
