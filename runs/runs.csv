@@ -84,3 +84,6 @@ engine_run26,mee_engine,grt,-324.9,,,0,,,,,,engine_run26_release.rst
 engine_run26,mee_engine,routed_rcx,-242.2,-1190.3,-10.9,0,3,,,,,engine_run26_release.rst
 engine_run26,mee_engine,eco_routed_rcx,-241.6,-241.9,7.9,0,3,,,,,engine_run26_release.rst
 engine_run26,mee_engine,signoff,-245.1,-245.4,5.8,0,1,8834,60.3,60232,6.6,engine_run26_release.rst
+engine_run27,mee_engine,placed,-1.4,-4.6,,,,,,,,engine_run27_chain_heads.rst
+engine_run27,mee_engine,cts,0.8,0.0,9.8,,,,,,,engine_run27_chain_heads.rst
+engine_run27,mee_engine,grt,19.4,,,0,,,,,,engine_run27_chain_heads.rst

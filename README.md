@@ -143,7 +143,9 @@ Open, by class (engine run 26):
   SI pin: timing-driven global placement buffered the pre-stitch net from the port to lane 3, and
   the scan stitch took the tail of that string as the chain's head, so the chain runs 0.64 ns
   east and back. Commit bfe4059 moves every chain head to its port buffer and removes the
-  strings (checked on run 26's placed database, not run in the flow). Flat timing at FF fails
+  strings. Judged to global route in engine run 27 (runs/engine_run27_chain_heads.rst), it
+  takes placement from -232.6 to -1.4 ps and the tree from -306.0 to +0.8 ps, and the global
+  route's setup repair ends at +19.4 ps; that flow has not been routed or signed off. Flat timing at FF fails
   hold by 8.8 ps on 173 ingress port registers and by 3.1 ps inside the lanes, which the top's
   sign-off passes (not traced).
 - Power. Static drop 1.04% on VSS and 1.01% on VDD at the egress merger's cells on the east
@@ -156,7 +158,7 @@ Open, by class (engine run 26):
 - Clock tree and hold buffers. Engine run 22 carried 12,019 hold buffers (21.4% of its cells),
   and the measures of runs/engine_run22_clock_census.rst are not made. The register tree's
   level-3 branches become BUFx16f since commit 40ddadf (run 25: 105 to 110 ps at SS on BUFx8
-  branches carrying 56 to 57 fF), not run in the flow.
+  branches carrying 56 to 57 fF), judged to global route only (engine run 27).
 - The east zone takes the core reset without a local stage (-0.1 ps into the egress gate's
   enable on run 22, +50 ps on run 25).
 - `scan_en` reaches the egress flops through 73 buffers in series (5.2 ns at SS), since no mode
