@@ -42,7 +42,7 @@ lane sign-off, ``--record``     2,389 s      SIGNOFF PASS mee_lane: 27 passed (`
 lane sign-off, ``--release``    2,120 s      SIGNOFF PASS mee_lane: 28 passed (``-j 4``)
 engine-final (14 threads)       11,400 s     pass (ECO included)
 engine sign-off, ``--record``   5,322 s      SIGNOFF FAIL mee_engine: 23 passed (``-j 8``)
-engine sign-off, ``--release``  897 s        killed (out of memory), run again, not finished when written
+engine sign-off, ``--release``  5,557 s      SIGNOFF FAIL mee_engine: 24 passed (``-j 7``; a first run was killed at 897 s)
 scan-shift, scan-shift-fails    385 s, 56 s  pass, pass (17 of 17 chains)
 xcheck, xcheck-fails            103 s, 84 s  pass, pass
 latency                         46 s         pass
@@ -145,7 +145,16 @@ passed on this placement without the branch fix.
 
 The first release run ran beside the recorded run, flat timing and the clock census, and the
 machine's memory limit killed its main process at 897 s (``Out of memory: Killed process
-8928 (python3)``, 16 GB resident). It was run again once the others had finished.
+8928 (python3)``, 16 GB resident). It was run again beside the recorded run's last checks and reads::
+
+    PASS  drc          3 of 3 items passed, 5557 s
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF FAIL mee_engine (not signed off): 24 passed; failed: routing, ir, slack, clocks, electrical
+
+Under the release bars an open item fails, so slack, ir and routing fail as their pending rows
+say. Clocks and electrical fail only on the pending rows of run 25 that commit 4069b94 still
+carried, with no miss behind them; those rows are taken out since. The figures match the
+recorded run's (record, 15 of 15).
 
 Flat timing (``make flat-timing``) fails on the scan input and on hold at FF::
 

@@ -32,7 +32,7 @@ order and times).
 | Egress latency, every lane | at most 5 cycles | 3 | `make latency`, release build |
 | Lane sign-off, every check | SIGNOFF PASS | SIGNOFF PASS mee_lane: 27 passed (setup +43.7 ps, hold +1.7 ps, power 27.8 mW, die 15,729 um2 against 15,730); with `--release`, 28 passed | `signoff run signoff/mee_lane.toml --record`, then `--release`, lane run 7 |
 | Engine sign-off, every check | SIGNOFF PASS | not signed off: SIGNOFF FAIL mee_engine, 23 passed. Real misses in slack (one scan input, below), ir (below) and routing (1 marker, below); electrical and clocks (port skew, clock pin slew) have no miss left and failed only on their pending rows of run 25, since taken out; drc (456 of 2,280 windows), lvs, equiv, rtl, bench, mutants, power (234.2 mW) and the others pass | `signoff run signoff/mee_engine.toml --record`, engine run 26 |
-| Engine release run | SIGNOFF PASS | the first release run was killed by the machine's memory limit at 897 s, beside the recorded run; the second had not finished when this was written | `signoff run signoff/mee_engine.toml --release`, engine run 26 |
+| Engine release run | SIGNOFF PASS | SIGNOFF FAIL mee_engine, 24 passed; failed: slack, ir and routing (open items fail under the release bars) and clocks and electrical (only on the release commit's pending rows of run 25, with no miss left); record passes, 15 of 15 figures as recorded. A first release run had been killed by the machine's memory limit at 897 s beside the recorded run | `signoff run signoff/mee_engine.toml --release`, engine run 26 |
 | Engine setup / hold at sign-off | at least 0 | setup -245.1 ps at SS on 2 of 20,431 endpoints, from `scan_in[6]` into its chain's first SI pin through a repeater string left by the scan stitch (fixed in the flow since, not run); every lane bus passes, lane 3's input bus at +16.9 ps with the views; hold +5.8 ps | engine run 26 (run 25: -376.1 ps, the same cause) |
 | Flat timing, both levels, both modes | at least 0 | setup -197.8 ps at SS (the same scan input), hold +2.3 ps at SS; at FF hold -8.8 ps on 173 ingress port registers (`ing_data`, `ing_cmd_page`) and -3.1 ps inside the lanes; every lane boundary passes in flat timing, hold out of the lanes at +10.8 ps (run 25: -5.2 ps) | `make flat-timing`, engine run 26 with lane run 7 |
 | Lane boundary, views against flat | views not kinder than flat | setup into and out of every lane and hold out of 7 lanes read more harshly by the views; hold into 6 lanes 0.6 to 7.9 ps kinder in the views (all positive), hold out of lane 7 1.0 ps kinder (specification, Lane boundary) | `make lane-boundary`, engine run 26 (run 25: hold out of the lanes 8 to 15 ps kinder) |
@@ -180,6 +180,6 @@ recorded sign-off of each level, its release run, the bus plan, flat timing, the
 figures, scan shift, the four-state check, latency, the floorplan check and `make handoff`).
 The engine is not signed off, so the release goes out from its best routed database with every
 open item in `signoff/pending`. The lane reads SIGNOFF PASS under the release bars; the engine's
-release run had not finished when this was written (the first was killed by the machine's memory limit). The commits after 4069b94 change records, documents,
+release run reads SIGNOFF FAIL with 24 checks passed, failing on its open items (slack, ir, routing) and on two pending rows of run 25 that the release commit still carried (clocks, electrical). The commits after 4069b94 change records, documents,
 report scripts and three flow steps that have not run yet (the release run's order in
 `scripts/signoff.sh`, the scan chain heads and the register tree's branch drive).
