@@ -179,7 +179,9 @@ Release 1.0 is commit 4069b94, built from a clean checkout with an empty build f
 recorded sign-off of each level, its release run, the bus plan, flat timing, the lane boundary,
 figures, scan shift, the four-state check, latency, the floorplan check and `make handoff`).
 The engine is not signed off, so the release goes out from its best routed database with every
-open item in `signoff/pending`. The lane reads SIGNOFF PASS under the release bars; the engine's
-release run reads SIGNOFF FAIL with 24 checks passed, failing on its open items (slack, ir, routing) and on two pending rows of run 25 that the release commit still carried (clocks, electrical). The commits after 4069b94 change records, documents,
-report scripts and three flow steps that have not run yet (the release run's order in
-`scripts/signoff.sh`, the scan chain heads and the register tree's branch drive).
+open item in `signoff/pending`. The lane reads SIGNOFF PASS under the release bars. The engine's release run reads SIGNOFF
+FAIL with 24 checks passed, failing on its open items (slack, ir, routing) and on two pending
+rows of run 25 that the release commit still carried (clocks, electrical). The commits after
+4069b94 change records, documents, report scripts and three flow steps that no full build has
+run: the release run's order in `scripts/signoff.sh`, and the scan chain heads and the register
+tree's branch drive, both judged to global route in engine run 27.
