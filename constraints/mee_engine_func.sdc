@@ -44,12 +44,17 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set register_block [at_mean_arrival axil_clk]
+# The budgets count from the mean arrival of the top's own registers. Flat timing counts from the
+# mean over every register, the lanes' included, which sits earlier: at FF it found 184 hold misses
+# from clk inputs (worst -8.8 ps, ing_data into the ingress port registers; engine run 26). The flow
+# repairs input hold 20 ps beyond the budget; sign-off keeps the budget.
+set input_hold [expr {$engine_mode eq "flow" ? -20 : 0}]
 
 # ingress
 set ingress_in [get_ports {ing_up ing_cmd_valid ing_cmd_page* ing_cmd_len* ing_cmd_kind ing_rd_ready ing_valid ing_lane* ing_data* ing_last}]
 set ingress_out [get_ports {ing_cmd_ready ing_rd_valid ing_rd_lane* ing_rd_page* ing_rd_len* ing_rd_kind ing_credit*}]
 set_input_delay {*}$core -max 400 $ingress_in
-set_input_delay {*}$core -min 0 $ingress_in
+set_input_delay {*}$core -min $input_hold $ingress_in
 set_output_delay {*}$core -max 400 $ingress_out
 set_output_delay {*}$core -min 0 $ingress_out
 
@@ -57,14 +62,14 @@ set_output_delay {*}$core -min 0 $ingress_out
 set table_in [get_ports {ctr_req_ready ctr_rsp_*}]
 set table_out [get_ports {ctr_req_valid ctr_req_write ctr_req_tag* ctr_req_addr* ctr_req_data*}]
 set_input_delay {*}$core -max 450 $table_in
-set_input_delay {*}$core -min 0 $table_in
+set_input_delay {*}$core -min $input_hold $table_in
 set_output_delay {*}$core -max 450 $table_out
 set_output_delay {*}$core -min 0 $table_out
 
 # egress
 set egress_out [get_ports {egr_up egr_valid egr_lane* egr_kind egr_last egr_data*}]
 set_input_delay {*}$core -max 400 [get_ports egr_credit]
-set_input_delay {*}$core -min 0 [get_ports egr_credit]
+set_input_delay {*}$core -min $input_hold [get_ports egr_credit]
 set_output_delay {*}$core -max 400 $egress_out
 set_output_delay {*}$core -min 0 $egress_out
 
@@ -93,7 +98,7 @@ set_input_delay {*}$core -max 364 $core_in
 if {$engine_mode eq "flow"} {
   set_false_path -setup -from [get_ports scan_en]
 }
-set_input_delay {*}$core -min 0 $core_in
+set_input_delay {*}$core -min $input_hold $core_in
 set_output_delay {*}$core -max 364 $core_out
 set_output_delay {*}$core -min 0 $core_out
 set_input_delay {*}$register_block -max 728 $register_block_in

@@ -29,6 +29,36 @@ step() {
   fi
 }
 
+# A step in the background: its status goes to a file that collect reads.
+step_background() {
+  local name="$1"
+  shift
+  (
+    start=$SECONDS
+    "$@" > "build/signoff_make/${name}.log" 2>&1
+    echo "$? $((SECONDS - start))" > "build/signoff_make/${name}.status"
+  ) &
+}
+
+collect() {
+  local name="$1"
+  wait
+  local status=1 seconds=0
+  if [ -f "build/signoff_make/${name}.status" ]; then
+    read -r status seconds < "build/signoff_make/${name}.status"
+  fi
+  echo "=== ${name}" | tee -a "$log"
+  tail -n 5 "build/signoff_make/${name}.log"
+  if [ "$status" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "=== ${name}: pass (${seconds} s, beside the next step)" | tee -a "$log"
+  else
+    failed=$((failed + 1))
+    failures="${failures} ${name}"
+    echo "=== ${name}: FAIL (${seconds} s, beside the next step)" | tee -a "$log"
+  fi
+}
+
 # Passes on SIGNOFF PASS only: SIGNOFF OPEN, with every miss listed in signoff/pending, still fails here.
 # SIGNOFF_RECORD=1 writes the figures to runs/signoff.csv. SIGNOFF_RELEASE=1 then runs the level
 # again with the release bars, which compare the figures with that record (the command refuses
@@ -52,14 +82,16 @@ verdict() {
   [ "$status" -eq 0 ] && [[ "$last" == "SIGNOFF PASS"* ]]
 }
 
-# LANE
+# LANE AND ENGINE
+# The lane's sign-off runs beside the engine's, on 4 of the 15 cores, after the engine's flow: its
+# detailed route takes up to 45 GB of the machine's 48.
 step lane-final make --no-print-directory lane-final
 step lane-abstract make --no-print-directory lane-abstract
-step lane-signoff verdict signoff/mee_lane.toml
-
-# ENGINE
 step engine-final make --no-print-directory engine-final
-step engine-signoff verdict signoff/mee_engine.toml
+rm -f build/signoff_make/lane-signoff.status
+step_background lane-signoff verdict signoff/mee_lane.toml -j 4
+step engine-signoff verdict signoff/mee_engine.toml -j 11
+collect lane-signoff
 step engine-bus-plan make --no-print-directory engine-bus-plan
 
 # OWN CHECKS
@@ -77,7 +109,8 @@ step engine-floorplan-check make --no-print-directory engine-floorplan-check
 step engine-floorplan-check-fails make --no-print-directory engine-floorplan-check-fails
 
 # HAND-OFF
-step handoff make --no-print-directory handoff
+# The manifest names the run by its commit unless SIGNOFF_RUN names it.
+step handoff make --no-print-directory handoff HANDOFF_RUN="${SIGNOFF_RUN:-make signoff of $(git rev-parse --short HEAD)}"
 step handoff-fails make --no-print-directory handoff-fails
 
 echo "failed steps:${failures:- none}" | tee -a "$log"

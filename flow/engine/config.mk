@@ -117,8 +117,9 @@ export ENGINE_MAX_FANOUT = 24
 # No antenna repair: the kit has no diode, and the repair found no violation but dropped the
 # routes that the extraction reads (engine run 14)
 export SKIP_ANTENNA_REPAIR = 1
-# 15 rounds, so a top that does not converge lists its violations
-export DETAILED_ROUTE_END_ITERATION = 15
+# 25 rounds, so a top that does not converge lists its violations; the ECO's route of engine run 26
+# still fell from 19 to 3 markers in its last three rounds at 15
+export DETAILED_ROUTE_END_ITERATION = 25
 # Supply vias under the last M3 markers go (engine run 22: five, against west-zone via stacks)
 export REPAIR_PDN_VIA_LAYER = M3
 

@@ -43,6 +43,12 @@ set half_offset [format %.3f [expr {fmod($m7_offset + $m7_step / 2, $m7_step)}]]
 set lanes_east [expr {([lindex $columns 3] + [$lane_master getWidth]) / double($micron)}]
 set east_offset [format %.3f [expr {$half_offset + $m7_step * ceil(($lanes_east - $half_offset) / $m7_step)}]]
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.072 -pitch $m7_step -offset $east_offset
+# One pair 7.2 um in from the east edge, clear of the pair that east_straps.tcl takes out of the
+# east pins' access: without it the egress merger's edge registers sat 9.7 um of M1 and M2 rail from
+# the nearest stack and dropped 1.04% (VSS) and 1.01% (VDD) in engine run 26.
+set east_edge [expr {[[[ord::get_db_block] getDieArea] xMax] / double($micron)}]
+set outer_offset [format %.3f [expr {$east_edge - 7.2}]]
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.072 -pitch $m7_step -offset $outer_offset -number_of_straps 1
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 2.0 -pitch 7.2 -offset 4.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.2 -pitch [expr {$m9_pitch / double($micron)}] -offset $m9_offset
 add_pdn_connect -grid top -layers {M1 M2}

@@ -102,3 +102,59 @@ foreach branch $branches {
   }
 }
 utl::info FLW 925 "$resized of [llength $branches] register tree branches resized to [$branch_master getName]"
+
+# BRANCH SUPPLY
+# Two BUFx8 branches in neighbouring rows 4 um from a strap pair shared one VSS rail and dropped
+# 1.04% there, as much as the worst point elsewhere (engine run 26). Each branch goes over the middle
+# of its nearest M7 pair, where its rails meet the via stacks; a branch within four rows of one
+# already there moves eight rows north, onto rails of its own. Detailed placement follows.
+set pair_middles {}
+set vss_centers {}
+set vdd_centers {}
+foreach name {VSS VDD} {
+  foreach wire [[$block findNet $name] getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M7"} {
+        lappend [string tolower $name]_centers [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+    }
+  }
+}
+foreach vss [lsort -integer -unique $vss_centers] {
+  foreach vdd [lsort -integer -unique $vdd_centers] {
+    if {abs($vdd - $vss) < $micron} {
+      lappend pair_middles [expr {($vss + $vdd) / 2}]
+      break
+    }
+  }
+}
+if {![llength $pair_middles]} {
+  utl::error FLW 951 "no M7 supply pair found for the register tree branches"
+}
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set taken {}
+set shifted 0
+foreach branch $branches {
+  set box [$branch getBBox]
+  set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+  set nearest [lindex $pair_middles 0]
+  foreach pair $pair_middles {
+    if {abs($pair - $middle) < abs($nearest - $middle)} {
+      set nearest $pair
+    }
+  }
+  set x [expr {(($nearest - [$box getDX] / 2) / $site_width) * $site_width}]
+  set y [$box yMin]
+  foreach spot $taken {
+    lassign $spot other_x other_y
+    if {$other_x == $nearest && abs($other_y - $y) < 4 * $row_height} {
+      set y [expr {$other_y + 8 * $row_height}]
+      incr shifted
+    }
+  }
+  lappend taken [list $nearest $y]
+  $branch setLocation $x $y
+  $branch setPlacementStatus PLACED
+}
+utl::info FLW 950 "[llength $branches] register tree branches over their nearest M7 supply pair, $shifted moved north of another"

@@ -63,7 +63,9 @@ export PRE_CTS_TCL = $(LANE_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(LANE_FLOW)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
-export HOLD_SLACK_MARGIN = 10
+# Flat timing found the lane's own hold paths into the trailer SRAM at -3.1 to 0 ps at FF in four of
+# the eight placements, where the lane's sign-off read +1.7 ps (engine run 26): repair keeps 20 ps.
+export HOLD_SLACK_MARGIN = 20
 # Detailed routing took 10 to 18 ps of setup from the global route's estimate (lane runs 4 and 5),
 # and lane run 5 left global route at +0.7 ps and sign-off at -9.6 ps, so repair keeps 20 ps.
 export SETUP_SLACK_MARGIN = 20
