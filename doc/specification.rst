@@ -504,8 +504,8 @@ M9    pairs (1.6 um, 1.2 um apart), 22.08 um pitch  the top's power pins
 M8    1.6 um, 7.2 um pitch                          M9 and M7
 M7    pairs (0.544 um, 0.072 um apart), 11.04 um    the lanes' M6 pins, and the spine and
       pitch, one pair on each lane's middle; in     zone rails by via stacks from M2
-      the east zone pairs at 537.6, 548.7 and
-      554.2 um
+      the east zone pairs at 537.6, 548.7, 554.2
+      and 556.8 um
 M1/M2 followpins                                    standard cells
 ===== ============================================= ==================================
 
@@ -523,10 +523,29 @@ and adds at most 5 um to the wire to the pin. A placement blockage over the stri
 first: global placement counted it against every fence's free area and diverged (GPL-0305),
 and legalisation then failed among the tap and end cells in the strip.
 
+With the port buffers moved, the worst point of engine run 26 was the egress merger's own
+registers at the die's edge, 9.7 um of M1 and M2 rail east of the pair at 554.2 um: 1.04%
+(VSS) and 1.01% (VDD). The rail there carries the current of every cell east of the stack, so
+the drop grows along it by 1 mV per um next to the stack and 0.3 mV per um at the edge;
+moving cells a few um west would not have taken it under 1.0%. flow/engine/pdn.tcl therefore
+adds one pair 7.2 um in from the edge (middle at 556.8 um), east of the pair at 554.2 um and
+2 um clear of where the removed pair stood among the pins' access; its stacks stand in the
+same egress merger field as the pair at 554.2 um, not in the pin strip. The port buffers then
+move to within 4 um of this pair.
+
+The second point of run 26 at the same drop was two BUFx8 register-tree branches in
+neighbouring rows of the west zone, 4 um from a pair and on one shared VSS rail (66 uW
+together, the largest cell powers of the top). Since the branches are now BUFx16f, which draw
+more, flow/engine/tree_branches.tcl puts each branch over the middle of its nearest M7 pair,
+where its rails meet the via stacks, and moves a branch that would sit within four rows of
+another eight rows north, onto rails of its own.
+
 Where the detailed router's last markers are M3 wires against a supply via stack, the router
 takes out that stack's V2 and V3 cuts (``REPAIR_PDN_VIA_LAYER``); the rail keeps its vias at the
 straps on either side, 11 um away. On engine run 22 all five of the ECO route's last markers
-were of that kind, in the west zone.
+were of that kind, in the west zone. The ECO route of engine run 26 still fell from 19 to 3
+markers in its last three rounds when it stopped at 15 rounds, and one marker reached
+sign-off; the router now has 25 rounds, and stops early once it is clean.
 
 Clocking
 --------
@@ -659,6 +678,18 @@ Lane   Setup into (views, flat) Hold into (views, flat)  Setup out of           
 ====== ======================== ======================== ======================== ========================
 
 The hold gap into the lanes is not traced; flat timing is the check that holds it.
+
+The top's own ports are read differently too. Both analyses count the port budgets from the
+mean clock arrival of the registers they see: the top's sign-off sees its own registers only
+(the lanes are macros there), flat timing sees the lanes' 36,976 as well, whose mean is earlier.
+On engine run 26 at FF the flat reference was a lane register at 381.3 ps while the ingress
+port registers, balanced to the top's mean, clocked at about 464 ps, so flat timing found 184
+hold misses from ``clk`` inputs (worst -8.8 ps, ``ing_data[57]``) that the top's sign-off
+passes. The budget handed over is the top's; the flow repairs the hold of every ``clk`` input
+20 ps beyond it (``-min`` input delay of -20 ps in the flow's mode only), so that both readings
+pass. Inside the lanes, flat timing read four placements' hold into the trailer SRAM at -3.1
+to 0 ps at FF where the lane's sign-off read +1.7 ps; the lane's hold repair margin went from
+10 to 20 ps.
 
 The setup gap is the slew at the lane pins (Lane views). The hold gap of 13 to 24 ps on every
 lane, and the 10 to 27 ps of setup on the outputs, come from the lane's clock pin: the views

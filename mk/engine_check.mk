@@ -53,3 +53,16 @@ engine-clock-branches:
 	    openroad -no_init -threads 2 -exit scripts/clock_branches.tcl > $(ENGINE_BRANCHES)/$$corner.log 2>&1 & pids="$$pids $$!"; \
 	done; for pid in $$pids; do wait $$pid || status=1; done; \
 	cat $(ENGINE_BRANCHES)/slow.txt $(ENGINE_BRANCHES)/typical.txt; exit $$status
+
+# EAST ZONE DROP MAP
+# Drop maps of the east zone (x from 500 um to the edge, y 140 to 260 um: the egress merger and
+# the east pins) from the voltage tables of the engine's last sign-off run.
+ENGINE_IR_MAP = build/engine/ir_map
+ENGINE_IR_TABLES ?= build/signoff/mee_engine/ir
+.PHONY: engine-ir-map
+engine-ir-map:
+	@mkdir -p $(ENGINE_IR_MAP)
+	@for net in VSS VDD; do \
+	  python3 scripts/ir_map.py $(ENGINE_IR_TABLES)/$$net.voltage.csv $$net 0.7 500 140 563.7 260 \
+	    $(ENGINE_IR_MAP)/east_$$net.png || exit 1; \
+	done
