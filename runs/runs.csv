@@ -87,3 +87,10 @@ engine_run26,mee_engine,signoff,-245.1,-245.4,5.8,0,1,8834,60.3,60232,6.6,engine
 engine_run27,mee_engine,placed,-1.4,-4.6,,,,,,,,engine_run27_chain_heads.rst
 engine_run27,mee_engine,cts,0.8,0.0,9.8,,,,,,,engine_run27_chain_heads.rst
 engine_run27,mee_engine,grt,19.4,,,0,,,,,,engine_run27_chain_heads.rst
+lane_run8,mee_lane,signoff,40.4,0.0,14.8,0,,5106,53.5,38105,8.3,engine_run28_make_signoff.rst
+engine_run28,mee_engine,placed,1.6,0.0,,,,,,,,engine_run28_make_signoff.rst
+engine_run28,mee_engine,cts,0.8,0.0,9.8,,,,,,,engine_run28_make_signoff.rst
+engine_run28,mee_engine,grt,20.4,,10.0,0,,,,,,engine_run28_make_signoff.rst
+engine_run28,mee_engine,routed_rcx,-19.4,-324.3,-11.7,0,17,,,,,engine_run28_make_signoff.rst
+engine_run28,mee_engine,eco_routed_rcx,-2.8,-2.8,8.6,0,12,,,,,engine_run28_make_signoff.rst
+engine_run28,mee_engine,signoff,-2.8,-2.8,10.2,0,1,8898,60.3,61472,6.3,engine_run28_make_signoff.rst

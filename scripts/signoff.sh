@@ -51,11 +51,11 @@ collect() {
   tail -n 5 "build/signoff_make/${name}.log"
   if [ "$status" -eq 0 ]; then
     passed=$((passed + 1))
-    echo "=== ${name}: pass (${seconds} s, beside the next step)" | tee -a "$log"
+    echo "=== ${name}: pass (${seconds} s, beside the step before)" | tee -a "$log"
   else
     failed=$((failed + 1))
     failures="${failures} ${name}"
-    echo "=== ${name}: FAIL (${seconds} s, beside the next step)" | tee -a "$log"
+    echo "=== ${name}: FAIL (${seconds} s, beside the step before)" | tee -a "$log"
   fi
 }
 
@@ -83,15 +83,18 @@ verdict() {
 }
 
 # LANE AND ENGINE
-# The lane's sign-off runs beside the engine's, on 4 of the 15 cores, after the engine's flow: its
-# detailed route takes up to 45 GB of the machine's 48.
+# The top's sign-off takes the lane's power and its levels check from the lane's own sign-off
+# report, which a lane run empties when it starts: run beside the top's, the lane's left the top
+# with 12 mW and levels failed (engine run 28). The lane's sign-off therefore runs beside the
+# top's flow, on 4 of the 15 cores (27 minutes on run 28), and is collected before the top's
+# sign-off starts; the top's detailed route, which peaks at 36 GB, starts about 50 minutes in.
 step lane-final make --no-print-directory lane-final
 step lane-abstract make --no-print-directory lane-abstract
-step engine-final make --no-print-directory engine-final
 rm -f build/signoff_make/lane-signoff.status
 step_background lane-signoff verdict signoff/mee_lane.toml -j 4
-step engine-signoff verdict signoff/mee_engine.toml -j 11
+step engine-final make --no-print-directory engine-final
 collect lane-signoff
+step engine-signoff verdict signoff/mee_engine.toml -j 15
 step engine-bus-plan make --no-print-directory engine-bus-plan
 
 # OWN CHECKS

@@ -129,6 +129,8 @@ export REPAIR_PDN_VIA_LAYER = M3
 export ENGINE_ECO_SLEW_MARGIN = 30
 export ENGINE_ECO_SETUP_MARGIN = 35
 export ENGINE_ECO_HOLD_MARGIN = 15
+# Setup that the ECO's hold repair keeps: the route took 8.8 ps from the estimates on run 28
+export ENGINE_ECO_HOLD_SETUP_GUARD = 15
 
 # FINAL STAGE
 # Undriven buffers out (pre_final.tcl)

@@ -74,7 +74,9 @@ source $::env(ENGINE_FLOW)/reset_stages.tcl
 source $::env(ENGINE_FLOW)/pre_grt.tcl
 repair_design -slew_margin $::env(ENGINE_ECO_SLEW_MARGIN) -cap_margin $::env(ENGINE_ECO_SLEW_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(ENGINE_ECO_SETUP_MARGIN) -repair_tns 100 -skip_gate_cloning -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin $::env(ENGINE_ECO_HOLD_MARGIN) -verbose
+# Hold repair keeps setup above its own guard: unguarded, its 880 buffers took the setup repair's
+# +32.9 ps to +6.0 ps, which the route made -2.8 ps (engine run 28).
+repair_timing -hold -hold_margin $::env(ENGINE_ECO_HOLD_MARGIN) -setup_margin $::env(ENGINE_ECO_HOLD_SETUP_GUARD) -verbose
 slack_line 991 "repaired, on the routed extraction and estimates for changed nets"
 
 # LEGALISATION

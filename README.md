@@ -7,49 +7,47 @@ over its ciphertext and header. The engine (`mee_engine`) holds eight copies of 
 lane partition (`mee_lane`) in two rows along an east-west spine, and carries 102 Gb/s of
 page traffic at 1.1 GHz in ASAP7.
 
-![Routed engine, run 26](runs/engine_run26_routed.png)
+![Routed engine, run 28](runs/engine_run28_routed.png)
 
-The routed engine of run 26, the release build (563.652 x 397.980 um): lanes in grey, the west
-zone (ingress, dispatcher, counter-table port, AXI4-Lite) in blue, the lane docks in orange, the
-egress merger in green, repeaters and the clock tree in black.
+The routed engine of run 28 (563.652 x 397.980 um): lanes in grey, the west zone (ingress,
+dispatcher, counter-table port, AXI4-Lite) in blue, the lane docks in orange, the egress merger
+in green, repeaters and the clock tree in black.
 
 ## Targets and results
 
-Every figure below comes from the release build of commit 4069b94 (lane run 7 and engine run
-26, runs/engine_run26_release.rst), built by `make signoff` from a clean checkout with an empty
-build folder, unless the row names another run. The lane signs off: SIGNOFF PASS mee_lane with
-27 checks, and 28 with the release bars. The engine is not signed off: two real misses remain,
-one scan-input path in setup and the static IR drop at the east edge, and both are in
-`signoff/pending` with their figures. That `make signoff` did not run whole: the sign-off
-command refused `--release` together with `--record`, so both sign-off steps failed at once, and
-after the top's flow each remaining step ran on its own on the same build (the record gives the
-order and times).
+Every figure below comes from one uninterrupted `make signoff SIGNOFF_RECORD=1` of commit
+1abdede (lane run 8 and engine run 28, runs/engine_run28_make_signoff.rst), from a clean checkout
+with an empty build folder, in 18,993 s, unless the row names another run. The lane signs off:
+SIGNOFF PASS mee_lane with 27 checks. The engine is not signed off: SIGNOFF FAIL mee_engine, with
+three real misses left, each in `signoff/pending` with its figure: setup -2.8 ps on one path,
+port skew at TT and FF, and one route marker. Its levels check and its power were spoiled by the
+order of `scripts/signoff.sh` in that run (the lane's sign-off ran beside the top's), so the IR
+drop of that run does not stand; the record says what ran again.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, 4 KiB pages on counter hits | at least 102 Gb/s | 112.09 Gb/s | bench `+test=workload` in `signoff run`, lane run 7 and engine run 26 |
-| Ingress latency, every lane | at most 5 cycles | 5 (4 without a beat ahead) | `make latency`, release build |
-| Egress latency, every lane | at most 5 cycles | 3 | `make latency`, release build |
-| Lane sign-off, every check | SIGNOFF PASS | SIGNOFF PASS mee_lane: 27 passed (setup +43.7 ps, hold +1.7 ps, power 27.8 mW, die 15,729 um2 against 15,730); with `--release`, 28 passed | `signoff run signoff/mee_lane.toml --record`, then `--release`, lane run 7 |
-| Engine sign-off, every check | SIGNOFF PASS | not signed off: SIGNOFF FAIL mee_engine, 23 passed. Real misses in slack (one scan input, below), ir (below) and routing (1 marker, below); electrical and clocks (port skew, clock pin slew) have no miss left and failed only on their pending rows of run 25, since taken out; drc (456 of 2,280 windows), lvs, equiv, rtl, bench, mutants, power (234.2 mW) and the others pass | `signoff run signoff/mee_engine.toml --record`, engine run 26 |
-| Engine release run | SIGNOFF PASS | SIGNOFF FAIL mee_engine, 24 passed; failed: slack, ir and routing (open items fail under the release bars) and clocks and electrical (only on the release commit's pending rows of run 25, with no miss left); record passes, 15 of 15 figures as recorded. A first release run had been killed by the machine's memory limit at 897 s beside the recorded run | `signoff run signoff/mee_engine.toml --release`, engine run 26 |
-| Engine setup / hold at sign-off | at least 0 | setup -245.1 ps at SS on 2 of 20,431 endpoints, from `scan_in[6]` into its chain's first SI pin through a repeater string left by the scan stitch (fixed in the flow since, not run); every lane bus passes, lane 3's input bus at +16.9 ps with the views; hold +5.8 ps | engine run 26 (run 25: -376.1 ps, the same cause) |
-| Flat timing, both levels, both modes | at least 0 | setup -197.8 ps at SS (the same scan input), hold +2.3 ps at SS; at FF hold -8.8 ps on 173 ingress port registers (`ing_data`, `ing_cmd_page`) and -3.1 ps inside the lanes; every lane boundary passes in flat timing, hold out of the lanes at +10.8 ps (run 25: -5.2 ps) | `make flat-timing`, engine run 26 with lane run 7 |
-| Lane boundary, views against flat | views not kinder than flat | setup into and out of every lane and hold out of 7 lanes read more harshly by the views; hold into 6 lanes 0.6 to 7.9 ps kinder in the views (all positive), hold out of lane 7 1.0 ps kinder (specification, Lane boundary) | `make lane-boundary`, engine run 26 (run 25: hold out of the lanes 8 to 15 ps kinder) |
-| Engine IR drop, static | at most 1% | VSS 1.04%, VDD 1.01%, both at egress merger cells on the east edge | engine run 26 (run 25: VSS 1.08% in the west zone) |
-| Engine routing and LVS | no marker, no short | the ECO's route ended with 3 M3 markers against VSS in the west zone, and sign-off's routing check finds 1 (M3 spacing, VSS to `net23798` at 84.8, 232.4 um); lvs finds no short | engine run 26 (run 25: 1 marker) |
-| Engine clock port skew | at most 45.45 ps | within the limit (run 25: 49.4 ps on 25 registers) | engine run 26 |
-| Top hold buffers | not specified | 13,124 (21.8% of 60,232 cells): 3,061 at the lane boundary (the views' new early derate), 2,977 on scan hops, 2,616 on port paths, 2,290 between trees, 2,180 other; clk insertion 379 / 680 / 795 ps at SS (min / mean / max) | `make engine-clock-census`, engine run 26 (run 22: 12,019; insertion 541 / 632 / 757 ps) |
-| Mutants caught | 85% of 30, 70% of 20 in control | 46 of 50: 27 of 30, 19 of 20 in control (the four survivors of run 25) | `signoff run`, engine run 26 |
-| Line and branch coverage | 90% each | pass, all bench runs together | `signoff run`, engine run 26, and CI |
-| Control outputs after reset | never unknown | known from 20 cycles into reset, 13 outputs | `make xcheck`, release build |
-| Lane utilization, routed | 52% | 51.7% (cells, taps and macros over the core) | `make figures`, release build |
-| Lane outline, height / width | 1.5 | 102.384 x 153.632 um (1.501) | lane run 7 |
-| Scan chains, routed | every chain shifts | 17 of 17 chains | `make scan-shift`, release build |
-| Engine global route | no overflow | 0 | engine run 26 |
-| SLVT share of cells | at most 35% | lane 9.4%, top 6.6%, whole 8.9% | `make figures`, release build |
-| Engine die | about 444 x 310 um planned | 563.652 x 397.980 um, utilization 60.3% with the lanes | engine run 26 |
-| Top cells | about 16,000 planned | 60,232 routed, 8,834.2 um2 | engine run 26 |
+| Throughput, 4 KiB pages on counter hits | at least 102 Gb/s | 112.09 Gb/s | bench `+test=workload` in `signoff run`, engine run 28 |
+| Ingress latency, every lane | at most 5 cycles | 5 (4 without a beat ahead) | `make latency`, engine run 28 |
+| Egress latency, every lane | at most 5 cycles | 3 | `make latency`, engine run 28 |
+| Lane sign-off, every check | SIGNOFF PASS | SIGNOFF PASS mee_lane: 27 passed (setup +40.4 ps, hold +14.8 ps, power 27.9 mW, die 15,729 um2 against 15,730) | `signoff run signoff/mee_lane.toml --record`, lane run 8 |
+| Engine sign-off, every check | SIGNOFF PASS | not signed off: SIGNOFF FAIL mee_engine, 23 passed. Real misses in slack (-2.8 ps, below), clocks (port skew, below) and routing (1 marker, below); ir failed only on its pending row of run 26 and levels on the order of `scripts/signoff.sh` (record); electrical, drc (456 of 2,280 windows), lvs, equiv, rtl, bench, mutants, gatesim and the others pass | `signoff run signoff/mee_engine.toml --record`, engine run 28 |
+| Engine setup / hold at sign-off | at least 0 | setup -2.8 ps at SS on 1 of 20,431 endpoints (`u_dispatcher/lane_bus[7].beat_upper` to `bus_data[43]`, after the ECO's hold repair); every scan input and lane bus passes; hold +10.2 ps | engine run 28 (run 26: -245.1 ps from `scan_in[6]`) |
+| Flat timing, both levels, both modes | at least 0 | setup -2.8 ps at SS on the same path, everything else passes: hold +16.4 ps at SS and +9.2 ps at FF, setup +239.7 ps at FF; every lane boundary passes | `make flat-timing`, engine run 28 (run 26: hold -8.8 ps at FF on 184 endpoints) |
+| Lane boundary, views against flat | views not kinder than flat | setup into and out of every lane read more harshly by the views; hold into six lanes 2.7 to 8.0 ps and hold out of two lanes 0.9 and 2.8 ps kinder in the views, all positive in flat timing (record) | `make lane-boundary`, engine run 28 |
+| Engine IR drop, static | at most 1% | see the record: the make signoff run counted no lane current | engine run 28 (run 26: VSS 1.04%, VDD 1.01% at the east edge) |
+| Engine routing and LVS | no marker, no short | 1 marker (M3 spacing, VDD to `u_egress_merger/_0818_` at 554.7, 180.9 um, a via stack of the east zone); the ECO's route ended with 12 markers at the east pairs' stacks; the west zone is clean; lvs finds no short | engine run 28 (run 26: 1 marker in the west zone) |
+| Engine clock port skew | at most 45.45 ps | 52.2 ps at FF (3 of 1,005 port registers), 48.1 ps at TT, at `u_dispatcher/head_seq[62]` behind a leaf 76 um from its branch; SS passes | engine run 28 (run 26: within the limit) |
+| Top hold buffers | not specified | tree 10,077, global route 278, ECO 880 inserted; the census of this build has not run | engine run 28 (run 26: 13,124 in all, `make engine-clock-census`) |
+| Mutants caught | 85% of 30, 70% of 20 in control | 46 of 50: 27 of 30, 19 of 20 in control (the four survivors of run 25) | `signoff run`, engine run 28 |
+| Line and branch coverage | 90% each | pass, all bench runs together | `signoff run`, engine run 28, and CI |
+| Control outputs after reset | never unknown | known from 20 cycles into reset, 13 outputs | `make xcheck`, engine run 28 |
+| Lane utilization, routed | 52% | 53.5% (cells, taps and macros over the core) | `make figures`, lane run 8 |
+| Lane outline, height / width | 1.5 | 102.384 x 153.632 um (1.501) | lane run 8 |
+| Scan chains, routed | every chain shifts | 17 of 17 chains | `make scan-shift`, engine run 28 |
+| Engine global route | no overflow | 0 | engine run 28 |
+| SLVT share of cells | at most 35% | lane 8.3%, top 6.3%, whole 8.0% | `make figures`, engine run 28 |
+| Engine die | about 444 x 310 um planned | 563.652 x 397.980 um, utilization 60.3% with the lanes | engine run 28 |
+| Top cells | about 16,000 planned | 61,472 routed, 8,897.9 um2 | engine run 28 |
 
 The RTL is frozen at commit 4069b94 (the lane files at 0d449b4). Three RTL changes were made
 after the first freeze, each with its reason from a report: the dispatcher's queue head became
@@ -86,7 +84,7 @@ only add what it does not judge.
 | `make model` | both Murphi models (outside CI, about 2.5 minutes) |
 | `make lane-place`, `lane-final`, `lane-abstract` | the lane flow to GDS and its abstract and timing views |
 | `make engine-place`, `engine-cts`, `engine-grt`, `engine-route`, `engine-eco`, `engine-final` | the top flow with the lane's views, to GDS; `engine-eco` repairs the routed top on its own extraction and routes it again on the kept global routes, before the final stage |
-| `make signoff` | both levels from their sources to GDS, `signoff run` on each, the bus plan, the checks below and the hand-off; it fails unless both levels read SIGNOFF PASS and every check passes. `SIGNOFF_RECORD=1` writes runs/signoff.csv, and `SIGNOFF_RELEASE=1` adds a release run after each recorded one. On the release build the flow took 4 h 24 min to both GDS (lane 64 min, top 3 h 10 min with its ECO), and the engine's recorded sign-off 89 min beside other runs |
+| `make signoff` | both levels from their sources to GDS, `signoff run` on each, the bus plan, the checks below and the hand-off; it fails unless both levels read SIGNOFF PASS and every check passes. `SIGNOFF_RECORD=1` writes runs/signoff.csv, and `SIGNOFF_RELEASE=1` adds a release run after each recorded one. On engine run 28 it took 5 h 17 min: lane 69 min, top 3 h 7 min with its ECO, the top's sign-off 40 min and the own checks and hand-off 20 min |
 | `make scan-shift`, `scan-shift-fails` | shifts a pattern through every chain of the routed netlists |
 | `make xcheck`, `xcheck-fails` | four-state reset check in Icarus on the synthesized netlists |
 | `make flat-timing`, `flat-timing-fails` | flat timing of the top with its eight lanes in OpenSTA, both modes, slow and fast |
@@ -115,55 +113,53 @@ Closed:
 
 - RTL of every unit at full size, the testbench (eleven runs, built with assertions), the
   latency run, the reference model and both Murphi models, all passing. Coverage runs in CI.
-- The lane, signed off at the budgets of the routed top (lane run 7, SIGNOFF PASS with 27
-  checks, and with 28 under the release bars): the input bus with 70% of the period outside and
-  an earliest arrival of 40 ps, views at the 150 ps input edge that the top guarantees, derived
-  in the specification (Lane views), with that limit on every input pin.
-- The engine routed to GDS six times (runs 17, 20, 22, 25, 26), with 17 scan chains as the
-  specification gives them and its sign-off run whole in both modes. Logic equivalence at the
-  top passes (`equiv`, `rtl`).
+- The lane, signed off at the budgets of the routed top (lane run 8, SIGNOFF PASS with 27
+  checks; lane run 7 also with 28 under the release bars): the input bus with 70% of the period
+  outside and an earliest arrival of 40 ps, views at the 150 ps input edge that the top
+  guarantees, derived in the specification (Lane views), with that limit on every input pin.
+- One uninterrupted `make signoff` of one commit (1abdede, engine run 28): both levels from their
+  sources to GDS, both sign-off runs recorded, and every own check and the hand-off, in 5 h 17 min.
+- The engine routed to GDS seven times (runs 17, 20, 22, 25, 26, 28), with 17 scan chains as
+  the specification gives them and its sign-off run whole in both modes. Logic equivalence at
+  the top passes (`equiv`, `rtl`).
+- Flat timing at FF: the 184 hold misses of run 26 are gone (the flow's input hold margin and the
+  lane's 20 ps hold margin); flat timing passes at FF in both modes and at SS in shift.
+- The scan inputs' setup (-245.1 ps on run 26): the stitch moves each chain head to its port
+  buffer; every scan input passes on run 28.
 - The lane boundary: every lane bus passes at sign-off and in flat timing, and the views read
-  the boundary no more kindly than flat timing except hold into six lanes (by at most 7.9 ps, all
-  positive). Hold out of the lanes, 8 to 15 ps kinder in the views on run 25, is now read more
-  harshly by them: the view cells carry an early derate of 0.88, measured on the lane
-  (specification, Hold out of the lanes).
-- Electrical and clocks at the top: no lane pin over the 150 ps limit, port skew and clock-pin
-  slew within their limits on run 26.
+  setup more harshly than flat timing on every lane (table in the record).
+- The west zone's route markers (runs 22, 25, 26): none on run 28.
+- Electrical at the top: no lane pin over the 150 ps limit, no slew or capacitance miss.
 - `engine_id` is registered at the pin (its path missed by 3.2 ps on run 25).
 - The top's clock tree is rooted at mid-spine (R20); `make figures` checks it.
 - The lanes' placements are read back from the placed top (R10, `make engine-floorplan-check`,
-  passing on the release build, and failing on a lane moved by a fraction of a track).
-- The hand-off (`make handoff`) builds and reads back every view from the release build's
-  databases (66 files with a manifest), and the integration notes (doc/integration.rst) cover
-  placement, power, clocks, resets, budgets and scan.
+  passing on run 28, and failing on a lane moved by a fraction of a track).
+- The hand-off (`make handoff`) builds and reads back every view (66 files with a manifest that
+  names the run), and the integration notes (doc/integration.rst) cover placement, power,
+  clocks, resets, budgets and scan; they still give run 26's figures.
 
-Open, by class (engine run 26):
+Open, by class (engine run 28):
 
-- Timing. Sign-off setup -245.1 ps at SS on 2 endpoints, from `scan_in[6]` into its chain's first
-  SI pin: timing-driven global placement buffered the pre-stitch net from the port to lane 3, and
-  the scan stitch took the tail of that string as the chain's head, so the chain runs 0.64 ns
-  east and back. Commit bfe4059 moves every chain head to its port buffer and removes the
-  strings. Judged to global route in engine run 27 (runs/engine_run27_chain_heads.rst), it
-  takes placement from -232.6 to -1.4 ps and the tree from -306.0 to +0.8 ps, and the global
-  route's setup repair ends at +19.4 ps; that flow has not been routed or signed off. Flat timing at FF fails
-  hold by 8.8 ps on 173 ingress port registers and by 3.1 ps inside the lanes, which the top's
-  sign-off passes (not traced).
-- Power. Static drop 1.04% on VSS and 1.01% on VDD at the egress merger's cells on the east
-  edge, beyond the last M7 strap pair.
-- Routing. The ECO's route ended with 3 M3 markers against VSS in the west zone, near supply via
-  stacks, as on runs 22 and 25.
-- Flow. No single `make signoff` of one commit has read SIGNOFF PASS at both levels. The
-  release build's `make signoff` stopped its two sign-off steps at once (`--release` with
-  `--record`, fixed in `scripts/signoff.sh` since) and ran its later steps one by one.
-- Clock tree and hold buffers. Engine run 22 carried 12,019 hold buffers (21.4% of its cells),
-  and the measures of runs/engine_run22_clock_census.rst are not made. The register tree's
-  level-3 branches become BUFx16f since commit 40ddadf (run 25: 105 to 110 ps at SS on BUFx8
-  branches carrying 56 to 57 fF), judged to global route only (engine run 27).
+- Timing. Setup -2.8 ps at SS on one path (`u_dispatcher/lane_bus[7].beat_upper` to
+  `bus_data[43]`), in sign-off and in flat timing alike: the ECO's unguarded hold repair took its
+  setup from +32.9 to +6.0 ps on the estimates. The ECO's hold repair keeps 15 ps of setup in a
+  later commit, not run in a full build.
+- Clocks. Port skew 52.2 ps at FF and 48.1 ps at TT against 45.45 ps, at the dispatcher's
+  `head_seq` registers behind a leaf 76 um from its branch. Not fixed.
+- Routing. 1 M3 marker at a via stack of the east zone's pair at 554.2 um, 2.3 um from the pair
+  added at 556.8 um for the IR drop; the ECO's route ended with 12 markers at the two pairs.
+- Power. The static drop of run 28 was taken without the lanes' current (the script's order, in
+  the record) and does not stand.
+- Flow. The make signoff of run 28 ran the lane's sign-off beside the top's, which left the top's
+  levels check failing and its power at 12.0 mW; `scripts/signoff.sh` now collects the lane's
+  first, in a commit that no full build has run.
+- Clock tree and hold buffers. The tree was not shortened: the register tree is delayed by an
+  eight-buffer chain to meet the gated registers, which the stock builder balances with the
+  lanes' insertion. Run 26 carried 13,124 hold buffers; run 28's census has not run.
 - The east zone takes the core reset without a local stage (-0.1 ps into the egress gate's
   enable on run 22, +50 ps on run 25).
 - `scan_en` reaches the egress flops through 73 buffers in series (5.2 ns at SS), since no mode
   times its change; doc/integration.rst gives the rule for the chip.
-- The lane's hold margin is +1.7 ps alone.
 - Four mutants survive on the engine bench and five on the lane's own draw, because no port
   shows them (doc/verification.rst).
 - The busy-lane run passes at exactly its bound (80.0% of the small records' rate alone).
@@ -184,4 +180,5 @@ FAIL with 24 checks passed, failing on its open items (slack, ir, routing) and o
 rows of run 25 that the release commit still carried (clocks, electrical). The commits after
 4069b94 change records, documents, report scripts and three flow steps that no full build has
 run: the release run's order in `scripts/signoff.sh`, and the scan chain heads and the register
-tree's branch drive, both judged to global route in engine run 27.
+tree's branch drive, both judged to global route in engine run 27. Those, and the fixes of
+commit 1abdede, ran whole in engine run 28, which is not a release build.
