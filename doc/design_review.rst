@@ -248,8 +248,9 @@ First review
        delay buffers for early registers, and from engine run 21 late registers and their clock
        gates moved to earlier leaves (spread at placement 47.8 to 28.0 ps at slow). Sign-off's
        port skew was 54.7 ps on run 17 (265 over) and 56.0 ps on run 20 (3 over); on run 22
-       it passes at SS, TT and FF, on run 25 it failed again (49.4 ps on 25 registers), and on
-       run 26, the release build, it passes.
+       it passes at SS, TT and FF, on run 25 it failed again (49.4 ps on 25 registers), on
+       run 26, the release build, it passes, and on run 28 it fails at TT and FF (52.2 ps at
+       FF on 3 registers behind a leaf 76 um from its branch; open, in ``signoff/pending``).
    * - R21
      - Sizing the lane from synthesis alone leaves out scan, hold buffers, taps and
        repair, about 8 to 13 points of utilization.

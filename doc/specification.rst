@@ -531,14 +531,17 @@ moving cells a few um west would not have taken it under 1.0%. flow/engine/pdn.t
 adds one pair 7.2 um in from the edge (middle at 556.8 um), east of the pair at 554.2 um and
 2 um clear of where the removed pair stood among the pins' access; its stacks stand in the
 same egress merger field as the pair at 554.2 um, not in the pin strip. The port buffers then
-move to within 4 um of this pair.
+move to within 4 um of this pair. On engine run 28 the drop is VSS 0.77% and VDD 0.66%, both at
+the egress merger's edge registers. The two pairs 2 um apart leave that field's M3 short of
+tracks: the ECO's route ended with 12 markers at their stacks, and one reached sign-off. One
+pair there instead of two is the next step.
 
 The second point of run 26 at the same drop was two BUFx8 register-tree branches in
 neighbouring rows of the west zone, 4 um from a pair and on one shared VSS rail (66 uW
 together, the largest cell powers of the top). Since the branches are now BUFx16f, which draw
 more, flow/engine/tree_branches.tcl puts each branch over the middle of its nearest M7 pair,
 where its rails meet the via stacks, and moves a branch that would sit within four rows of
-another eight rows north, onto rails of its own.
+another eight rows north, onto rails of its own. On run 28 the branches read at most 2.5 mV of VSS drop (run 26: 7.3 mV).
 
 Where the detailed router's last markers are M3 wires against a supply via stack, the router
 takes out that stack's V2 and V3 cuts (``REPAIR_PDN_VIA_LAYER``); the rail keeps its vias at the

@@ -122,10 +122,37 @@ lvs and drc (456 of 2,280 windows).
 The levels failure and the power of 12.0 mW are the script's doing, not the design's: a sign-off
 run empties its folder when it starts, and the lane's ran beside the top's, so the top found no
 judged lane report, counted no lane power (run 26: 234.2 mW with the lanes) and failed levels.
-The IR drop of this run (VSS 0.77%, VDD 0.66%) was therefore taken without the lanes' current and
-does not stand as a figure. ``scripts/signoff.sh`` now collects the lane's sign-off before the
-top's starts (the lane's runs beside the top's flow instead). The top's sign-off was run again on
-the same build once the lane's had finished (below).
+``scripts/signoff.sh`` now collects the lane's sign-off before the top's starts (the lane's runs
+beside the top's flow instead). The top's sign-off ran again on the same build once the lane's
+had finished (``signoff run signoff/mee_engine.toml -j 11 --record --out
+build/signoff/mee_engine_after_lane``, 2,431 s), with the pending rows of 1abdede::
+
+    FAIL  clocks       14 of 16 items passed, 806 s
+            fail port_skew/func/TT/clk: 0.048064 ns (at most 0.04545) ...; 1 of 1005 port registers over
+            fail port_skew/func/FF/clk: 0.05218 ns (at most 0.04545) ...; 3 of 1005 port registers over
+    FAIL  ir           2 of 3 items passed, 1082 s
+            fail pending/drop/*: nothing fails under the pending row mee_engine:ir:drop/*: remove the row
+    OPEN  routing      5 of 6 items passed, 1860 s
+            fail rules/Metal_Spacing/M3: 1 in .../routing/violations.txt: VDD and u_egress_merger/_0818_ at 554.679 180.900 um
+    PASS  drc          3 of 3 items passed, 2431 s
+    PASS  levels       1 of 1 items passed, 0 s
+    figures: ... cell_area_um2=8897.9 ... power_mw=235.18 period_ns=0.909 setup_slack_ns=-0.002782 hold_slack_ns=0.0102 ...
+    SIGNOFF FAIL mee_engine (not signed off): 24 passed; failed: ir, clocks; open: routing, slack
+
+Its figures are the ones in runs/signoff.csv. Levels passes and the power is 235.2 mW with the
+lanes. The IR drop is the same in both runs, with the lanes' current (235 mW) and without it
+(12 mW): VSS 0.77% (5.39 mV at ``u_egress_merger/egr_data[98]``, 562.9, 188.7 um) and VDD
+0.66% (4.65 mV at ``u_egress_merger/egr_data[37]``, 562.9, 218.7 um), both at the east edge and
+both within 1.0% (run 26: 1.04% and 1.01%). The worst points are the egress merger's registers,
+whose current reaches the grid through the top's rails; the lanes draw theirs through their own
+M6 pins. The IR row is taken out of ``signoff/pending``; ir failed only on it. The eight
+register-tree branches read at most 2.50 mV (``clkbuf_3_2_1_clk_regs``; run 26: 7.26 mV at two
+branches on one rail).
+
+.. image:: engine_run28_east_vss.png
+
+VSS drop of the east zone (x 500 um to the edge, y 140 to 260 um; ``make engine-ir-map`` on the
+second run's voltage table), red at 1.2%; run 26's is runs/engine_run26_east_vss.png.
 
 The setup miss is one path from a register-tree flop into a lane-bus register behind its bus
 gate. The ECO's setup repair had taken it to +32.9 ps on its estimates; the hold repair that
@@ -134,10 +161,11 @@ ECO's hold repair now keeps 15 ps of setup (``ENGINE_ECO_HOLD_SETUP_GUARD``), in
 that no full build has run.
 
 The port skew fails at TT and FF on the dispatcher's ``head_seq`` registers, whose leaf
-(``clkbuf_leaf_75_clk_regs``, 15 loads, 13.7 fF) stands 76 um from its level-3 branch: 127.4 ps
-from the branch's output to the leaf's at FF, against about 40 ps for the branch's other leaves.
-The flow's port balance runs at the tree step on placement parasitics at SS, where the skew
-passes; it did not see the routed wire. Not fixed.
+(``clkbuf_leaf_75_clk_regs``, 15 loads, 13.7 fF) stands 76 um from its level-3 branch
+``clkbuf_3_0_1_clk_regs``: 127.4 ps from the branch's output to the leaf's output at FF. All 16
+leaves of that branch stand 70 to 99 um from it; the other leaves' delays were not measured. The
+flow's port balance runs at the tree step on placement parasitics at SS, where the skew passes;
+it did not see the routed wires. Not fixed.
 
 The route marker sits at a via stack of the east zone's pair at 554.2 um, 2.3 um west of the
 pair that this commit adds. The ECO's route ended with 12 markers, all M3 at the stacks of those
@@ -179,6 +207,36 @@ lanes is read 2.7 to 8.0 ps more kindly, and hold out of lanes 0 and 7 by 0.9 an
 with positive slack in flat timing (worst +10.0 ps); the hold gap into the lanes is not traced,
 as on run 26.
 
+Clock tree and hold buffers
+---------------------------
+
+``make engine-clock-census`` on this build (at FF; the cause and stage of each hold buffer as the
+census attributes them, the stage by the stage databases it first appears in):
+
+=========================== ==================== ====================
+Figure                      Run 26               Run 28
+=========================== ==================== ====================
+Hold buffers                13,124 (21.8%)       14,625 (23.8%)
+On port paths               2,616                3,396
+On scan hops                2,977                3,090
+Between trees               2,290                2,848
+At the lane boundary        3,061                2,450
+Other                       2,180                2,841
+clk insertion at SS         379 / 680 / 795 ps   368 / 674 / 770 ps
+Clock power at SS           12.8 mW              13.0 mW
+Top cells                   60,232               61,472
+=========================== ==================== ====================
+
+The port paths took 780 more, the price of the 20 ps of extra input hold that flat timing at FF
+needed; the lane boundary took 611 fewer. The insertion delay is as long as before: the tree was
+not shortened in this run. The register tree runs behind a nine-buffer delay chain
+(``register_delay_*``, 162 ps at FF) to meet the registers behind clock gates, which the stock
+builder hangs on the tree of the lanes and balances with the lanes' insertion (lane clock pins
+at 340 to 427 ps at SS, the lanes' registers at least 119 ps behind their pins at FF by the
+lane's view). Shortening it means
+putting the gates on the register tree and driving the lanes' pins early by their own latency,
+a change of the tree builder's split that no run has tried.
+
 Figures
 -------
 
@@ -195,8 +253,5 @@ The routed top of run 28 (``make engine-image ENGINE_STAGE=6_final``).
 Not run or not checked
 ----------------------
 
-* The top's sign-off after the lane's, for its levels check, lane power and IR drop: running at
-  the time of this record.
-* The clock census of this build.
 * The fixes after 1abdede (the ECO's hold guard, the sign-off order) have not run in a full
   build. The outer east pair alone, for the route markers, is not written.

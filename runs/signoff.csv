@@ -7,7 +7,7 @@ mee_engine,excepted_endpoints,0
 mee_engine,exceptions,2
 mee_engine,hold_slack_ns,0.0102
 mee_engine,period_ns,0.909
-mee_engine,power_mw,12.0104
+mee_engine,power_mw,235.175
 mee_engine,setup_slack_ns,-0.002782
 mee_engine,synth_cells,33794
 mee_engine,timed_endpoints,42034

@@ -20,9 +20,10 @@ Every figure below comes from one uninterrupted `make signoff SIGNOFF_RECORD=1` 
 with an empty build folder, in 18,993 s, unless the row names another run. The lane signs off:
 SIGNOFF PASS mee_lane with 27 checks. The engine is not signed off: SIGNOFF FAIL mee_engine, with
 three real misses left, each in `signoff/pending` with its figure: setup -2.8 ps on one path,
-port skew at TT and FF, and one route marker. Its levels check and its power were spoiled by the
-order of `scripts/signoff.sh` in that run (the lane's sign-off ran beside the top's), so the IR
-drop of that run does not stand; the record says what ran again.
+port skew at TT and FF, and one route marker. In that run the lane's sign-off ran beside the
+top's, which left the top's levels check failing and its power at 12.0 mW; the top's sign-off ran
+again on the same build after the lane's (SIGNOFF FAIL mee_engine, 24 passed, levels passing,
+235.2 mW), and its figures are the record's.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -30,14 +31,14 @@ drop of that run does not stand; the record says what ran again.
 | Ingress latency, every lane | at most 5 cycles | 5 (4 without a beat ahead) | `make latency`, engine run 28 |
 | Egress latency, every lane | at most 5 cycles | 3 | `make latency`, engine run 28 |
 | Lane sign-off, every check | SIGNOFF PASS | SIGNOFF PASS mee_lane: 27 passed (setup +40.4 ps, hold +14.8 ps, power 27.9 mW, die 15,729 um2 against 15,730) | `signoff run signoff/mee_lane.toml --record`, lane run 8 |
-| Engine sign-off, every check | SIGNOFF PASS | not signed off: SIGNOFF FAIL mee_engine, 23 passed. Real misses in slack (-2.8 ps, below), clocks (port skew, below) and routing (1 marker, below); ir failed only on its pending row of run 26 and levels on the order of `scripts/signoff.sh` (record); electrical, drc (456 of 2,280 windows), lvs, equiv, rtl, bench, mutants, gatesim and the others pass | `signoff run signoff/mee_engine.toml --record`, engine run 28 |
+| Engine sign-off, every check | SIGNOFF PASS | not signed off: SIGNOFF FAIL mee_engine, 23 passed in the make signoff run, 24 in the run after the lane's. Real misses in slack (-2.8 ps, below), clocks (port skew, below) and routing (1 marker, below); ir failed only on its pending row of run 26, and levels (first run only) on the order of `scripts/signoff.sh`; electrical, drc (456 of 2,280 windows), lvs, equiv, rtl, bench, mutants, gatesim, power (235.2 mW) and the others pass | `signoff run signoff/mee_engine.toml --record`, engine run 28, twice (record) |
 | Engine setup / hold at sign-off | at least 0 | setup -2.8 ps at SS on 1 of 20,431 endpoints (`u_dispatcher/lane_bus[7].beat_upper` to `bus_data[43]`, after the ECO's hold repair); every scan input and lane bus passes; hold +10.2 ps | engine run 28 (run 26: -245.1 ps from `scan_in[6]`) |
 | Flat timing, both levels, both modes | at least 0 | setup -2.8 ps at SS on the same path, everything else passes: hold +16.4 ps at SS and +9.2 ps at FF, setup +239.7 ps at FF; every lane boundary passes | `make flat-timing`, engine run 28 (run 26: hold -8.8 ps at FF on 184 endpoints) |
 | Lane boundary, views against flat | views not kinder than flat | setup into and out of every lane read more harshly by the views; hold into six lanes 2.7 to 8.0 ps and hold out of two lanes 0.9 and 2.8 ps kinder in the views, all positive in flat timing (record) | `make lane-boundary`, engine run 28 |
-| Engine IR drop, static | at most 1% | see the record: the make signoff run counted no lane current | engine run 28 (run 26: VSS 1.04%, VDD 1.01% at the east edge) |
+| Engine IR drop, static | at most 1% | VSS 0.77%, VDD 0.66%, both at egress merger registers on the east edge (the same with and without the lanes' current) | engine run 28 (run 26: VSS 1.04%, VDD 1.01%) |
 | Engine routing and LVS | no marker, no short | 1 marker (M3 spacing, VDD to `u_egress_merger/_0818_` at 554.7, 180.9 um, a via stack of the east zone); the ECO's route ended with 12 markers at the east pairs' stacks; the west zone is clean; lvs finds no short | engine run 28 (run 26: 1 marker in the west zone) |
 | Engine clock port skew | at most 45.45 ps | 52.2 ps at FF (3 of 1,005 port registers), 48.1 ps at TT, at `u_dispatcher/head_seq[62]` behind a leaf 76 um from its branch; SS passes | engine run 28 (run 26: within the limit) |
-| Top hold buffers | not specified | tree 10,077, global route 278, ECO 880 inserted; the census of this build has not run | engine run 28 (run 26: 13,124 in all, `make engine-clock-census`) |
+| Top hold buffers | not specified | 14,625 (23.8% of 61,472 cells): 3,396 on port paths (780 more, for the flow's 20 ps of extra input hold), 3,090 on scan hops, 2,848 between trees, 2,450 at the lane boundary, 2,841 other; clk insertion 368 / 674 / 770 ps at SS (min / mean / max); clock power 13.0 mW | `make engine-clock-census`, engine run 28 (run 26: 13,124; 379 / 680 / 795 ps) |
 | Mutants caught | 85% of 30, 70% of 20 in control | 46 of 50: 27 of 30, 19 of 20 in control (the four survivors of run 25) | `signoff run`, engine run 28 |
 | Line and branch coverage | 90% each | pass, all bench runs together | `signoff run`, engine run 28, and CI |
 | Control outputs after reset | never unknown | known from 20 cycles into reset, 13 outputs | `make xcheck`, engine run 28 |
@@ -129,6 +130,8 @@ Closed:
 - The lane boundary: every lane bus passes at sign-off and in flat timing, and the views read
   setup more harshly than flat timing on every lane (table in the record).
 - The west zone's route markers (runs 22, 25, 26): none on run 28.
+- Static IR drop at the top: VSS 0.77% and VDD 0.66% on run 28 (run 26: 1.04% and 1.01%), with
+  one M7 pair 7.2 um in from the east edge and the register tree's branches over their pairs.
 - Electrical at the top: no lane pin over the 150 ps limit, no slew or capacitance miss.
 - `engine_id` is registered at the pin (its path missed by 3.2 ps on run 25).
 - The top's clock tree is rooted at mid-spine (R20); `make figures` checks it.
@@ -148,14 +151,13 @@ Open, by class (engine run 28):
   `head_seq` registers behind a leaf 76 um from its branch. Not fixed.
 - Routing. 1 M3 marker at a via stack of the east zone's pair at 554.2 um, 2.3 um from the pair
   added at 556.8 um for the IR drop; the ECO's route ended with 12 markers at the two pairs.
-- Power. The static drop of run 28 was taken without the lanes' current (the script's order, in
-  the record) and does not stand.
 - Flow. The make signoff of run 28 ran the lane's sign-off beside the top's, which left the top's
   levels check failing and its power at 12.0 mW; `scripts/signoff.sh` now collects the lane's
   first, in a commit that no full build has run.
 - Clock tree and hold buffers. The tree was not shortened: the register tree is delayed by an
   eight-buffer chain to meet the gated registers, which the stock builder balances with the
-  lanes' insertion. Run 26 carried 13,124 hold buffers; run 28's census has not run.
+  lanes' insertion. Run 28 carries 14,625 hold buffers (run 26: 13,124); insertion 368 / 674 /
+  770 ps at SS (record).
 - The east zone takes the core reset without a local stage (-0.1 ps into the egress gate's
   enable on run 22, +50 ps on run 25).
 - `scan_en` reaches the egress flops through 73 buffers in series (5.2 ns at SS), since no mode
