@@ -157,8 +157,16 @@ second run's voltage table), red at 1.2%; run 26's is runs/engine_run26_east_vss
 The setup miss is one path from a register-tree flop into a lane-bus register behind its bus
 gate. The ECO's setup repair had taken it to +32.9 ps on its estimates; the hold repair that
 followed, unguarded, inserted 880 buffers and left +6.0 ps, and the route took 8.8 ps more. The
-ECO's hold repair now keeps 15 ps of setup (``ENGINE_ECO_HOLD_SETUP_GUARD``), in a later commit
-that no full build has run.
+ECO's hold repair now keeps 15 ps of setup (``ENGINE_ECO_HOLD_SETUP_GUARD``, commit 06894b4).
+Judged on this build's kept detailed route (the ECO script up to its repair, from
+5_route_drt.odb, 14 threads; the routed timing read -19.4 / -11.7 ps again, as in the flow), the
+guarded hold repair inserted 30 buffers where the unguarded one inserted 880, and left on the
+estimates::
+
+    FLW-0991 repaired, slow corner: setup 18.1 ps (TNS 0.0 ps), hold 15.0 ps (TNS 0.0 ps)
+    FLW-0991 repaired, fast corner: setup 226.0 ps (TNS 0.0 ps), hold 15.0 ps (TNS 0.0 ps)
+
+against +6.0 / +15.0 ps unguarded. The ECO's route and sign-off have not run on it.
 
 The port skew fails at TT and FF on the dispatcher's ``head_seq`` registers, whose leaf
 (``clkbuf_leaf_75_clk_regs``, 15 loads, 13.7 fF) stands 76 um from its level-3 branch
@@ -254,4 +262,5 @@ Not run or not checked
 ----------------------
 
 * The fixes after 1abdede (the ECO's hold guard, the sign-off order) have not run in a full
-  build. The outer east pair alone, for the route markers, is not written.
+  build; the guard is judged to the ECO's repair only (above). The outer east pair alone, for
+  the route markers, is not written.

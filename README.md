@@ -146,8 +146,9 @@ Open, by class (engine run 28):
 
 - Timing. Setup -2.8 ps at SS on one path (`u_dispatcher/lane_bus[7].beat_upper` to
   `bus_data[43]`), in sign-off and in flat timing alike: the ECO's unguarded hold repair took its
-  setup from +32.9 to +6.0 ps on the estimates. The ECO's hold repair keeps 15 ps of setup in a
-  later commit, not run in a full build.
+  setup from +32.9 to +6.0 ps on the estimates. The ECO's hold repair keeps 15 ps of setup since
+  commit 06894b4; judged on run 28's kept route it leaves +18.1 ps with 30 hold buffers instead
+  of 880 (estimates), not routed or signed off.
 - Clocks. Port skew 52.2 ps at FF and 48.1 ps at TT against 45.45 ps, at the dispatcher's
   `head_seq` registers behind a leaf 76 um from its branch. Not fixed.
 - Routing. 1 M3 marker at a via stack of the east zone's pair at 554.2 um, 2.3 um from the pair
