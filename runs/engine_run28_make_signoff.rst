@@ -235,8 +235,8 @@ Clock power at SS           12.8 mW              13.0 mW
 Top cells                   60,232               61,472
 =========================== ==================== ====================
 
-The port paths took 780 more, the price of the 20 ps of extra input hold that flat timing at FF
-needed; the lane boundary took 611 fewer. The insertion delay is as long as before: the tree was
+The port paths took 780 more, most likely the price (not traced path by path) of the 20 ps of
+extra input hold that flat timing at FF needed; the lane boundary took 611 fewer. The insertion delay is as long as before: the tree was
 not shortened in this run. The register tree runs behind a nine-buffer delay chain
 (``register_delay_*``, 162 ps at FF) to meet the registers behind clock gates, which the stock
 builder hangs on the tree of the lanes and balances with the lanes' insertion (lane clock pins

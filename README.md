@@ -38,7 +38,7 @@ again on the same build after the lane's (SIGNOFF FAIL mee_engine, 24 passed, le
 | Engine IR drop, static | at most 1% | VSS 0.77%, VDD 0.66%, both at egress merger registers on the east edge (the same with and without the lanes' current) | engine run 28 (run 26: VSS 1.04%, VDD 1.01%) |
 | Engine routing and LVS | no marker, no short | 1 marker (M3 spacing, VDD to `u_egress_merger/_0818_` at 554.7, 180.9 um, a via stack of the east zone); the ECO's route ended with 12 markers at the east pairs' stacks; the west zone is clean; lvs finds no short | engine run 28 (run 26: 1 marker in the west zone) |
 | Engine clock port skew | at most 45.45 ps | 52.2 ps at FF (3 of 1,005 port registers), 48.1 ps at TT, at `u_dispatcher/head_seq[62]` behind a leaf 76 um from its branch; SS passes | engine run 28 (run 26: within the limit) |
-| Top hold buffers | not specified | 14,625 (23.8% of 61,472 cells): 3,396 on port paths (780 more, for the flow's 20 ps of extra input hold), 3,090 on scan hops, 2,848 between trees, 2,450 at the lane boundary, 2,841 other; clk insertion 368 / 674 / 770 ps at SS (min / mean / max); clock power 13.0 mW | `make engine-clock-census`, engine run 28 (run 26: 13,124; 379 / 680 / 795 ps) |
+| Top hold buffers | not specified | 14,625 (23.8% of 61,472 cells): 3,396 on port paths (780 more than run 26, most likely for the flow's 20 ps of extra input hold, not traced), 3,090 on scan hops, 2,848 between trees, 2,450 at the lane boundary, 2,841 other; clk insertion 368 / 674 / 770 ps at SS (min / mean / max); clock power 13.0 mW | `make engine-clock-census`, engine run 28 (run 26: 13,124; 379 / 680 / 795 ps) |
 | Mutants caught | 85% of 30, 70% of 20 in control | 46 of 50: 27 of 30, 19 of 20 in control (the four survivors of run 25) | `signoff run`, engine run 28 |
 | Line and branch coverage | 90% each | pass, all bench runs together | `signoff run`, engine run 28, and CI |
 | Control outputs after reset | never unknown | known from 20 cycles into reset, 13 outputs | `make xcheck`, engine run 28 |
