@@ -504,8 +504,8 @@ M9    pairs (1.6 um, 1.2 um apart), 22.08 um pitch  the top's power pins
 M8    1.6 um, 7.2 um pitch                          M9 and M7
 M7    pairs (0.544 um, 0.072 um apart), 11.04 um    the lanes' M6 pins, and the spine and
       pitch, one pair on each lane's middle; in     zone rails by via stacks from M2
-      the east zone pairs at 537.6, 548.7, 554.2
-      and 556.8 um
+      the east zone pairs at 537.6, 548.7 and
+      556.8 um
 M1/M2 followpins                                    standard cells
 ===== ============================================= ==================================
 
@@ -532,16 +532,27 @@ adds one pair 7.2 um in from the edge (middle at 556.8 um), east of the pair at 
 2 um clear of where the removed pair stood among the pins' access; its stacks stand in the
 same egress merger field as the pair at 554.2 um, not in the pin strip. The port buffers then
 move to within 4 um of this pair. On engine run 28 the drop is VSS 0.77% and VDD 0.66%, both at
-the egress merger's edge registers. The two pairs 2 um apart leave that field's M3 short of
-tracks: the ECO's route ended with 12 markers at their stacks, and one reached sign-off. One
-pair there instead of two is the next step.
+the egress merger's edge registers. The two pairs 2.6 um apart left that field's M3 short of
+tracks: the ECO's route ended with 12 markers at their stacks, and one reached sign-off. For
+engine run 29, the half-pitch pairs east of the lanes are no longer drawn: of
+them, east_straps.tcl took out the one at 542.8 um and kept the one at 554.2 um, so only the
+outer pair and the main grid's pair at 548.7 um remain east of 540 um. Between them no cell is
+more than 4.1 um from a stack of its rail, and the edge registers stay 7.2 um from one, as on
+run 28.
 
 The second point of run 26 at the same drop was two BUFx8 register-tree branches in
 neighbouring rows of the west zone, 4 um from a pair and on one shared VSS rail (66 uW
 together, the largest cell powers of the top). Since the branches are now BUFx16f, which draw
-more, flow/engine/tree_branches.tcl puts each branch over the middle of its nearest M7 pair,
+more, flow/engine/tree_branches.tcl puts each branch over the middle of an M7 pair,
 where its rails meet the via stacks, and moves a branch that would sit within four rows of
 another eight rows north, onto rails of its own. On run 28 the branches read at most 2.5 mV of VSS drop (run 26: 7.3 mV).
+Run 28 took the pair nearest the branch's own place, where the tree builder had left it. The
+four west branches all sat at x = 85 um, while their leaves lie 8 to 44 um from the die's west
+edge; the routed star of clkbuf_3_0_1_clk_regs (16 leaves, 54 fF) reached its farthest leaf,
+76 um away, with 271 ps of slew and 90 ps of wire delay at FF, and that leaf's port registers
+(u_dispatcher/head_seq[62] and two more) were clocked 52.2 ps after the mean at FF and 48.1 ps
+at TT, against 45.45 ps. The branch now goes over the pair nearest its leaves' centre, in the
+row of that centre.
 
 Where the detailed router's last markers are M3 wires against a supply via stack, the router
 takes out that stack's V2 and V3 cuts (``REPAIR_PDN_VIA_LAYER``); the rail keeps its vias at the

@@ -103,11 +103,85 @@ foreach branch $branches {
 }
 utl::info FLW 925 "$resized of [llength $branches] register tree branches resized to [$branch_master getName]"
 
+# LEAF CLUSTERS
+# The tree builder leaves the level-3 branches near mid-die and hangs each on leaves up to 125 um
+# away, some on both sides of another branch's leaves (engine run 28). In up to three rounds, each
+# leaf moves to the branch whose leaves' centre is over 30 um nearer than its own branch's, up to
+# 20 leaves a branch; BRANCH SUPPLY then puts each branch at its leaves' centre.
+proc engine_branch_centre {branch} {
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [[[$branch findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      incr count
+    }
+  }
+  if {!$count} {
+    return ""
+  }
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $count]
+}
+set reclustered 0
+for {set round 0} {$round < 3} {incr round} {
+  set centres {}
+  foreach branch $branches {
+    dict set centres $branch [engine_branch_centre $branch]
+  }
+  set moved_round 0
+  foreach branch $branches {
+    foreach iterm [[[$branch findITerm Y] getNet] getITerms] {
+      set leaf [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^clkbuf_leaf_[0-9]+_clk_regs$} [$leaf getName]]} {
+        continue
+      }
+      set box [$leaf getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      lassign [dict get $centres $branch] own_x own_y
+      set own [expr {abs($x - $own_x) + abs($y - $own_y)}]
+      set best ""
+      set best_distance $own
+      foreach other $branches {
+        set centre [dict get $centres $other]
+        if {$other eq $branch || $centre eq "" || [lindex $centre 2] >= 20} {
+          continue
+        }
+        lassign $centre other_x other_y
+        set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+        if {$distance < $best_distance} {
+          set best $other
+          set best_distance $distance
+        }
+      }
+      if {$best ne "" && $own - $best_distance > 30 * $micron} {
+        $iterm disconnect
+        $iterm connect [[$best findITerm Y] getNet]
+        dict set centres $best [lreplace [dict get $centres $best] 2 2 [expr {[lindex [dict get $centres $best] 2] + 1}]]
+        incr moved_round
+      }
+    }
+  }
+  incr reclustered $moved_round
+  if {!$moved_round} {
+    break
+  }
+}
+utl::info FLW 952 "$reclustered register tree leaves moved to a branch whose leaves lie nearer"
+
 # BRANCH SUPPLY
 # Two BUFx8 branches in neighbouring rows 4 um from a strap pair shared one VSS rail and dropped
 # 1.04% there, as much as the worst point elsewhere (engine run 26). Each branch goes over the middle
-# of its nearest M7 pair, where its rails meet the via stacks; a branch within four rows of one
-# already there moves eight rows north, onto rails of its own. Detailed placement follows.
+# of the M7 pair nearest its leaves' centre, where its rails meet the via stacks; a branch within
+# four rows of one already there moves eight rows north, onto rails of its own. Detailed placement
+# follows.
+# The leaves' centre, not the branch's own place: the tree builder left the four west branches at
+# x = 85 um with leaves 8 to 44 um from the die's west edge, and the routed star of one (54 fF)
+# reached its farthest leaf 76 um away with 271 ps of slew and 90 ps of wire delay at FF, which put
+# that leaf's port registers 52.2 ps after the mean (engine run 28, port skew at FF and TT).
 set pair_middles {}
 set vss_centers {}
 set vdd_centers {}
@@ -135,9 +209,19 @@ set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set taken {}
 set shifted 0
+set row_origin [[lindex [$block getRows] 0] getOrigin]
+set row_y0 [lindex $row_origin 1]
+set centred 0
 foreach branch $branches {
   set box [$branch getBBox]
   set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [$box yMin]
+  set centre [engine_branch_centre $branch]
+  if {$centre ne ""} {
+    lassign $centre middle centre_y
+    set y [expr {$row_y0 + (($centre_y - $row_y0) / $row_height) * $row_height}]
+    incr centred
+  }
   set nearest [lindex $pair_middles 0]
   foreach pair $pair_middles {
     if {abs($pair - $middle) < abs($nearest - $middle)} {
@@ -145,7 +229,6 @@ foreach branch $branches {
     }
   }
   set x [expr {(($nearest - [$box getDX] / 2) / $site_width) * $site_width}]
-  set y [$box yMin]
   foreach spot $taken {
     lassign $spot other_x other_y
     if {$other_x == $nearest && abs($other_y - $y) < 4 * $row_height} {
@@ -157,4 +240,4 @@ foreach branch $branches {
   $branch setLocation $x $y
   $branch setPlacementStatus PLACED
 }
-utl::info FLW 950 "[llength $branches] register tree branches over their nearest M7 supply pair, $shifted moved north of another"
+utl::info FLW 950 "[llength $branches] register tree branches over the M7 supply pair nearest their leaves ($centred by their leaves' centre), $shifted moved north of another"
