@@ -538,7 +538,9 @@ engine run 29, the half-pitch pairs east of the lanes are no longer drawn: of
 them, east_straps.tcl took out the one at 542.8 um and kept the one at 554.2 um, so only the
 outer pair and the main grid's pair at 548.7 um remain east of 540 um. Between them no cell is
 more than 4.1 um from a stack of its rail, and the edge registers stay 7.2 um from one, as on
-run 28.
+run 28. On engine run 29 sign-off reads VSS 0.78% (5.46 mV) and VDD 0.73% (5.12 mV), both at
+the egress merger's edge registers again, and its routing check finds no marker; the ECO's own
+route ended with one short at the outer pair's VSS stack, which sign-off does not find.
 
 The second point of run 26 at the same drop was two BUFx8 register-tree branches in
 neighbouring rows of the west zone, 4 um from a pair and on one shared VSS rail (66 uW
@@ -552,7 +554,9 @@ edge; the routed star of clkbuf_3_0_1_clk_regs (16 leaves, 54 fF) reached its fa
 76 um away, with 271 ps of slew and 90 ps of wire delay at FF, and that leaf's port registers
 (u_dispatcher/head_seq[62] and two more) were clocked 52.2 ps after the mean at FF and 48.1 ps
 at TT, against 45.45 ps. The branch now goes over the pair nearest its leaves' centre, in the
-row of that centre.
+row of that centre, after up to three rounds in which a leaf moves to the branch whose leaves'
+centre is over 30 um nearer than its own branch's (20 leaves a branch at most). On engine run 29
+the port registers spread 26.1 ps (SS), 28.9 ps (TT) and 30.0 ps (FF) about the mean.
 
 Where the detailed router's last markers are M3 wires against a supply via stack, the router
 takes out that stack's V2 and V3 cuts (``REPAIR_PDN_VIA_LAYER``); the rail keeps its vias at the

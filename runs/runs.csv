@@ -94,3 +94,10 @@ engine_run28,mee_engine,grt,20.4,,10.0,0,,,,,,engine_run28_make_signoff.rst
 engine_run28,mee_engine,routed_rcx,-19.4,-324.3,-11.7,0,17,,,,,engine_run28_make_signoff.rst
 engine_run28,mee_engine,eco_routed_rcx,-2.8,-2.8,8.6,0,12,,,,,engine_run28_make_signoff.rst
 engine_run28,mee_engine,signoff,-2.8,-2.8,10.2,0,1,8898,60.3,61472,6.3,engine_run28_make_signoff.rst
+lane_run9,mee_lane,signoff,40.4,0.0,14.8,0,,5106,53.5,38105,8.3,engine_run29_make_signoff.rst
+engine_run29,mee_engine,placed,1.6,0.0,,,,,,,,engine_run29_make_signoff.rst
+engine_run29,mee_engine,cts,0.6,0.0,9.8,,,,,,,engine_run29_make_signoff.rst
+engine_run29,mee_engine,grt,20.5,,10.0,0,,,,,,engine_run29_make_signoff.rst
+engine_run29,mee_engine,routed_rcx,-30.2,-275.5,-12.9,0,21,,,,,engine_run29_make_signoff.rst
+engine_run29,mee_engine,eco_routed_rcx,15.6,0.0,8.5,,1,,,,,engine_run29_make_signoff.rst
+engine_run29,mee_engine,signoff,15.6,0.0,9.4,0,0,8879,60.3,61149,6.3,engine_run29_make_signoff.rst

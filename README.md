@@ -7,48 +7,51 @@ over its ciphertext and header. The engine (`mee_engine`) holds eight copies of 
 lane partition (`mee_lane`) in two rows along an east-west spine, and carries 102 Gb/s of
 page traffic at 1.1 GHz in ASAP7.
 
-![Routed engine, run 28](runs/engine_run28_routed.png)
+![Routed engine, run 29](runs/engine_run29_routed.png)
 
-The routed engine of run 28 (563.652 x 397.980 um): lanes in grey, the west zone (ingress,
+The routed engine of run 29 (563.652 x 397.980 um): lanes in grey, the west zone (ingress,
 dispatcher, counter-table port, AXI4-Lite) in blue, the lane docks in orange, the egress merger
 in green, repeaters and the clock tree in black.
 
 ## Targets and results
 
-Every figure below comes from one uninterrupted `make signoff SIGNOFF_RECORD=1` of commit
-1abdede (lane run 8 and engine run 28, runs/engine_run28_make_signoff.rst), from a clean checkout
-with an empty build folder, in 18,993 s, unless the row names another run. The lane signs off:
-SIGNOFF PASS mee_lane with 27 checks. The engine is not signed off: SIGNOFF FAIL mee_engine, with
-three real misses left, each in `signoff/pending` with its figure: setup -2.8 ps on one path,
-port skew at TT and FF, and one route marker. In that run the lane's sign-off ran beside the
-top's, which left the top's levels check failing and its power at 12.0 mW; the top's sign-off ran
-again on the same build after the lane's (SIGNOFF FAIL mee_engine, 24 passed, levels passing,
-235.2 mW), and its figures are the record's.
+Every figure below comes from engine run 29 and lane run 9 (runs/engine_run29_make_signoff.rst)
+unless the row names another run. Run 29 is `make signoff SIGNOFF_RECORD=1` of commit 2708753
+from a clean checkout with an empty build folder, which stopped at the top's ECO (its
+incremental global route ended congested, GRT-0116) and went on from the kept detailed route
+with commit a6b700b's ECO and every later step of `scripts/signoff.sh`: it is not one
+uninterrupted `make signoff`. The last uninterrupted one is engine run 28 (commit 1abdede,
+18,993 s, runs/engine_run28_make_signoff.rst). The lane signs off: SIGNOFF PASS mee_lane with 27
+checks. The engine is not signed off: SIGNOFF FAIL mee_engine, with one real miss left, listed in
+`signoff/pending` with its figure: one lane input over its slew limit (168.3 ps against 150 ps).
+Run 29 cleared run 28's three misses (setup, port skew, the route marker); its sign-off failed
+slack, clocks and routing only on their pending rows of run 28, now taken out.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, 4 KiB pages on counter hits | at least 102 Gb/s | 112.09 Gb/s | bench `+test=workload` in `signoff run`, engine run 28 |
-| Ingress latency, every lane | at most 5 cycles | 5 (4 without a beat ahead) | `make latency`, engine run 28 |
-| Egress latency, every lane | at most 5 cycles | 3 | `make latency`, engine run 28 |
-| Lane sign-off, every check | SIGNOFF PASS | SIGNOFF PASS mee_lane: 27 passed (setup +40.4 ps, hold +14.8 ps, power 27.9 mW, die 15,729 um2 against 15,730) | `signoff run signoff/mee_lane.toml --record`, lane run 8 |
-| Engine sign-off, every check | SIGNOFF PASS | not signed off: SIGNOFF FAIL mee_engine, 23 passed in the make signoff run, 24 in the run after the lane's. Real misses in slack (-2.8 ps, below), clocks (port skew, below) and routing (1 marker, below); ir failed only on its pending row of run 26, and levels (first run only) on the order of `scripts/signoff.sh`; electrical, drc (456 of 2,280 windows), lvs, equiv, rtl, bench, mutants, gatesim, power (235.2 mW) and the others pass | `signoff run signoff/mee_engine.toml --record`, engine run 28, twice (record) |
-| Engine setup / hold at sign-off | at least 0 | setup -2.8 ps at SS on 1 of 20,431 endpoints (`u_dispatcher/lane_bus[7].beat_upper` to `bus_data[43]`, after the ECO's hold repair); every scan input and lane bus passes; hold +10.2 ps | engine run 28 (run 26: -245.1 ps from `scan_in[6]`) |
-| Flat timing, both levels, both modes | at least 0 | setup -2.8 ps at SS on the same path, everything else passes: hold +16.4 ps at SS and +9.2 ps at FF, setup +239.7 ps at FF; every lane boundary passes | `make flat-timing`, engine run 28 (run 26: hold -8.8 ps at FF on 184 endpoints) |
-| Lane boundary, views against flat | views not kinder than flat | setup into and out of every lane read more harshly by the views; hold into six lanes 2.7 to 8.0 ps and hold out of two lanes 0.9 and 2.8 ps kinder in the views, all positive in flat timing (record) | `make lane-boundary`, engine run 28 |
-| Engine IR drop, static | at most 1% | VSS 0.77%, VDD 0.66%, both at egress merger registers on the east edge (the same with and without the lanes' current) | engine run 28 (run 26: VSS 1.04%, VDD 1.01%) |
-| Engine routing and LVS | no marker, no short | 1 marker (M3 spacing, VDD to `u_egress_merger/_0818_` at 554.7, 180.9 um, a via stack of the east zone); the ECO's route ended with 12 markers at the east pairs' stacks; the west zone is clean; lvs finds no short | engine run 28 (run 26: 1 marker in the west zone) |
-| Engine clock port skew | at most 45.45 ps | 52.2 ps at FF (3 of 1,005 port registers), 48.1 ps at TT, at `u_dispatcher/head_seq[62]` behind a leaf 76 um from its branch; SS passes | engine run 28 (run 26: within the limit) |
-| Top hold buffers | not specified | 14,625 (23.8% of 61,472 cells): 3,396 on port paths (780 more than run 26, most likely for the flow's 20 ps of extra input hold, not traced), 3,090 on scan hops, 2,848 between trees, 2,450 at the lane boundary, 2,841 other; clk insertion 368 / 674 / 770 ps at SS (min / mean / max); clock power 13.0 mW | `make engine-clock-census`, engine run 28 (run 26: 13,124; 379 / 680 / 795 ps) |
-| Mutants caught | 85% of 30, 70% of 20 in control | 46 of 50: 27 of 30, 19 of 20 in control (the four survivors of run 25) | `signoff run`, engine run 28 |
-| Line and branch coverage | 90% each | pass, all bench runs together | `signoff run`, engine run 28, and CI |
-| Control outputs after reset | never unknown | known from 20 cycles into reset, 13 outputs | `make xcheck`, engine run 28 |
-| Lane utilization, routed | 52% | 53.5% (cells, taps and macros over the core) | `make figures`, lane run 8 |
-| Lane outline, height / width | 1.5 | 102.384 x 153.632 um (1.501) | lane run 8 |
-| Scan chains, routed | every chain shifts | 17 of 17 chains | `make scan-shift`, engine run 28 |
-| Engine global route | no overflow | 0 | engine run 28 |
-| SLVT share of cells | at most 35% | lane 8.3%, top 6.3%, whole 8.0% | `make figures`, engine run 28 |
-| Engine die | about 444 x 310 um planned | 563.652 x 397.980 um, utilization 60.3% with the lanes | engine run 28 |
-| Top cells | about 16,000 planned | 61,472 routed, 8,897.9 um2 | engine run 28 |
+| Throughput, 4 KiB pages on counter hits | at least 102 Gb/s | 112.09 Gb/s | bench `+test=workload` in `signoff run`, engine run 29 |
+| Ingress latency, every lane | at most 5 cycles | 5 (4 without a beat ahead) | `make latency`, engine run 29 |
+| Egress latency, every lane | at most 5 cycles | 3 | `make latency`, engine run 29 |
+| Lane sign-off, every check | SIGNOFF PASS | SIGNOFF PASS mee_lane: 27 passed (setup +40.4 ps, hold +14.8 ps, power 27.9 mW, die 15,729 um2 against 15,730) | `signoff run signoff/mee_lane.toml --record`, lane run 9 (the same databases as lane run 8) |
+| Engine sign-off, every check | SIGNOFF PASS | not signed off: SIGNOFF FAIL mee_engine, 24 passed. One real miss, electrical (one lane input's slew, below); slack, clocks and routing failed only on their pending rows of run 28, whose misses are gone; ir, drc, lvs, levels, equiv, rtl, bench, mutants, gatesim, power (235.0 mW) and the others pass | `signoff run signoff/mee_engine.toml --record`, engine run 29 |
+| Engine setup / hold at sign-off | at least 0 | setup +15.6 ps at SS, hold +9.4 ps; every scan input and lane bus passes | engine run 29 (run 28: -2.8 ps on one path) |
+| Lane input slew at the top | at most 150 ps (the lane's views) | 168.3 ps at SS on one pin, `u_lane_2/in_data[25]`: 110 um of wire from a BUFx24 with no repeater, which the ECO's repair passed over; every other lane pin within the limit | engine run 29 (run 28: within the limit) |
+| Flat timing, both levels, both modes | at least 0 | passes at SS and FF in func and shift: setup +15.6 ps at SS and +245.4 ps at FF, hold +15.7 ps at SS and +9.4 ps at FF; every lane boundary passes | `make flat-timing`, engine run 29 (run 28: -2.8 ps at SS on one path) |
+| Lane boundary, views against flat | views not kinder than flat | setup into and out of every lane read more harshly by the views; hold into six lanes 2.7 to 8.2 ps and hold out of two lanes 0.9 and 1.6 ps kinder in the views, all positive in flat timing (record) | `make lane-boundary`, engine run 29 |
+| Engine IR drop, static | at most 1% | VSS 0.78% (5.46 mV), VDD 0.73% (5.12 mV), both at egress merger registers on the east edge | engine run 29 (run 28: VSS 0.77%, VDD 0.66%; run 26: 1.04%, 1.01%) |
+| Engine routing and LVS | no marker, no short | sign-off's routing check finds no marker and lvs no short; the ECO's route ended with 1 short at the outer east pair's VSS stack, which sign-off does not find | engine run 29 (run 28: 1 marker at the east stacks) |
+| Engine clock port skew | at most 45.45 ps | 26.1 ps at SS, 28.9 ps at TT, 30.0 ps at FF (1,005 port registers, worst `u_egress_merger/assembly[56]`) | engine run 29 (run 28: 52.2 ps at FF) |
+| Top hold buffers | not specified | 14,297 (23.4% of 61,149 cells): 3,391 on port paths, 2,844 on scan hops, 2,577 between trees, 2,464 at the lane boundary, 3,021 other; clk insertion 367 / 673 / 774 ps at SS (min / mean / max); clock power 12.9 mW at SS | `make engine-clock-census`, engine run 29 (run 28: 14,625; 368 / 674 / 770 ps; 13.0 mW) |
+| Mutants caught | 85% of 30, 70% of 20 in control | 46 of 50: 27 of 30, 19 of 20 in control (the four survivors of run 25) | `signoff run`, engine run 29 |
+| Line and branch coverage | 90% each | pass, all bench runs together | `signoff run`, engine run 29, and CI |
+| Control outputs after reset | never unknown | known from 20 cycles into reset, 13 outputs | `make xcheck`, engine run 29 |
+| Lane utilization, routed | 52% | 53.5% (cells, taps and macros over the core) | `make figures`, lane run 9 |
+| Lane outline, height / width | 1.5 | 102.384 x 153.632 um (1.501) | lane run 9 |
+| Scan chains, routed | every chain shifts | 17 of 17 chains | `make scan-shift`, engine run 29 |
+| Engine global route | no overflow | 0 (the ECO's incremental route ended congested, not located) | engine run 29 |
+| SLVT share of cells | at most 35% | lane 8.3%, top 6.3%, whole 8.0% | `make figures`, engine run 29 |
+| Engine die | about 444 x 310 um planned | 563.652 x 397.980 um, utilization 60.3% with the lanes | engine run 29 |
+| Top cells | about 16,000 planned | 61,149 routed, 8,879.0 um2 | engine run 29 |
 
 The RTL is frozen at commit 4069b94 (the lane files at 0d449b4). Three RTL changes were made
 after the first freeze, each with its reason from a report: the dispatcher's queue head became
@@ -115,51 +118,53 @@ Closed:
 
 - RTL of every unit at full size, the testbench (eleven runs, built with assertions), the
   latency run, the reference model and both Murphi models, all passing. Coverage runs in CI.
-- The lane, signed off at the budgets of the routed top (lane run 8, SIGNOFF PASS with 27
+- The lane, signed off at the budgets of the routed top (lane runs 8 and 9, SIGNOFF PASS with 27
   checks; lane run 7 also with 28 under the release bars): the input bus with 70% of the period
   outside and an earliest arrival of 40 ps, views at the 150 ps input edge that the top
   guarantees, derived in the specification (Lane views), with that limit on every input pin.
 - One uninterrupted `make signoff` of one commit (1abdede, engine run 28): both levels from their
   sources to GDS, both sign-off runs recorded, and every own check and the hand-off, in 5 h 17 min.
-- The engine routed to GDS seven times (runs 17, 20, 22, 25, 26, 28), with 17 scan chains as
+  Run 29 (2708753) stopped at the ECO and was continued (above); no uninterrupted run of the
+  present flow exists.
+- The engine routed to GDS eight times (runs 17, 20, 22, 25, 26, 28, 29), with 17 scan chains as
   the specification gives them and its sign-off run whole in both modes. Logic equivalence at
   the top passes (`equiv`, `rtl`).
-- Flat timing at FF: the 184 hold misses of run 26 are gone (the flow's input hold margin and the
-  lane's 20 ps hold margin); flat timing passes at FF in both modes and at SS in shift.
+- Setup at sign-off: +15.6 ps at SS on run 29 (run 28: -2.8 ps after the ECO's unguarded hold
+  repair; the ECO's hold repair now keeps 15 ps of setup). Hold +9.4 ps.
+- Flat timing passes at SS and FF in both modes on run 29 (run 28: -2.8 ps at SS on one path;
+  run 26: 184 hold misses at FF).
 - The scan inputs' setup (-245.1 ps on run 26): the stitch moves each chain head to its port
-  buffer; every scan input passes on run 28.
-- The lane boundary: every lane bus passes at sign-off and in flat timing, and the views read
-  setup more harshly than flat timing on every lane (table in the record).
-- The west zone's route markers (runs 22, 25, 26): none on run 28.
-- Static IR drop at the top: VSS 0.77% and VDD 0.66% on run 28 (run 26: 1.04% and 1.01%), with
+  buffer; every scan input passes on runs 28 and 29.
+- The lane boundary: every lane bus passes at sign-off and in flat timing (table in the record).
+- Port skew: 30.0 ps at FF on run 29 (run 28: 52.2 ps), with the register tree's leaves
+  reclustered to their nearest branch and each branch at its leaves' centre.
+- Routing: sign-off finds no marker on run 29, with one M7 pair at the east edge instead of two
+  2.6 um apart; the west zone's markers of runs 22, 25 and 26 are gone since run 28.
+- Static IR drop at the top: VSS 0.78% and VDD 0.73% on run 29 (run 26: 1.04% and 1.01%), with
   one M7 pair 7.2 um in from the east edge and the register tree's branches over their pairs.
-- Electrical at the top: no lane pin over the 150 ps limit, no slew or capacitance miss.
 - `engine_id` is registered at the pin (its path missed by 3.2 ps on run 25).
 - The top's clock tree is rooted at mid-spine (R20); `make figures` checks it.
 - The lanes' placements are read back from the placed top (R10, `make engine-floorplan-check`,
-  passing on run 28, and failing on a lane moved by a fraction of a track).
+  passing on runs 28 and 29, and failing on a lane moved by a fraction of a track).
 - The hand-off (`make handoff`) builds and reads back every view (66 files with a manifest that
   names the run), and the integration notes (doc/integration.rst) cover placement, power,
   clocks, resets, budgets and scan; they still give run 26's figures.
 
-Open, by class (engine run 28):
+Open, by class (engine run 29):
 
-- Timing. Setup -2.8 ps at SS on one path (`u_dispatcher/lane_bus[7].beat_upper` to
-  `bus_data[43]`), in sign-off and in flat timing alike: the ECO's unguarded hold repair took its
-  setup from +32.9 to +6.0 ps on the estimates. The ECO's hold repair keeps 15 ps of setup since
-  commit 06894b4; judged on run 28's kept route it leaves +18.1 ps with 30 hold buffers instead
-  of 880 (estimates), not routed or signed off.
-- Clocks. Port skew 52.2 ps at FF and 48.1 ps at TT against 45.45 ps, at the dispatcher's
-  `head_seq` registers behind a leaf 76 um from its branch. Not fixed.
-- Routing. 1 M3 marker at a via stack of the east zone's pair at 554.2 um, 2.3 um from the pair
-  added at 556.8 um for the IR drop; the ECO's route ended with 12 markers at the two pairs.
-- Flow. The make signoff of run 28 ran the lane's sign-off beside the top's, which left the top's
-  levels check failing and its power at 12.0 mW; `scripts/signoff.sh` now collects the lane's
-  first, in a commit that no full build has run.
-- Clock tree and hold buffers. The tree was not shortened: the register tree is delayed by an
-  eight-buffer chain to meet the gated registers, which the stock builder balances with the
-  lanes' insertion. Run 28 carries 14,625 hold buffers (run 26: 13,124); insertion 368 / 674 /
-  770 ps at SS (record).
+- Electrical. One lane input over its 150 ps slew limit: `u_lane_2/in_data[25]` at 168.3 ps
+  (SS), 110 um of wire from a BUFx24 with no repeater. The ECO's `repair_design` left that net
+  unbuffered on the detailed route's extraction (158.7 ps there) while it mended five others;
+  not traced. A scripted repeater ahead of the ECO's route is the next step, not written.
+- Flow. Run 29's ECO stopped at its incremental global route (GRT-0116); the ECO now hands a
+  congested incremental route to the detailed router (commit a6b700b), which ran only in the
+  continued build. No uninterrupted `make signoff` of the present flow has run.
+- Routing, below sign-off. The ECO's detailed route ended with 1 short at the outer east pair's
+  VSS stack, which sign-off's routing and lvs checks do not find.
+- Clock tree and hold buffers. The tree was not shortened: the register tree is delayed by a
+  nine-buffer chain to meet the gated registers, which the stock builder balances with the
+  lanes' insertion. Run 29 carries 14,297 hold buffers (run 28: 14,625); insertion 367 / 673 /
+  774 ps at SS (record).
 - The east zone takes the core reset without a local stage (-0.1 ps into the egress gate's
   enable on run 22, +50 ps on run 25).
 - `scan_en` reaches the egress flops through 73 buffers in series (5.2 ns at SS), since no mode
@@ -185,4 +190,6 @@ rows of run 25 that the release commit still carried (clocks, electrical). The c
 4069b94 change records, documents, report scripts and three flow steps that no full build has
 run: the release run's order in `scripts/signoff.sh`, and the scan chain heads and the register
 tree's branch drive, both judged to global route in engine run 27. Those, and the fixes of
-commit 1abdede, ran whole in engine run 28, which is not a release build.
+commit 1abdede, ran whole in engine run 28, which is not a release build. The fixes of commits 2708753 and
+a6b700b (the east edge's single pair, the register tree's clusters and the ECO's congested
+incremental route) ran in engine run 29, continued after its ECO had stopped.
