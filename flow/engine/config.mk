@@ -131,6 +131,11 @@ export ENGINE_ECO_SETUP_MARGIN = 35
 export ENGINE_ECO_HOLD_MARGIN = 15
 # Setup that the ECO's hold repair keeps: the route took 8.8 ps from the estimates on run 28
 export ENGINE_ECO_HOLD_SETUP_GUARD = 15
+# Lane inputs above this slew after repair_design get a repeater of their own (lane_input_repeaters.tcl):
+# the lane's inputs carry a 150 ps limit, and the route and sign-off's extraction added up to 10 ps
+# to the ECO's figure on engine run 29 (158.7 -> 168.3 ps)
+export ENGINE_ECO_LANE_INPUT_SLEW = 130
+export ENGINE_ECO_LANE_INPUT_REPEATER = BUFx4f_ASAP7_75t_L
 
 # FINAL STAGE
 # Undriven buffers out (pre_final.tcl)

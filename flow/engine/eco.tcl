@@ -73,6 +73,9 @@ source $::env(ENGINE_SDC)
 source $::env(ENGINE_FLOW)/reset_stages.tcl
 source $::env(ENGINE_FLOW)/pre_grt.tcl
 repair_design -slew_margin $::env(ENGINE_ECO_SLEW_MARGIN) -cap_margin $::env(ENGINE_ECO_SLEW_MARGIN) -verbose
+# Lane inputs that repair_design left above the threshold on the routed extraction (engine run 29)
+source $::env(ENGINE_FLOW)/lane_input_repeaters.tcl
+utl::info FLW 985 "[engine_lane_input_repeaters $block $::env(ENGINE_ECO_LANE_INPUT_SLEW) $::env(ENGINE_ECO_LANE_INPUT_REPEATER)] lane input repeaters added"
 repair_timing -setup -setup_margin $::env(ENGINE_ECO_SETUP_MARGIN) -repair_tns 100 -skip_gate_cloning -skip_buffer_removal -verbose
 # Hold repair keeps setup above its own guard: unguarded, its 880 buffers took the setup repair's
 # +32.9 ps to +6.0 ps, which the route made -2.8 ps (engine run 28).
