@@ -341,6 +341,16 @@ engine run 22), until that assignment's incremental route after the repair ended
 came out over the limit (``u_lane_2/in_data[109]``, 165 ps at SS, a 115 um last stage on M2 to
 M5 from a BUFx16f), and four more lay between 120 and 140 ps, of 1,136 lane inputs.
 
+The routed ECO's ``repair_design`` decides whether to buffer a net from its own Steiner estimate
+of the wire, which can pass a last stage that the routed extraction fails. On engine run 29 it
+left ``u_lane_2/in_data[25]`` at 158.7 ps on the ECO's extraction behind a BUFx24 through 110 um
+of wire, and sign-off read 168.3 ps at SS. The ECO therefore gives every lane input still above
+130 ps after ``repair_design`` a repeater of its own (a BUFx4f) halfway from the net's driver
+(``flow/engine/lane_input_repeaters.tcl``). The 20 ps below the limit cover what the route and
+sign-off's extraction added on engine run 29 (9.7 ps). Tried on engine run 29's kept route, it
+added six repeaters and took the worst lane input from 158.7 to 129.6 ps on the ECO's estimates;
+the routed figure is the next full run's.
+
 Hold out of the lanes
 ^^^^^^^^^^^^^^^^^^^^^
 

@@ -22,10 +22,13 @@ incremental global route ended congested, GRT-0116) and went on from the kept de
 with commit a6b700b's ECO and every later step of `scripts/signoff.sh`: it is not one
 uninterrupted `make signoff`. The last uninterrupted one is engine run 28 (commit 1abdede,
 18,993 s, runs/engine_run28_make_signoff.rst). The lane signs off: SIGNOFF PASS mee_lane with 27
-checks. The engine is not signed off: SIGNOFF FAIL mee_engine, with one real miss left, listed in
-`signoff/pending` with its figure: one lane input over its slew limit (168.3 ps against 150 ps).
-Run 29 cleared run 28's three misses (setup, port skew, the route marker); its sign-off failed
-slack, clocks and routing only on their pending rows of run 28, now taken out.
+checks. The engine is not signed off: SIGNOFF FAIL mee_engine, with one real miss left: one lane
+input over its slew limit (168.3 ps against 150 ps). Run 29 cleared run 28's three misses (setup,
+port skew, the route marker); its sign-off failed slack, clocks and routing only on their pending
+rows of run 28, now taken out. Commit e1f7238 gives the ECO a repeater step for lane inputs that
+its repair leaves above 130 ps (6 repeaters and 129.6 ps at worst on run 29's kept route, on the
+ECO's estimates) and takes the last row out of `signoff/pending`; engine run 30, an uninterrupted
+`make signoff` of that commit, is to judge it and has no figures yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -154,8 +157,11 @@ Open, by class (engine run 29):
 
 - Electrical. One lane input over its 150 ps slew limit: `u_lane_2/in_data[25]` at 168.3 ps
   (SS), 110 um of wire from a BUFx24 with no repeater. The ECO's `repair_design` left that net
-  unbuffered on the detailed route's extraction (158.7 ps there) while it mended five others;
-  not traced. A scripted repeater ahead of the ECO's route is the next step, not written.
+  unbuffered on the detailed route's extraction (158.7 ps there) while it mended five others:
+  it buffers by its own Steiner estimate of the wire, which passed that net. The ECO now adds a
+  repeater halfway from the driver to every lane input still above 130 ps after its repair
+  (commit e1f7238, tried on run 29's kept route up to the ECO's global route); the routed figure
+  is engine run 30's.
 - Flow. Run 29's ECO stopped at its incremental global route (GRT-0116); the ECO now hands a
   congested incremental route to the detailed router (commit a6b700b), which ran only in the
   continued build. No uninterrupted `make signoff` of the present flow has run.
