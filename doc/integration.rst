@@ -7,26 +7,29 @@ dispatcher, counter-table port, AXI4-Lite registers) and the east zone (egress m
 every signal pin on the west and east edges and its supply pins on M9. It runs ``clk`` at
 909 ps and ``axil_clk`` at 1,818 ps.
 
-The figures here come from engine run 26, the top built by ``make signoff`` from a clean checkout
-of commit 4069b94 with the lane of the same commit (lane run 7). Layout figures are read from the
-routed database by ``scripts/integration_pins.tcl``. Clock figures come from
-``scripts/integration_clocks.tcl`` in OpenSTA with the sign-off parasitics and the lane's timing
-views, one corner a session. Sign-off figures are those of ``signoff run
-signoff/mee_engine.toml --record`` on run 26 (signoff 1.6d). The engine is not signed off, and
-the open items are listed at the end.
+The figures here come from engine run 29, the top built by ``make signoff`` from a clean checkout
+of commit 2708753 with the lane of the same commit (lane run 9, whose databases are those of lane
+run 8). The build stopped at the ECO's incremental global route and went on from the kept
+detailed route with the ECO of commit a6b700b, so it is not one uninterrupted ``make signoff``.
+A later commit (e1f7238) adds a repeater step for lane inputs to the routed ECO, and the figures
+here predate it. Layout figures are read from the routed database by
+``scripts/integration_pins.tcl``. Clock figures come from ``scripts/integration_clocks.tcl`` in
+OpenSTA with the sign-off parasitics and the lane's timing views, one corner a session.
+Sign-off figures are those of ``signoff run signoff/mee_engine.toml --record`` on run 29
+(signoff 1.6d). The engine is not signed off, and the open items are listed at the end.
 
 Outline and placement
 ---------------------
 
 ======================= ==================================================================
-Item                    Engine run 26
+Item                    Engine run 29
 ======================= ==================================================================
 Die                     (0, 0) to (563.652, 397.980) um, 224,322 um2
 Core rows               y 0.270 to 397.710 um, the whole width
 Manufacturing grid      0.001 um
 Signal pin layers       M4 and M6 (horizontal), west and east edges only
 Supply pin layer        M9 (vertical), 25 straps a net
-Cells                   60,232 at the top, 8 lanes, utilization 60.3% with the lanes
+Cells                   61,149 at the top, 8 lanes, utilization 60.3% with the lanes
 ======================= ==================================================================
 
 The engine's track grid is the platform's, counted from its own origin:
@@ -111,11 +114,11 @@ Layer West (um) East (um) South     North     Tracks clear across the      Chip 
 ===== ========= ========= ========= ========= ============================ ===============
 M1    0.000     0.000     0.261     0.261     0 of 15,657                  no
 M2    0.000     0.000     0.256     0.256     1 of 1,474                   no
-M3    0.025     0.007     0.253     0.253     6 of 15,657                  no
+M3    0.025     0.007     0.253     0.253     8 of 15,657                  no
 M4    0.025     0.001     0.247     0.247     11 of 8,292                  no
-M5    0.037     0.001     0.243     0.243     286 of 11,743                no
-M6    0.016     0.001     0.243     0.243     1,465 of 6,219               no
-M7    0.053     0.025     0.243     0.243     6,785 of 8,807               no
+M5    0.037     0.001     0.243     0.243     288 of 11,743                no
+M6    0.016     0.001     0.243     0.243     1,442 of 6,219               no
+M7    0.053     0.025     0.243     0.243     6,696 of 8,807               no
 M8    0.000     0.000     3.470     0.510     2,664 of 4,974               between straps
 M9    16.544    12.788    3.470     0.510     5,945 of 7,045               between straps
 Pad   none      none      none      none      4,974 of 4,974               yes
@@ -126,7 +129,7 @@ the lanes' obstructions) comes within the layer's width and spacing anywhere alo
 carry the engine's signal routing (sign-off allows signals up to M7) and the lanes' own layers,
 so the chip routes over the engine only on M8 and M9 between the engine's straps, and on Pad.
 The engine was extracted with nothing above it but its own straps, so a chip wire over it adds
-coupling that the figures of run 26 do not count. We have not measured how much.
+coupling that the figures of run 29 do not count. We have not measured how much.
 
 The M1 and M2 followpins and the M8 straps run to the west and east edges and carry supply pin
 stubs there (VSS at y = 0.270 + 0.540 k um and VDD at 0.540 + 0.540 k um on M2). A chip row that
@@ -160,20 +163,20 @@ to ideal, because the chip's grid is not modelled here.
 
 The limit is 3% per rail, shared out as 2.0% inside a lane and 1.0% at the top (specification,
 section IR drop). Sign-off takes the percentage of the typical supply of 0.7 V, at the power of
-the workload run (234.2 mW at TT, of which 222.5 mW are the eight lanes at 27.8 mW each):
+the workload run (235.0 mW at TT, of which 223.2 mW are the eight lanes at 27.9 mW each):
 
 ===== ============================== ============================== ==============
 Rail  Lane (share 2.0%)              Top (share 1.0%)               Both
 ===== ============================== ============================== ==============
-VDD   0.46% (3.23 mV)                1.01% (7.09 mV, egress merger) 1.47%
-VSS   0.53% (3.70 mV)                1.04% (7.27 mV, egress merger) 1.57%
+VDD   0.46% (3.24 mV)                0.73% (5.12 mV, egress merger) 1.19%
+VSS   0.53% (3.70 mV)                0.78% (5.46 mV, egress merger) 1.31%
 ===== ============================== ============================== ==============
 
-The lane's figures come from its sign-off (lane run 7), with its M6 pins ideal, and the top's
-from engine run 26. The worst points of the two levels lie in different places (the top's at
-the egress merger's cells on the east edge), so their sum is an upper bound. Both of the top's
-drops are over its share and stand in the open items. The engine draws about 335 mA from each rail at
-0.7 V, or 13.4 mA a strap on average.
+The lane's figures come from its sign-off (lane run 9), with its M6 pins ideal, and the top's
+from engine run 29. The worst points of the two levels lie in different places (the top's at
+the egress merger's registers on the east edge), so their sum is an upper bound. Both of the
+top's drops are within its share. The engine draws about 336 mA from each rail at 0.7 V, or
+13.4 mA a strap on average.
 
 Clocks
 ------
@@ -192,48 +195,48 @@ paths between the clocks. Let d be the arrival of ``axil_clk`` at its pin minus 
 Corner clk to axil   clk to axil   axil to clk   axil to clk   Allowed d (ps)
        setup (ps)    hold (ps)     setup (ps)    hold (ps)
 ====== ============= ============= ============= ============= ====================
-SS     81.6          71.9          205.1         127.4         -81.6 to +71.9
-TT     280.4         73.2          438.8         56.0          -56.0 to +73.2
-FF     388.2         75.1          577.2         6.9           -6.9 to +75.1
+SS     122.9         15.7          313.5         141.0         -122.9 to +15.7
+TT     323.5         21.8          508.3         74.1          -74.1 to +21.8
+FF     434.1         26.5          626.5         31.0          -31.0 to +26.5
 ====== ============= ============= ============= ============= ====================
 
 A late ``axil_clk`` eats the hold slack of the paths into it and the setup slack of the paths
 out of it, and an early one the other two. The slacks include the constraints' uncertainty
 (25 ps setup, 8 ps hold), their 5% derates and the early cell derate of 0.88 that they give the
 lanes' timing views (specification, section Hold out of the lanes). Over all three corners,
-``axil_clk`` must arrive at its pin between 6.9 ps before and 71.9 ps after ``clk``.
+``axil_clk`` must arrive at its pin between 31.0 ps before and 15.7 ps after ``clk``.
 
 Insertion delay is the arrival of the rising edge from the clock port to the register clock
 pins, each pin taken at the mean of its early and late arrival (without the 5% derates, as
 sign-off's clock figures are). The lanes' registers are the lane clock pin's arrival plus the
-clock tree path of the lane's timing view (196.4 to 270.8 ps at SS, 149.1 to 203.4 ps at TT and
-121.4 to 165.8 ps at FF). The views give no mean, so the lanes are left out of the means.
+clock tree path of the lane's timing view (194.4 to 268.3 ps at SS, 147.0 to 201.1 ps at TT and
+119.2 to 164.7 ps at FF). The views give no mean, so the lanes are left out of the means.
 
 ====== ==================== ==================== ============== ====================
 Corner ``clk``, 9,275 top   ``clk``, 8 lane      ``clk``, lane  ``axil_clk``, 360
        registers (ps)       pins (ps)            registers (ps) registers (ps)
        min / mean / max     min / mean / max     min to max     min / mean / max
 ====== ==================== ==================== ============== ====================
-SS     404.1 / 679.8 /      372.2 / 393.9 /      568.6 to 694.1 638.0 / 640.6 / 643.4
-       749.5                423.2
-TT     313.7 / 519.0 /      290.7 / 309.5 /      439.8 to 542.3 468.8 / 471.2 / 473.6
-       581.4                338.9
-FF     263.2 / 428.4 /      245.3 / 262.8 /      366.7 to 457.8 368.6 / 371.1 / 373.5
-       485.4                291.9
+SS     391.1 / 672.5 /      360.0 / 379.4 /      554.4 to 677.1 681.6 / 684.6 / 687.5
+       725.7                408.8
+TT     296.5 / 509.8 /      274.7 / 295.4 /      421.7 to 515.6 501.1 / 504.1 / 506.8
+       554.2                314.5
+FF     244.8 / 418.8 /      227.9 / 249.5 /      347.1 to 431.6 393.9 / 397.1 / 399.9
+       458.3                266.9
 ====== ==================== ==================== ============== ====================
 
-With the 5% derates the extremes are 379.0 and 795.1 ps for ``clk`` at SS. The port budgets
+With the 5% derates the extremes are 366.9 and 774.3 ps for ``clk`` at SS. The port budgets
 below count from the mean arrival over the top's registers of each clock, the means in the
 table.
 The chip's tree must therefore balance its flops at the engine's ports against that mean, at
 each corner, as if the engine were one sink with that insertion delay. The engine's own port
-registers (1,008 on ``clk``, 92 on ``axil_clk``) lie within 42.4 ps of the mean at SS, against the
-45.45 ps that sign-off allows inside the engine. The mean falls by 251.4 ps (``clk``) and 269.5 ps
-(``axil_clk``) from SS to FF, and whatever the chip's tree does not follow comes out of the port
-budgets.
+registers (1,005 on ``clk``, 92 on ``axil_clk``) lie within 26.1 ps of the mean at SS and 30.0 ps
+at FF, against the 45.45 ps that sign-off allows inside the engine. The mean falls by 253.7 ps
+(``clk``) and 287.5 ps (``axil_clk``) from SS to FF, and whatever the chip's tree does not follow
+comes out of the port budgets.
 
-The ``clk`` pin drives 99 um of wire to a BUFx12f repeater, 19.4 to 19.9 fF in all, and the
-``axil_clk`` pin 6.7 to 6.8 fF. The constraints drive both with a BUFx4 cell.
+The ``clk`` pin drives 94 um of wire to a BUFx12f repeater, 19.1 to 19.5 fF in all, and the
+``axil_clk`` pin 6.1 to 6.2 fF. The constraints drive both with a BUFx4 cell.
 
 Resets
 ------
@@ -292,9 +295,9 @@ Ports                                              Clock        In (ps)  Out (ps
 every port in shift mode                           both         2,000    2,000    40.0
 ================================================== ============ ======== ======== ===========
 
-With these budgets sign-off of engine run 26 finds -245.1 ps of setup at SS on two endpoints,
-both from ``scan_in[6]`` into the first flop of its chain (open items), every other path
-passing, and at least +5.8 ps of hold (FF).
+With these budgets every path passes in sign-off of engine run 29. The worst setup is +15.6 ps
+at SS and the worst hold +9.4 ps at FF, both between registers of the dispatcher, and the
+outputs keep at least +156.4 ps of setup (SS) and +26.5 ps of hold (FF).
 
 Ingress credits
 ---------------
@@ -318,7 +321,7 @@ ingress port register to the lane's input register       4
 ======================================================== ======
 
 Two beats in 31 cycles keep up with a lane, which consumes one beat in 20 cycles, and the
-throughput of 112.09 Gb/s on the workload run was measured at this bound (engine run 26). Every
+throughput of 112.09 Gb/s on the workload run was measured at this bound (engine run 29). Every
 register that the chip puts on ``ing_credit`` or on the ingress beat between the engine and the
 fabric counts inside the 24 cycles. By the same count a lane would keep up to a bound of 33
 cycles, which no run has tried.
@@ -364,7 +367,7 @@ Scan
 
 The engine has 17 chains. Chains 0 to 15 run through the top's ``clk`` flops and one lane chain
 each, and chain 16 through the 358 ``axil_clk`` flops. No chain crosses between the clocks. In
-engine run 26 the chains are:
+engine run 29 the chains are:
 
 =============== ============ ==================== ======= ==========
 Chain           Clock        Flops (top + lane)   Length  Polarity
@@ -382,36 +385,36 @@ Chain i runs from ``scan_in[i]`` on the west edge to ``scan_out[i]`` on the east
 2L and 2L+1 pass through lane L's chains 0 and 1. The polarity comes from the inverting
 stages on the chain and can change with every build, so the test patterns must take it from the
 netlist they are made for. ``make scan-shift`` shifted a random pattern through all 17
-chains of the routed netlist (engine run 26 with lane run 7), and every chain passed. A load takes
+chains of the routed netlist (engine run 29 with lane run 9), and every chain passed. A load takes
 2,898 shifts, 14.5 us at 200 MHz.
 
 In shift mode both clock ports run at 200 MHz (5 ns), with ``scan_en`` at 1, which also holds
 every clock gate open. Sign-off times shift with 2,000 ps outside the engine on every port, and
-on engine run 26 it found +2,209.9 ps of setup at SS and +5.8 ps of hold at FF.
+on engine run 29 it found +2,529.4 ps of setup at SS and +9.4 ps of hold at FF.
 
 Neither mode times a change of ``scan_en``. Functional mode holds it at 0 and shift mode at 1.
 We timed it with its case analysis lifted, in a functional session (``clk`` at 909 ps, its 364 ps
 budget, the SDC's derates).
 It reaches its 9,694 pins through buffers that the flow placed without timing them, since the
-flow leaves the enable's setup out, and the farthest (``u_egress_merger/egr_data[46]``) sits
-behind 91 buffers in series:
+flow leaves the enable's setup out, and the farthest (the scan enable of
+``u_egress_merger/assembly[38]``) sits behind 111 buffers in series:
 
 ====== ========== =========== ============== ================== ==========
 Corner Nearest    Farthest    Setup slack at Needed from the    Hold slack
        pin (ps)   pin (ps)    909 ps (ps)    launching edge     (ps)
                                              (ps)
 ====== ========== =========== ============== ================== ==========
-SS     78.9       5,681.6     -5,332.1       6,241.1            +28.5
-TT     55.0       3,922.6     -3,535.6       4,444.6            +28.2
-FF     41.1       3,019.8     -2,612.8       3,521.8            +15.9
+SS     195.4      8,236.8     -7,898.4       8,807.4            +93.3
+TT     135.8      5,640.6     -5,260.2       6,169.2            +72.6
+FF     101.1      4,317.2     -3,922.5       4,831.5            +48.8
 ====== ========== =========== ============== ================== ==========
 
 The needed time is the period less the slack, from the ``clk`` edge that launches the change
 with 364 ps outside the engine to the edge that first relies on it. The enable therefore cannot
-change between two functional-speed edges, and at SS not between two shift edges either. The
-chip must leave at least 6.25 ns between the ``clk`` edge that launches a change of ``scan_en``
-and the next clock edge, for instance by suppressing one pulse of both clocks at 200 MHz. Hold
-is met with 0 ps outside the engine.
+change between two functional-speed edges, and at SS and TT not between two shift edges either.
+The chip must leave at least 8.81 ns between the ``clk`` edge that launches a change of
+``scan_en`` and the next clock edge, for instance by suppressing one pulse of both clocks at
+200 MHz. Hold is met with 0 ps outside the engine.
 
 Estimates and open items
 ------------------------
@@ -423,7 +426,7 @@ view only and no layout. These rest on them and are estimates:
   view at every corner
 * the clock tree paths of the lanes' timing views, and so the lane registers' insertion above,
   since the SRAM clock pins load the lane's tree with their typical capacitance at every corner
-* the power of 234.2 mW (run 26), in which each lane counts its two SRAMs at 15.2 mW (their Liberty
+* the power of 235.0 mW (run 29), in which each lane counts its two SRAMs at 15.2 mW (their Liberty
   power and the 5 and 4 mW that we add for them), and so the supply currents and the drop above
 * the GDS, in which the SRAMs are empty boxes. DRC and the connectivity trace take them as
   their LEF pins, so the engine's GDS is not complete for the chip
@@ -431,31 +434,31 @@ view only and no layout. These rest on them and are estimates:
 The port budgets, the insertion at the top's registers and the pin map do not pass through an
 SRAM.
 
-The engine is not signed off. Sign-off of run 26 reads SIGNOFF FAIL with 23 checks passed, and
-its open items are:
+The engine is not signed off. Sign-off of run 29 reads SIGNOFF FAIL with 24 checks passed, and
+its one real miss is electrical:
 
-* setup -245.1 ps at SS on 2 endpoints, from ``scan_in[6]`` into the first flop of its chain
-  through a repeater string that the scan stitch left in place (a flow fix exists, not yet run)
-* static drop of 1.04% on VSS and 1.01% on VDD against the top's 1.0%, at the egress merger's
-  cells on the east edge
-* 1 routing marker, an M3 spacing violation against VSS in the west zone
+* slew of 168.3 ps at SS (164.0 ps at TT, 161.9 ps at FF) at the lane input
+  ``u_lane_2/in_data[25]`` against the 150 ps that the lane's views hold, in both modes. Its net
+  runs 110 um from a BUFx24 to the lane pin with no repeater, which the ECO's repair passed over.
+  Every other lane input is within the limit.
 
-Electrical and clock checks pass on run 26 (they failed only on their pending rows of run 25).
+The slack, clocks and routing checks failed only on pending rows of engine run 28 under which
+nothing fails any more. Setup, hold and port skew pass, sign-off's routing check finds no
+marker, and the static drop is within the top's share (Power, above).
 
-Beyond these, flat timing of engine run 26 with its eight lanes finds -197.8 ps of setup at SS
-from ``scan_in[6]`` into the first flop of its chain, and -8.8 ps of hold at FF on 184
-endpoints, the worst from ``ing_data[57]`` into the ingress port's register, with -3.1 ps inside
-the lanes. Every path into and out of the lanes passes (lane 3's input bus at +44.7 ps of
-setup). Run 26's sign-off DRC ran on 456 of the die's 2,280 windows, the kit has no LVS deck,
+Flat timing of engine run 29 with its eight lanes passes at SS and FF in both modes. Its worst
+setup is +15.6 ps at SS and its worst hold +9.4 ps at FF, with +9.8 ps of hold inside the lanes
+(FF). Every path into and out of the lanes passes (lane 7's input bus at +62.0 ps of setup at
+SS). Run 29's sign-off DRC ran on 456 of the die's 2,280 windows, the kit has no LVS deck,
 equivalence was proved with ``scan_en`` at 0 only, and one RC set serves every corner.
 
-``make handoff`` writes the engine's LEF abstract and Liberty views from run 26. The abstract
+``make handoff`` writes the engine's LEF abstract and Liberty views from run 29. The abstract
 obstructs M1 to M9 over the whole outline, so with it the chip routes over the engine on Pad
 only, and routing on M8 and M9 between the straps needs an abstract with the drawn shapes of
 those layers. The views' clock tree paths are written without the driving cell and differ from
-the insertion above (``clk`` at FF, 247.8 to 477.7 ps in the view against 263.2 to 485.4 ps at
-the top's registers here). We have not traced the difference, so the chip should balance
-against the figures of this note until it is.
+the insertion above (``clk`` at FF, 230.4 to 453.2 ps for the rising edge in the view against
+244.8 to 458.3 ps at the top's registers here). We have not traced the difference, so the chip
+should balance against the figures of this note until it is.
 
 Not measured here: the chip's grid and the drop from its bumps, a halo checked against the
 kit's rules, the coupling of chip wires over the engine and a duty cycle other than 50%. The
@@ -478,4 +481,6 @@ net names are those of the sign-off parasitics)::
     INTEGRATION_LANE_VIEWS=build/lane/abstract INTEGRATION_SDC=constraints/mee_engine_func.sdc \
     INTEGRATION_OUT=clocks_SS.txt openroad -no_init -exit scripts/integration_clocks.tcl
 
-Each takes about a minute. Both stop with an error when an input is missing.
+Each takes about a minute. Both stop with an error when an input is missing. The length of the
+wire to the ``clk`` repeater and the count of buffers on the ``scan_en`` path are not written by
+these scripts. They were read from the routed database and a path report at SS.
