@@ -341,8 +341,9 @@ engine run 22), until that assignment's incremental route after the repair ended
 came out over the limit (``u_lane_2/in_data[109]``, 165 ps at SS, a 115 um last stage on M2 to
 M5 from a BUFx16f), and four more lay between 120 and 140 ps, of 1,136 lane inputs.
 
-The routed ECO's ``repair_design`` decides whether to buffer a net from its own Steiner estimate
-of the wire, which can pass a last stage that the routed extraction fails. On engine run 29 it
+The routed ECO's ``repair_design`` most likely plans its buffers from its own Steiner estimate of
+the wire (not traced in the resizer), which can pass a last stage that the routed extraction
+fails. On engine run 29 it
 left ``u_lane_2/in_data[25]`` at 158.7 ps on the ECO's extraction behind a BUFx24 through 110 um
 of wire, and sign-off read 168.3 ps at SS. The ECO therefore gives every lane input still above
 130 ps after ``repair_design`` a repeater of its own (a BUFx4f) halfway from the net's driver

@@ -1,17 +1,17 @@
 name,figure,value
 mee_engine,bench_throughput_gbps,112.09
-mee_engine,cell_area_um2,8878.99
+mee_engine,cell_area_um2,8879.41
 mee_engine,core_area_um2,224018
 mee_engine,die_area_um2,224322
 mee_engine,excepted_endpoints,0
 mee_engine,exceptions,2
-mee_engine,hold_slack_ns,0.009395
+mee_engine,hold_slack_ns,0.00287
 mee_engine,period_ns,0.909
-mee_engine,power_mw,234.997
-mee_engine,setup_slack_ns,0.015649
+mee_engine,power_mw,234.991
+mee_engine,setup_slack_ns,0.005448
 mee_engine,synth_cells,33794
 mee_engine,timed_endpoints,42034
-mee_engine,wire_length_um,1.24678e+06
+mee_engine,wire_length_um,1.24667e+06
 mee_lane,bench_throughput_gbps,112.09
 mee_lane,cell_area_um2,5106.4
 mee_lane,core_area_um2,15180.9

@@ -7,55 +7,46 @@ over its ciphertext and header. The engine (`mee_engine`) holds eight copies of 
 lane partition (`mee_lane`) in two rows along an east-west spine, and carries 102 Gb/s of
 page traffic at 1.1 GHz in ASAP7.
 
-![Routed engine, run 29](runs/engine_run29_routed.png)
+![Routed engine, run 30](runs/engine_run30_routed.png)
 
-The routed engine of run 29 (563.652 x 397.980 um): lanes in grey, the west zone (ingress,
+The routed engine of run 30 (563.652 x 397.980 um): lanes in grey, the west zone (ingress,
 dispatcher, counter-table port, AXI4-Lite) in blue, the lane docks in orange, the egress merger
 in green, repeaters and the clock tree in black.
 
 ## Targets and results
 
-Every figure below comes from engine run 29 and lane run 9 (runs/engine_run29_make_signoff.rst)
-unless the row names another run. Run 29 is `make signoff SIGNOFF_RECORD=1` of commit 2708753
-from a clean checkout with an empty build folder, which stopped at the top's ECO (its
-incremental global route ended congested, GRT-0116) and went on from the kept detailed route
-with commit a6b700b's ECO and every later step of `scripts/signoff.sh`: it is not one
-uninterrupted `make signoff`. The last uninterrupted one is engine run 28 (commit 1abdede,
-18,993 s, runs/engine_run28_make_signoff.rst). The lane signs off: SIGNOFF PASS mee_lane with 27
-checks. The engine is not signed off: SIGNOFF FAIL mee_engine, with one real miss left: one lane
-input over its slew limit (168.3 ps against 150 ps). Run 29 cleared run 28's three misses (setup,
-port skew, the route marker); its sign-off failed slack, clocks and routing only on their pending
-rows of run 28, now taken out. Commit e1f7238 gives the ECO a repeater step for lane inputs that
-its repair leaves above 130 ps (6 repeaters and 129.6 ps at worst on run 29's kept route, on the
-ECO's estimates) and takes the last row out of `signoff/pending`; engine run 30, an uninterrupted
-`make signoff` of that commit, is to judge it and has no figures yet.
+Every figure below comes from engine run 30 and lane run 10 (runs/engine_run30_make_signoff.rst)
+unless the row names another run. Run 30 is one uninterrupted `make signoff SIGNOFF_RECORD=1` of
+commit e1f7238 from a clean checkout with an empty build folder (16,191 s, `failed steps: none`,
+`signoff: 20 passed, 0 failed`). Both levels are signed off: SIGNOFF PASS mee_lane with 27 checks
+and SIGNOFF PASS mee_engine with 28 checks, with `signoff/pending` empty, and every own check
+passes. The commits after e1f7238 change only records and documents.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, 4 KiB pages on counter hits | at least 102 Gb/s | 112.09 Gb/s | bench `+test=workload` in `signoff run`, engine run 29 |
-| Ingress latency, every lane | at most 5 cycles | 5 (4 without a beat ahead) | `make latency`, engine run 29 |
-| Egress latency, every lane | at most 5 cycles | 3 | `make latency`, engine run 29 |
-| Lane sign-off, every check | SIGNOFF PASS | SIGNOFF PASS mee_lane: 27 passed (setup +40.4 ps, hold +14.8 ps, power 27.9 mW, die 15,729 um2 against 15,730) | `signoff run signoff/mee_lane.toml --record`, lane run 9 (the same databases as lane run 8) |
-| Engine sign-off, every check | SIGNOFF PASS | not signed off: SIGNOFF FAIL mee_engine, 24 passed. One real miss, electrical (one lane input's slew, below); slack, clocks and routing failed only on their pending rows of run 28, whose misses are gone; ir, drc, lvs, levels, equiv, rtl, bench, mutants, gatesim, power (235.0 mW) and the others pass | `signoff run signoff/mee_engine.toml --record`, engine run 29 |
-| Engine setup / hold at sign-off | at least 0 | setup +15.6 ps at SS, hold +9.4 ps; every scan input and lane bus passes | engine run 29 (run 28: -2.8 ps on one path) |
-| Lane input slew at the top | at most 150 ps (the lane's views) | 168.3 ps at SS on one pin, `u_lane_2/in_data[25]`: 110 um of wire from a BUFx24 with no repeater, which the ECO's repair passed over; every other lane pin within the limit | engine run 29 (run 28: within the limit) |
-| Flat timing, both levels, both modes | at least 0 | passes at SS and FF in func and shift: setup +15.6 ps at SS and +245.4 ps at FF, hold +15.7 ps at SS and +9.4 ps at FF; every lane boundary passes | `make flat-timing`, engine run 29 (run 28: -2.8 ps at SS on one path) |
-| Lane boundary, views against flat | views not kinder than flat | setup into and out of every lane read more harshly by the views; hold into six lanes 2.7 to 8.2 ps and hold out of two lanes 0.9 and 1.6 ps kinder in the views, all positive in flat timing (record) | `make lane-boundary`, engine run 29 |
-| Engine IR drop, static | at most 1% | VSS 0.78% (5.46 mV), VDD 0.73% (5.12 mV), both at egress merger registers on the east edge | engine run 29 (run 28: VSS 0.77%, VDD 0.66%; run 26: 1.04%, 1.01%) |
-| Engine routing and LVS | no marker, no short | sign-off's routing check finds no marker and lvs no short; the ECO's route ended with 1 short at the outer east pair's VSS stack, which sign-off does not find | engine run 29 (run 28: 1 marker at the east stacks) |
-| Engine clock port skew | at most 45.45 ps | 26.1 ps at SS, 28.9 ps at TT, 30.0 ps at FF (1,005 port registers, worst `u_egress_merger/assembly[56]`) | engine run 29 (run 28: 52.2 ps at FF) |
-| Top hold buffers | not specified | 14,297 (23.4% of 61,149 cells): 3,391 on port paths, 2,844 on scan hops, 2,577 between trees, 2,464 at the lane boundary, 3,021 other; clk insertion 367 / 673 / 774 ps at SS (min / mean / max); clock power 12.9 mW at SS | `make engine-clock-census`, engine run 29 (run 28: 14,625; 368 / 674 / 770 ps; 13.0 mW) |
-| Mutants caught | 85% of 30, 70% of 20 in control | 46 of 50: 27 of 30, 19 of 20 in control (the four survivors of run 25) | `signoff run`, engine run 29 |
-| Line and branch coverage | 90% each | pass, all bench runs together | `signoff run`, engine run 29, and CI |
-| Control outputs after reset | never unknown | known from 20 cycles into reset, 13 outputs | `make xcheck`, engine run 29 |
-| Lane utilization, routed | 52% | 53.5% (cells, taps and macros over the core) | `make figures`, lane run 9 |
-| Lane outline, height / width | 1.5 | 102.384 x 153.632 um (1.501) | lane run 9 |
-| Scan chains, routed | every chain shifts | 17 of 17 chains | `make scan-shift`, engine run 29 |
-| Engine global route | no overflow | 0 (the ECO's incremental route ended congested, not located) | engine run 29 |
-| SLVT share of cells | at most 35% | lane 8.3%, top 6.3%, whole 8.0% | `make figures`, engine run 29 |
-| Engine die | about 444 x 310 um planned | 563.652 x 397.980 um, utilization 60.3% with the lanes | engine run 29 |
-| Top cells | about 16,000 planned | 61,149 routed, 8,879.0 um2 | engine run 29 |
-
+| Throughput, 4 KiB pages on counter hits | at least 102 Gb/s | 112.09 Gb/s | bench `+test=workload` in `signoff run`, engine run 30 |
+| Ingress latency, every lane | at most 5 cycles | 5 (4 without a beat ahead) | `make latency`, engine run 30 |
+| Egress latency, every lane | at most 5 cycles | 3 | `make latency`, engine run 30 |
+| Lane sign-off, every check | SIGNOFF PASS | SIGNOFF PASS mee_lane: 27 passed (setup +40.4 ps, hold +14.8 ps, power 27.9 mW, die 15,729 um2 against 15,730) | `signoff run signoff/mee_lane.toml --record`, lane run 10 (the same databases as lane runs 8 and 9) |
+| Engine sign-off, every check | SIGNOFF PASS | SIGNOFF PASS mee_engine: 28 passed (power 235.0 mW), nothing pending | `signoff run signoff/mee_engine.toml --record`, engine run 30 (run 29: SIGNOFF FAIL, 24 passed) |
+| Engine setup / hold at sign-off | at least 0 | setup +5.4 ps at SS, hold +2.9 ps at FF; every scan input and lane bus passes | engine run 30 (run 29: +15.6 / +9.4 ps) |
+| Lane input slew at the top | at most 150 ps (the lane's views) | 143.1 ps at SS, worst `u_lane_3/in_data[8]`; no pin over | engine run 30 (run 29: 168.3 ps on `u_lane_2/in_data[25]`) |
+| Flat timing, both levels, both modes | at least 0 | passes at SS and FF in func and shift: setup +5.4 ps at SS and +246.4 ps at FF, hold +16.8 ps at SS and +2.9 ps at FF; inside the lanes setup +40.4 ps, hold +9.8 ps; every lane boundary passes | `make flat-timing`, engine run 30 |
+| Lane boundary, views against flat | views not kinder than flat | setup into and out of every lane read more harshly by the views; hold into six lanes 2.7 to 8.2 ps and hold out of two lanes 1.1 and 2.7 ps kinder in the views, all positive in flat timing (record) | `make lane-boundary`, engine run 30 |
+| Engine IR drop, static | at most 1% | VSS 0.78% (5.46 mV), VDD 0.73% (5.10 mV), both at egress merger registers on the east edge | engine run 30 (run 26: 1.04%, 1.01%) |
+| Engine routing and LVS | no marker, no short | sign-off's routing check finds no marker and lvs no short; the ECO's route ended with 2 shorts at the outer east pair's stacks, which sign-off does not find | engine run 30 |
+| Engine clock port skew | at most 45.45 ps | 28.1 ps at SS, 30.3 ps at TT, 31.1 ps at FF (1,005 port registers) | engine run 30 (run 28: 52.2 ps at FF) |
+| Top hold buffers | not specified | 14,294 (23.4% of 61,152 cells): 3,391 on port paths, 2,844 on scan hops, 2,578 between trees, 2,464 at the lane boundary, 3,017 other; clk insertion 365 / 672 / 774 ps at SS (min / mean / max); clock power 12.9 mW at SS | `make engine-clock-census`, engine run 30 (run 28: 14,625; 368 / 674 / 770 ps; 13.0 mW) |
+| Mutants caught | 85% of 30, 70% of 20 in control | 46 of 50: 27 of 30, 19 of 20 in control (the four survivors of run 25) | `signoff run`, engine run 30 |
+| Line and branch coverage | 90% each | 99.5% and 98.8%, all bench runs together | `signoff run`, engine run 30, and CI |
+| Control outputs after reset | never unknown | known from 20 cycles into reset, 13 outputs | `make xcheck`, engine run 30 |
+| Lane utilization, routed | 52% | 53.5% (cells, taps and macros over the core) | `make figures`, lane run 10 |
+| Lane outline, height / width | 1.5 | 102.384 x 153.632 um (1.501) | lane run 10 |
+| Scan chains, routed | every chain shifts | 17 of 17 chains | `make scan-shift`, engine run 30 |
+| Engine global route | no overflow | 0 (the ECO's incremental route may end congested, not located) | engine run 30 |
+| SLVT share of cells | at most 35% | lane 8.3%, top 6.3%, whole 8.0% | `make figures`, engine run 30 |
+| Engine die | about 444 x 310 um planned | 563.652 x 397.980 um, utilization 60.3% with the lanes | engine run 30 |
+| Top cells | about 16,000 planned | 61,152 routed, 8,879.4 um2 | engine run 30 |
 The RTL is frozen at commit 4069b94 (the lane files at 0d449b4). Three RTL changes were made
 after the first freeze, each with its reason from a report: the dispatcher's queue head became
 a register of its own (engine runs 10 and 11, commits d2a4eb7 and 97584f3), a keep attribute
@@ -91,7 +82,7 @@ only add what it does not judge.
 | `make model` | both Murphi models (outside CI, about 2.5 minutes) |
 | `make lane-place`, `lane-final`, `lane-abstract` | the lane flow to GDS and its abstract and timing views |
 | `make engine-place`, `engine-cts`, `engine-grt`, `engine-route`, `engine-eco`, `engine-final` | the top flow with the lane's views, to GDS; `engine-eco` repairs the routed top on its own extraction and routes it again on the kept global routes, before the final stage |
-| `make signoff` | both levels from their sources to GDS, `signoff run` on each, the bus plan, the checks below and the hand-off; it fails unless both levels read SIGNOFF PASS and every check passes. `SIGNOFF_RECORD=1` writes runs/signoff.csv, and `SIGNOFF_RELEASE=1` adds a release run after each recorded one. On engine run 28 it took 5 h 17 min: lane 69 min, top 3 h 7 min with its ECO, the top's sign-off 40 min and the own checks and hand-off 20 min |
+| `make signoff` | both levels from their sources to GDS, `signoff run` on each, the bus plan, the checks below and the hand-off; it fails unless both levels read SIGNOFF PASS and every check passes. `SIGNOFF_RECORD=1` writes runs/signoff.csv, and `SIGNOFF_RELEASE=1` adds a release run after each recorded one. On engine run 30 it took 4 h 30 min: lane 49 min, top 2 h 53 min with its ECO (the lane's sign-off beside it), the top's sign-off 29 min and the own checks and hand-off 18 min |
 | `make scan-shift`, `scan-shift-fails` | shifts a pattern through every chain of the routed netlists |
 | `make xcheck`, `xcheck-fails` | four-state reset check in Icarus on the synthesized netlists |
 | `make flat-timing`, `flat-timing-fails` | flat timing of the top with its eight lanes in OpenSTA, both modes, slow and fast |
@@ -125,51 +116,45 @@ Closed:
   checks; lane run 7 also with 28 under the release bars): the input bus with 70% of the period
   outside and an earliest arrival of 40 ps, views at the 150 ps input edge that the top
   guarantees, derived in the specification (Lane views), with that limit on every input pin.
-- One uninterrupted `make signoff` of one commit (1abdede, engine run 28): both levels from their
-  sources to GDS, both sign-off runs recorded, and every own check and the hand-off, in 5 h 17 min.
-  Run 29 (2708753) stopped at the ECO and was continued (above); no uninterrupted run of the
-  present flow exists.
-- The engine routed to GDS eight times (runs 17, 20, 22, 25, 26, 28, 29), with 17 scan chains as
-  the specification gives them and its sign-off run whole in both modes. Logic equivalence at
+- The engine, signed off: one uninterrupted `make signoff` of commit e1f7238 (engine run 30 with
+  lane run 10) rebuilt both levels from their sources to GDS with the ECO, read SIGNOFF PASS at
+  both levels with nothing pending, and passed every own check and the hand-off, in 4 h 30 min.
+- The engine routed to GDS nine times (runs 17, 20, 22, 25, 26, 28, 29, 30), with 17 scan chains
+  as the specification gives them and its sign-off run whole in both modes. Logic equivalence at
   the top passes (`equiv`, `rtl`).
-- Setup at sign-off: +15.6 ps at SS on run 29 (run 28: -2.8 ps after the ECO's unguarded hold
-  repair; the ECO's hold repair now keeps 15 ps of setup). Hold +9.4 ps.
-- Flat timing passes at SS and FF in both modes on run 29 (run 28: -2.8 ps at SS on one path;
-  run 26: 184 hold misses at FF).
+- Setup at sign-off: +5.4 ps at SS on run 30 (run 29: +15.6 ps; run 28: -2.8 ps after the ECO's
+  unguarded hold repair). Hold +2.9 ps at FF.
+- Lane input slew: 143.1 ps at worst on run 30 against 150 ps (run 29: 168.3 ps), with the ECO's
+  repeater for every lane input that its repair leaves above 130 ps.
+- Flat timing passes at SS and FF in both modes on runs 29 and 30 (run 28: -2.8 ps at SS on one
+  path; run 26: 184 hold misses at FF).
 - The scan inputs' setup (-245.1 ps on run 26): the stitch moves each chain head to its port
   buffer; every scan input passes on runs 28 and 29.
 - The lane boundary: every lane bus passes at sign-off and in flat timing (table in the record).
-- Port skew: 30.0 ps at FF on run 29 (run 28: 52.2 ps), with the register tree's leaves
+- Port skew: 31.1 ps at FF on run 30 (run 28: 52.2 ps), with the register tree's leaves
   reclustered to their nearest branch and each branch at its leaves' centre.
-- Routing: sign-off finds no marker on run 29, with one M7 pair at the east edge instead of two
+- Routing: sign-off finds no marker on runs 29 and 30, with one M7 pair at the east edge instead of two
   2.6 um apart; the west zone's markers of runs 22, 25 and 26 are gone since run 28.
-- Static IR drop at the top: VSS 0.78% and VDD 0.73% on run 29 (run 26: 1.04% and 1.01%), with
+- Static IR drop at the top: VSS 0.78% and VDD 0.73% on runs 29 and 30 (run 26: 1.04% and 1.01%), with
   one M7 pair 7.2 um in from the east edge and the register tree's branches over their pairs.
 - `engine_id` is registered at the pin (its path missed by 3.2 ps on run 25).
 - The top's clock tree is rooted at mid-spine (R20); `make figures` checks it.
 - The lanes' placements are read back from the placed top (R10, `make engine-floorplan-check`,
-  passing on runs 28 and 29, and failing on a lane moved by a fraction of a track).
+  passing on runs 28 to 30, and failing on a lane moved by a fraction of a track).
 - The hand-off (`make handoff`) builds and reads back every view (66 files with a manifest that
   names the run), and the integration notes (doc/integration.rst) cover placement, power,
   clocks, resets, budgets and scan, with engine run 29's figures.
 
-Open, by class (engine run 29):
+Open, by class (engine run 30):
 
-- Electrical. One lane input over its 150 ps slew limit: `u_lane_2/in_data[25]` at 168.3 ps
-  (SS), 110 um of wire from a BUFx24 with no repeater. The ECO's `repair_design` left that net
-  unbuffered on the detailed route's extraction (158.7 ps there) while it mended five others:
-  it buffers by its own Steiner estimate of the wire, which passed that net. The ECO now adds a
-  repeater halfway from the driver to every lane input still above 130 ps after its repair
-  (commit e1f7238, tried on run 29's kept route up to the ECO's global route); the routed figure
-  is engine run 30's.
-- Flow. Run 29's ECO stopped at its incremental global route (GRT-0116); the ECO now hands a
-  congested incremental route to the detailed router (commit a6b700b), which ran only in the
-  continued build. No uninterrupted `make signoff` of the present flow has run.
-- Routing, below sign-off. The ECO's detailed route ended with 1 short at the outer east pair's
-  VSS stack, which sign-off's routing and lvs checks do not find.
+- Routing, below sign-off. The ECO's detailed route ended with 2 shorts at the outer east
+  pair's stacks (one against VDD, one against VSS), which sign-off's routing and lvs checks do
+  not find; not traced. Where the ECO's incremental global route overflows is not located.
+- Timing margin. The ECO's route took 10.2 ps more setup on run 30 than on run 29 from nearly
+  the same repair (+5.4 ps left); not traced.
 - Clock tree and hold buffers. The tree was not shortened: the register tree is delayed by a
   nine-buffer chain to meet the gated registers, which the stock builder balances with the
-  lanes' insertion. Run 29 carries 14,297 hold buffers (run 28: 14,625); insertion 367 / 673 /
+  lanes' insertion. Run 30 carries 14,294 hold buffers (run 28: 14,625); insertion 365 / 672 /
   774 ps at SS (record).
 - The east zone takes the core reset without a local stage (-0.1 ps into the egress gate's
   enable on run 22, +50 ps on run 25).
