@@ -7,29 +7,27 @@ dispatcher, counter-table port, AXI4-Lite registers) and the east zone (egress m
 every signal pin on the west and east edges and its supply pins on M9. It runs ``clk`` at
 909 ps and ``axil_clk`` at 1,818 ps.
 
-The figures here come from engine run 29, the top built by ``make signoff`` from a clean checkout
-of commit 2708753 with the lane of the same commit (lane run 9, whose databases are those of lane
-run 8). The build stopped at the ECO's incremental global route and went on from the kept
-detailed route with the ECO of commit a6b700b, so it is not one uninterrupted ``make signoff``.
-A later commit (e1f7238) adds a repeater step for lane inputs to the routed ECO, and the figures
-here predate it. Layout figures are read from the routed database by
+The figures here come from engine run 30, one uninterrupted ``make signoff`` of commit e1f7238
+from a clean checkout, with the lane of the same commit (lane run 10, whose databases are those
+of lane runs 8 and 9). Layout figures are read from the routed database by
 ``scripts/integration_pins.tcl``. Clock figures come from ``scripts/integration_clocks.tcl`` in
 OpenSTA with the sign-off parasitics and the lane's timing views, one corner a session.
-Sign-off figures are those of ``signoff run signoff/mee_engine.toml --record`` on run 29
-(signoff 1.6d). The engine is not signed off, and the open items are listed at the end.
+Sign-off figures are those of ``signoff run signoff/mee_engine.toml --record`` on run 30
+(signoff 1.6d). The engine is signed off. The estimates and what sign-off does not cover are
+listed at the end.
 
 Outline and placement
 ---------------------
 
 ======================= ==================================================================
-Item                    Engine run 29
+Item                    Engine run 30
 ======================= ==================================================================
 Die                     (0, 0) to (563.652, 397.980) um, 224,322 um2
 Core rows               y 0.270 to 397.710 um, the whole width
 Manufacturing grid      0.001 um
 Signal pin layers       M4 and M6 (horizontal), west and east edges only
 Supply pin layer        M9 (vertical), 25 straps a net
-Cells                   61,149 at the top, 8 lanes, utilization 60.3% with the lanes
+Cells                   61,152 at the top, 8 lanes, utilization 60.3% with the lanes
 ======================= ==================================================================
 
 The engine's track grid is the platform's, counted from its own origin:
@@ -114,11 +112,11 @@ Layer West (um) East (um) South     North     Tracks clear across the      Chip 
 ===== ========= ========= ========= ========= ============================ ===============
 M1    0.000     0.000     0.261     0.261     0 of 15,657                  no
 M2    0.000     0.000     0.256     0.256     1 of 1,474                   no
-M3    0.025     0.007     0.253     0.253     8 of 15,657                  no
+M3    0.025     0.007     0.253     0.253     6 of 15,657                  no
 M4    0.025     0.001     0.247     0.247     11 of 8,292                  no
-M5    0.037     0.001     0.243     0.243     288 of 11,743                no
+M5    0.037     0.001     0.243     0.243     292 of 11,743                no
 M6    0.016     0.001     0.243     0.243     1,442 of 6,219               no
-M7    0.053     0.025     0.243     0.243     6,696 of 8,807               no
+M7    0.053     0.025     0.243     0.243     6,714 of 8,807               no
 M8    0.000     0.000     3.470     0.510     2,664 of 4,974               between straps
 M9    16.544    12.788    3.470     0.510     5,945 of 7,045               between straps
 Pad   none      none      none      none      4,974 of 4,974               yes
@@ -129,7 +127,7 @@ the lanes' obstructions) comes within the layer's width and spacing anywhere alo
 carry the engine's signal routing (sign-off allows signals up to M7) and the lanes' own layers,
 so the chip routes over the engine only on M8 and M9 between the engine's straps, and on Pad.
 The engine was extracted with nothing above it but its own straps, so a chip wire over it adds
-coupling that the figures of run 29 do not count. We have not measured how much.
+coupling that the figures of run 30 do not count. We have not measured how much.
 
 The M1 and M2 followpins and the M8 straps run to the west and east edges and carry supply pin
 stubs there (VSS at y = 0.270 + 0.540 k um and VDD at 0.540 + 0.540 k um on M2). A chip row that
@@ -168,12 +166,12 @@ the workload run (235.0 mW at TT, of which 223.2 mW are the eight lanes at 27.9 
 ===== ============================== ============================== ==============
 Rail  Lane (share 2.0%)              Top (share 1.0%)               Both
 ===== ============================== ============================== ==============
-VDD   0.46% (3.24 mV)                0.73% (5.12 mV, egress merger) 1.19%
+VDD   0.46% (3.24 mV)                0.73% (5.10 mV, egress merger) 1.19%
 VSS   0.53% (3.70 mV)                0.78% (5.46 mV, egress merger) 1.31%
 ===== ============================== ============================== ==============
 
-The lane's figures come from its sign-off (lane run 9), with its M6 pins ideal, and the top's
-from engine run 29. The worst points of the two levels lie in different places (the top's at
+The lane's figures come from its sign-off (lane run 10), with its M6 pins ideal, and the top's
+from engine run 30. The worst points of the two levels lie in different places (the top's at
 the egress merger's registers on the east edge), so their sum is an upper bound. Both of the
 top's drops are within its share. The engine draws about 336 mA from each rail at 0.7 V, or
 13.4 mA a strap on average.
@@ -195,16 +193,16 @@ paths between the clocks. Let d be the arrival of ``axil_clk`` at its pin minus 
 Corner clk to axil   clk to axil   axil to clk   axil to clk   Allowed d (ps)
        setup (ps)    hold (ps)     setup (ps)    hold (ps)
 ====== ============= ============= ============= ============= ====================
-SS     122.9         15.7          313.5         141.0         -122.9 to +15.7
-TT     323.5         21.8          508.3         74.1          -74.1 to +21.8
-FF     434.1         26.5          626.5         31.0          -31.0 to +26.5
+SS     125.8         16.8          315.7         141.5         -125.8 to +16.8
+TT     325.5         22.6          509.8         74.3          -74.3 to +22.6
+FF     435.4         27.1          627.6         30.5          -30.5 to +27.1
 ====== ============= ============= ============= ============= ====================
 
 A late ``axil_clk`` eats the hold slack of the paths into it and the setup slack of the paths
 out of it, and an early one the other two. The slacks include the constraints' uncertainty
 (25 ps setup, 8 ps hold), their 5% derates and the early cell derate of 0.88 that they give the
 lanes' timing views (specification, section Hold out of the lanes). Over all three corners,
-``axil_clk`` must arrive at its pin between 31.0 ps before and 15.7 ps after ``clk``.
+``axil_clk`` must arrive at its pin between 30.5 ps before and 16.8 ps after ``clk``.
 
 Insertion delay is the arrival of the rising edge from the clock port to the register clock
 pins, each pin taken at the mean of its early and late arrival (without the 5% derates, as
@@ -217,26 +215,26 @@ Corner ``clk``, 9,275 top   ``clk``, 8 lane      ``clk``, lane  ``axil_clk``, 36
        registers (ps)       pins (ps)            registers (ps) registers (ps)
        min / mean / max     min / mean / max     min to max     min / mean / max
 ====== ==================== ==================== ============== ====================
-SS     391.1 / 672.5 /      360.0 / 379.4 /      554.4 to 677.1 681.6 / 684.6 / 687.5
-       725.7                408.8
-TT     296.5 / 509.8 /      274.7 / 295.4 /      421.7 to 515.6 501.1 / 504.1 / 506.8
-       554.2                314.5
-FF     244.8 / 418.8 /      227.9 / 249.5 /      347.1 to 431.6 393.9 / 397.1 / 399.9
-       458.3                266.9
+SS     388.8 / 672.4 /      358.4 / 378.4 /      552.8 to 677.9 681.5 / 684.3 / 687.5
+       725.6                409.6
+TT     294.6 / 509.6 /      272.8 / 294.5 /      419.8 to 516.0 500.9 / 503.8 / 506.8
+       554.2                314.9
+FF     243.2 / 418.6 /      226.3 / 248.7 /      345.5 to 430.6 393.7 / 396.8 / 399.9
+       458.2                265.9
 ====== ==================== ==================== ============== ====================
 
-With the 5% derates the extremes are 366.9 and 774.3 ps for ``clk`` at SS. The port budgets
+With the 5% derates the extremes are 364.7 and 774.2 ps for ``clk`` at SS. The port budgets
 below count from the mean arrival over the top's registers of each clock, the means in the
 table.
 The chip's tree must therefore balance its flops at the engine's ports against that mean, at
 each corner, as if the engine were one sink with that insertion delay. The engine's own port
-registers (1,005 on ``clk``, 92 on ``axil_clk``) lie within 26.1 ps of the mean at SS and 30.0 ps
-at FF, against the 45.45 ps that sign-off allows inside the engine. The mean falls by 253.7 ps
+registers (1,005 on ``clk``, 92 on ``axil_clk``) lie within 28.1 ps of the mean at SS and 31.1 ps
+at FF, against the 45.45 ps that sign-off allows inside the engine. The mean falls by 253.8 ps
 (``clk``) and 287.5 ps (``axil_clk``) from SS to FF, and whatever the chip's tree does not follow
 comes out of the port budgets.
 
-The ``clk`` pin drives 94 um of wire to a BUFx12f repeater, 19.1 to 19.5 fF in all, and the
-``axil_clk`` pin 6.1 to 6.2 fF. The constraints drive both with a BUFx4 cell.
+The ``clk`` pin drives 94 um of wire to a BUFx12f repeater, 19.3 to 19.8 fF in all, and the
+``axil_clk`` pin 6.0 to 6.1 fF. The constraints drive both with a BUFx4 cell.
 
 Resets
 ------
@@ -295,9 +293,9 @@ Ports                                              Clock        In (ps)  Out (ps
 every port in shift mode                           both         2,000    2,000    40.0
 ================================================== ============ ======== ======== ===========
 
-With these budgets every path passes in sign-off of engine run 29. The worst setup is +15.6 ps
-at SS and the worst hold +9.4 ps at FF, both between registers of the dispatcher, and the
-outputs keep at least +156.4 ps of setup (SS) and +26.5 ps of hold (FF).
+With these budgets every path passes in sign-off of engine run 30. The worst setup is +5.4 ps
+at SS and the worst hold +2.9 ps at FF, both between registers of the dispatcher, and the
+outputs keep at least +155.8 ps of setup (SS) and +23.0 ps of hold (FF).
 
 Ingress credits
 ---------------
@@ -321,7 +319,7 @@ ingress port register to the lane's input register       4
 ======================================================== ======
 
 Two beats in 31 cycles keep up with a lane, which consumes one beat in 20 cycles, and the
-throughput of 112.09 Gb/s on the workload run was measured at this bound (engine run 29). Every
+throughput of 112.09 Gb/s on the workload run was measured at this bound (engine run 30). Every
 register that the chip puts on ``ing_credit`` or on the ingress beat between the engine and the
 fabric counts inside the 24 cycles. By the same count a lane would keep up to a bound of 33
 cycles, which no run has tried.
@@ -367,7 +365,7 @@ Scan
 
 The engine has 17 chains. Chains 0 to 15 run through the top's ``clk`` flops and one lane chain
 each, and chain 16 through the 358 ``axil_clk`` flops. No chain crosses between the clocks. In
-engine run 29 the chains are:
+engine run 30 the chains are:
 
 =============== ============ ==================== ======= ==========
 Chain           Clock        Flops (top + lane)   Length  Polarity
@@ -385,34 +383,34 @@ Chain i runs from ``scan_in[i]`` on the west edge to ``scan_out[i]`` on the east
 2L and 2L+1 pass through lane L's chains 0 and 1. The polarity comes from the inverting
 stages on the chain and can change with every build, so the test patterns must take it from the
 netlist they are made for. ``make scan-shift`` shifted a random pattern through all 17
-chains of the routed netlist (engine run 29 with lane run 9), and every chain passed. A load takes
+chains of the routed netlist (engine run 30 with lane run 10), and every chain passed. A load takes
 2,898 shifts, 14.5 us at 200 MHz.
 
 In shift mode both clock ports run at 200 MHz (5 ns), with ``scan_en`` at 1, which also holds
 every clock gate open. Sign-off times shift with 2,000 ps outside the engine on every port, and
-on engine run 29 it found +2,529.4 ps of setup at SS and +9.4 ps of hold at FF.
+on engine run 30 it found +2,529.5 ps of setup at SS and +2.9 ps of hold at FF.
 
 Neither mode times a change of ``scan_en``. Functional mode holds it at 0 and shift mode at 1.
 We timed it with its case analysis lifted, in a functional session (``clk`` at 909 ps, its 364 ps
 budget, the SDC's derates).
 It reaches its 9,694 pins through buffers that the flow placed without timing them, since the
 flow leaves the enable's setup out, and the farthest (the scan enable of
-``u_egress_merger/assembly[38]``) sits behind 111 buffers in series:
+``u_egress_merger/assembly[86]``) sits behind 111 buffers in series:
 
 ====== ========== =========== ============== ================== ==========
 Corner Nearest    Farthest    Setup slack at Needed from the    Hold slack
        pin (ps)   pin (ps)    909 ps (ps)    launching edge     (ps)
                                              (ps)
 ====== ========== =========== ============== ================== ==========
-SS     195.4      8,236.8     -7,898.4       8,807.4            +93.3
-TT     135.8      5,640.6     -5,260.2       6,169.2            +72.6
-FF     101.1      4,317.2     -3,922.5       4,831.5            +48.8
+SS     194.0      8,227.0     -7,891.4       8,800.4            +91.7
+TT     134.9      5,637.2     -5,257.2       6,166.2            +73.3
+FF     100.5      4,319.6     -3,924.9       4,833.9            +50.6
 ====== ========== =========== ============== ================== ==========
 
 The needed time is the period less the slack, from the ``clk`` edge that launches the change
 with 364 ps outside the engine to the edge that first relies on it. The enable therefore cannot
 change between two functional-speed edges, and at SS and TT not between two shift edges either.
-The chip must leave at least 8.81 ns between the ``clk`` edge that launches a change of
+The chip must leave at least 8.80 ns between the ``clk`` edge that launches a change of
 ``scan_en`` and the next clock edge, for instance by suppressing one pulse of both clocks at
 200 MHz. Hold is met with 0 ps outside the engine.
 
@@ -426,7 +424,7 @@ view only and no layout. These rest on them and are estimates:
   view at every corner
 * the clock tree paths of the lanes' timing views, and so the lane registers' insertion above,
   since the SRAM clock pins load the lane's tree with their typical capacitance at every corner
-* the power of 235.0 mW (run 29), in which each lane counts its two SRAMs at 15.2 mW (their Liberty
+* the power of 235.0 mW (run 30), in which each lane counts its two SRAMs at 15.2 mW (their Liberty
   power and the 5 and 4 mW that we add for them), and so the supply currents and the drop above
 * the GDS, in which the SRAMs are empty boxes. DRC and the connectivity trace take them as
   their LEF pins, so the engine's GDS is not complete for the chip
@@ -434,30 +432,27 @@ view only and no layout. These rest on them and are estimates:
 The port budgets, the insertion at the top's registers and the pin map do not pass through an
 SRAM.
 
-The engine is not signed off. Sign-off of run 29 reads SIGNOFF FAIL with 24 checks passed, and
-its one real miss is electrical:
+The engine is signed off. Sign-off of engine run 30 reads SIGNOFF PASS mee_engine with 28
+checks passed and nothing pending, and that of lane run 10 reads SIGNOFF PASS mee_lane with 27
+checks passed. Setup, hold and port skew pass, sign-off's routing check finds no marker, and the
+static drop is within the top's share (Power, above). Every lane input is within the 150 ps of
+slew that the lane's views hold, the worst at 143.1 ps at SS (``u_lane_3/in_data[8]``).
 
-* slew of 168.3 ps at SS (164.0 ps at TT, 161.9 ps at FF) at the lane input
-  ``u_lane_2/in_data[25]`` against the 150 ps that the lane's views hold, in both modes. Its net
-  runs 110 um from a BUFx24 to the lane pin with no repeater, which the ECO's repair passed over.
-  Every other lane input is within the limit.
+Flat timing of engine run 30 with its eight lanes passes at SS and FF in both modes. Its worst
+setup is +5.4 ps at SS and its worst hold +2.9 ps at FF, with +9.8 ps of hold inside the lanes
+(FF). Every path into and out of the lanes passes (lane 7's input bus at +60.3 ps of setup at
+SS).
 
-The slack, clocks and routing checks failed only on pending rows of engine run 28 under which
-nothing fails any more. Setup, hold and port skew pass, sign-off's routing check finds no
-marker, and the static drop is within the top's share (Power, above).
+Sign-off has limits that the chip should know about. Its DRC on run 30 ran on 456 of the
+die's 2,280 windows, the kit has no LVS deck (the metal and vias were traced to the cells'
+pins), equivalence was proved with ``scan_en`` at 0 only, and one RC set serves every corner.
 
-Flat timing of engine run 29 with its eight lanes passes at SS and FF in both modes. Its worst
-setup is +15.6 ps at SS and its worst hold +9.4 ps at FF, with +9.8 ps of hold inside the lanes
-(FF). Every path into and out of the lanes passes (lane 7's input bus at +62.0 ps of setup at
-SS). Run 29's sign-off DRC ran on 456 of the die's 2,280 windows, the kit has no LVS deck,
-equivalence was proved with ``scan_en`` at 0 only, and one RC set serves every corner.
-
-``make handoff`` writes the engine's LEF abstract and Liberty views from run 29. The abstract
+``make handoff`` writes the engine's LEF abstract and Liberty views from run 30. The abstract
 obstructs M1 to M9 over the whole outline, so with it the chip routes over the engine on Pad
 only, and routing on M8 and M9 between the straps needs an abstract with the drawn shapes of
 those layers. The views' clock tree paths are written without the driving cell and differ from
-the insertion above (``clk`` at FF, 230.4 to 453.2 ps for the rising edge in the view against
-244.8 to 458.3 ps at the top's registers here). We have not traced the difference, so the chip
+the insertion above (``clk`` at FF, 228.6 to 453.0 ps for the rising edge in the view against
+243.2 to 458.2 ps at the top's registers here). We have not traced the difference, so the chip
 should balance against the figures of this note until it is.
 
 Not measured here: the chip's grid and the drop from its bumps, a halo checked against the

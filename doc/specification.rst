@@ -349,8 +349,10 @@ of wire, and sign-off read 168.3 ps at SS. The ECO therefore gives every lane in
 130 ps after ``repair_design`` a repeater of its own (a BUFx4f) halfway from the net's driver
 (``flow/engine/lane_input_repeaters.tcl``). The 20 ps below the limit cover what the route and
 sign-off's extraction added on engine run 29 (9.7 ps). Tried on engine run 29's kept route, it
-added six repeaters and took the worst lane input from 158.7 to 129.6 ps on the ECO's estimates;
-the routed figure is the next full run's.
+added six repeaters and took the worst lane input from 158.7 to 129.6 ps on the ECO's estimates.
+On engine run 30 the same six went in, and sign-off read 143.1 ps at worst
+(``u_lane_3/in_data[8]``, below the threshold on the estimates), with no lane input over the
+limit.
 
 Hold out of the lanes
 ^^^^^^^^^^^^^^^^^^^^^

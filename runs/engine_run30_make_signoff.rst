@@ -219,6 +219,9 @@ Not run or not checked
 * The ECO route's two last shorts (VDD against ``u_egress_merger/net23314`` and VSS against
   ``u_egress_merger/_1043_``, both on M3 at the outer east pair's stacks) are not among
   sign-off's routing or lvs findings; their cause was not traced.
+* The hand-off's manifest names the commit as e1f7238 with local changes: the recorded sign-off
+  runs had written ``runs/signoff.csv`` in the clone before the hand-off ran, and no other file
+  differed from the commit.
 * Where the ECO's incremental global route overflowed was not located (it writes no congestion
   report, FLW-0997).
 * Why the ECO's route took 10.2 ps more setup than on run 29 was not traced. The worst setup path

@@ -143,7 +143,7 @@ Closed:
   passing on runs 28 to 30, and failing on a lane moved by a fraction of a track).
 - The hand-off (`make handoff`) builds and reads back every view (66 files with a manifest that
   names the run), and the integration notes (doc/integration.rst) cover placement, power,
-  clocks, resets, budgets and scan, with engine run 29's figures.
+  clocks, resets, budgets and scan, with engine run 30's figures.
 
 Open, by class (engine run 30):
 
@@ -158,9 +158,9 @@ Open, by class (engine run 30):
   774 ps at SS (record).
 - The east zone takes the core reset without a local stage (-0.1 ps into the egress gate's
   enable on run 22, +50 ps on run 25).
-- `scan_en` reaches its farthest flop (`u_egress_merger/assembly[38]`) through 111 buffers in
-  series (8.2 ns at SS on engine run 29, 5.7 ns on run 26), since no mode times its change;
-  doc/integration.rst gives the rule for the chip (8.81 ns from the launching edge).
+- `scan_en` reaches its farthest flop (`u_egress_merger/assembly[86]`) through 111 buffers in
+  series (8.2 ns at SS on engine run 30, 5.7 ns on run 26), since no mode times its change;
+  doc/integration.rst gives the rule for the chip (8.80 ns from the launching edge).
 - Four mutants survive on the engine bench and five on the lane's own draw, because no port
   shows them (doc/verification.rst).
 - The busy-lane run passes at exactly its bound (80.0% of the small records' rate alone).
