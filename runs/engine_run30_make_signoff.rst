@@ -174,6 +174,13 @@ timing. Hold into six lanes reads 2.7 to 8.2 ps more kindly in the views and hol
 and 7 by 1.1 and 2.7 ps, all with positive slack in flat timing (worst +9.6 ps). The hold gap
 into the lanes is not traced.
 
+After the build, each level's release run was made on the same build
+(``signoff run signoff/NAME.toml --release --out build/signoff/NAME_release``, started by hand,
+the lane at ``-j 4`` beside the top at ``-j 9``)::
+
+    SIGNOFF PASS mee_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mee_engine: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
 Clock tree and hold buffers
 ---------------------------
 

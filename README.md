@@ -171,17 +171,14 @@ Open, by class (engine run 30):
 
 ## Release
 
-Release 1.0 is commit 4069b94, built from a clean checkout with an empty build folder by
-`make signoff` (the flow of both levels to GDS, and then, one by one on the same build, the
-recorded sign-off of each level, its release run, the bus plan, flat timing, the lane boundary,
-figures, scan shift, the four-state check, latency, the floorplan check and `make handoff`).
-The engine is not signed off, so the release goes out from its best routed database with every
-open item in `signoff/pending`. The lane reads SIGNOFF PASS under the release bars. The engine's release run reads SIGNOFF
-FAIL with 24 checks passed, failing on its open items (slack, ir, routing) and on two pending
-rows of run 25 that the release commit still carried (clocks, electrical). The commits after
-4069b94 change records, documents, report scripts and three flow steps that no full build has
-run: the release run's order in `scripts/signoff.sh`, and the scan chain heads and the register
-tree's branch drive, both judged to global route in engine run 27. Those, and the fixes of
-commit 1abdede, ran whole in engine run 28, which is not a release build. The fixes of commits 2708753 and
-a6b700b (the east edge's single pair, the register tree's clusters and the ECO's congested
-incremental route) ran in engine run 29, continued after its ECO had stopped.
+Release 1.1 is commit e1f7238, the first signed-off build. `make signoff SIGNOFF_RECORD=1` built
+it from a clean checkout with an empty build folder (engine run 30 with lane run 10), and the
+release runs were then made on the same build, one level at a time beside the other
+(`signoff run signoff/NAME.toml --release`, as `SIGNOFF_RELEASE=1` runs them, but started by
+hand after the recorded build rather than within it): SIGNOFF PASS mee_lane with 28 checks and
+SIGNOFF PASS mee_engine with 29, the figures compared with those of the recorded runs. The
+hand-off folder of that build holds 66 files with their manifest. The commits after e1f7238
+change only records and documents.
+
+Release 1.0 was commit 4069b94 (engine run 26), which went out from its best routed database
+with the engine not signed off: its release run read SIGNOFF FAIL with 24 checks passed.
