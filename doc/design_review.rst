@@ -250,7 +250,8 @@ First review
        port skew was 54.7 ps on run 17 (265 over) and 56.0 ps on run 20 (3 over); on run 22
        it passes at SS, TT and FF, on run 25 it failed again (49.4 ps on 25 registers), on
        run 26, the release build, it passes, and on run 28 it fails at TT and FF (52.2 ps at
-       FF on 3 registers behind a leaf 76 um from its branch; open, in ``signoff/pending``).
+       FF on 3 registers behind a leaf 76 um from its branch). With the leaves reclustered to
+       their nearest branch it passes on runs 29 and 30 (31.1 ps at FF on run 30).
    * - R21
      - Sizing the lane from synthesis alone leaves out scan, hold buffers, taps and
        repair, about 8 to 13 points of utilization.
