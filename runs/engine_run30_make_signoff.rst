@@ -220,18 +220,58 @@ cycles on every lane. Mutants 27 of 30 and 19 of 20 in control; line coverage 99
 
 The routed top of run 30 (``make engine-image ENGINE_STAGE=6_final``).
 
+Traced after the run
+--------------------
+
+The three items that the build left untraced were read on its databases afterwards, without a
+new build.
+
+* The ECO route's two shorts are the router's view before its own via repair. Up to the end of
+  the ECO's route, the outer east pair's stacks at (556.452, 220.050) (VSS) and (557.068,
+  220.860) (VDD) each held a ``VIA34_1_2_80_340`` whose M3 bar, 380 nm long, runs across both cuts.
+  The signal wires of ``u_egress_merger/_1043_`` (M3 at x = 556.425 um) and
+  ``u_egress_merger/net23314`` (M3 at x = 557.109 um) cross those bars, and the router reports
+  the two shorts there. The router's repair of supply vias on M3 (``-repair_pdn_vias M3``) then
+  replaces each of these vias, and the ``VIA23`` below it, by single-cut vias
+  (``VIA34_1_2_80_340_smashed``), which keep both cuts and drop the bar between them. The log
+  still reads ``Removed 0 pdn vias on layer M3``, since no cut is removed. The ECO's
+  ``5_route.odb`` and the final GDS hold the split vias (58 in the whole top). In the GDS, M3 of
+  VSS at the first spot covers only 556.268 to 556.296 um and 556.608 to 556.636 um, clear of the
+  signal wire at 556.416 to 556.434 um, and likewise at the second. The two markers are therefore
+  not in the layout, which agrees with sign-off's routing and lvs checks.
+* The ECO's incremental global route records its overflow as a marker in the database, not in
+  the congestion report that ``eco.tcl`` looks for. A rerun of the ECO up to that route (run 29's
+  kept detailed route, which run 30's equals, at 8 threads, with the same repair to the last
+  buffer) wrote one marker: vertical congestion in one GCell at (560.88, 186.39) to (561.45,
+  186.96) um, capacity 27, usage 28, overflow 1, beside the east edge's egress pins. The
+  detailed route resolves it.
+* The 10.2 ps of setup comes from the paths that the ECO's repair changed, not from a different
+  route of the same netlist. Timing the ECO's own extraction (``5_4_eco_after.spef``) in OpenROAD
+  gives the same worst setup as sign-off for both runs (+33.9 and +5.4 ps at
+  ``u_dispatcher/lane_bus[6].bus_data[125]``). Of 20,431 setup endpoints at SS, 63 lost more
+  than 20 ps from run 29 to run 30: 26 of lane 4's and 9 of lane 6's bus registers in the
+  dispatcher, 21 egress merger data registers, and the six lane inputs that now carry a
+  repeater. The nets compared on those paths carry nearly the same wire capacitance in both runs
+  (within 1.7 fF on ten nets). The two final netlists size 26 common cells differently, 16 of
+  them at a slower threshold voltage in run 30, for example ``u_egress_merger/_7308_`` (OA21x2,
+  SLVT on run 29 and RVT on run 30) on the path from ``u_egress_merger/schedule_valid[3]``, which
+  is 59.7 ps slower. The hold repair also put one of its buffers, ``hold40022``, in front of
+  ``u_dispatcher/lane_bus[6].bus_data[125]`` (28 ps later at the pin), where run 29's sat
+  upstream on the shared fan-out. Both repairs ran with the six repeaters in place, so their
+  searches took other steps. The repair times every changed net on global-route estimates, and
+  the route then read the changed paths 13.6 ps slower at worst (run 29: 4.6 ps), from +19.0 ps
+  on the estimates to +5.4 ps.
+
+The hand-off was built again on the same build in the clone, with ``runs/signoff.csv`` restored
+to the commit (``make engine-bus-plan``, then ``make handoff``, 104 s). Its manifest now names
+commit e1f7238 without local changes, and each of the 58 view, netlist, parasitic, constraint and
+report files has the sha256 of the first hand-off. Only the hand-off's own logs differ. The bus
+plan was written again first, because ``make handoff`` reads it from the flow's run log, which a
+later ``make engine-image`` on this build had emptied (the hand-off failed on it, as it should).
+
 Not run or not checked
 ----------------------
 
-* The ECO route's two last shorts (VDD against ``u_egress_merger/net23314`` and VSS against
-  ``u_egress_merger/_1043_``, both on M3 at the outer east pair's stacks) are not among
-  sign-off's routing or lvs findings; their cause was not traced.
-* The hand-off's manifest names the commit as e1f7238 with local changes: the recorded sign-off
-  runs had written ``runs/signoff.csv`` in the clone before the hand-off ran, and no other file
-  differed from the commit.
-* Where the ECO's incremental global route overflowed was not located (it writes no congestion
-  report, FLW-0997).
-* Why the ECO's route took 10.2 ps more setup than on run 29 was not traced. The worst setup path
-  (+5.4 ps) runs between two registers of the dispatcher.
 * The worst lane input after the route, ``u_lane_3/in_data[8]`` at 143.1 ps, had no repeater: it
   lay below the 130 ps threshold on the ECO's estimates.
+* The hold gap between the views and flat timing into six lanes (2.7 to 8.2 ps) is not traced.

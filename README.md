@@ -34,7 +34,7 @@ passes. The commits after e1f7238 change only records and documents.
 | Flat timing, both levels, both modes | at least 0 | passes at SS and FF in func and shift: setup +5.4 ps at SS and +246.4 ps at FF, hold +16.8 ps at SS and +2.9 ps at FF; inside the lanes setup +40.4 ps, hold +9.8 ps; every lane boundary passes | `make flat-timing`, engine run 30 |
 | Lane boundary, views against flat | views not kinder than flat | setup into and out of every lane read more harshly by the views; hold into six lanes 2.7 to 8.2 ps and hold out of two lanes 1.1 and 2.7 ps kinder in the views, all positive in flat timing (record) | `make lane-boundary`, engine run 30 |
 | Engine IR drop, static | at most 1% | VSS 0.78% (5.46 mV), VDD 0.73% (5.10 mV), both at egress merger registers on the east edge | engine run 30 (run 26: 1.04%, 1.01%) |
-| Engine routing and LVS | no marker, no short | sign-off's routing check finds no marker and lvs no short; the ECO's route ended with 2 shorts at the outer east pair's stacks, which sign-off does not find | engine run 30 |
+| Engine routing and LVS | no marker, no short | sign-off's routing check finds no marker and lvs no short. The ECO's router reported 2 shorts against two supply via stacks before its own supply-via repair split those vias, so the layout holds neither (record) | engine run 30 |
 | Engine clock port skew | at most 45.45 ps | 28.1 ps at SS, 30.3 ps at TT, 31.1 ps at FF (1,005 port registers) | engine run 30 (run 28: 52.2 ps at FF) |
 | Top hold buffers | not specified | 14,294 (23.4% of 61,152 cells): 3,391 on port paths, 2,844 on scan hops, 2,578 between trees, 2,464 at the lane boundary, 3,017 other; clk insertion 365 / 672 / 774 ps at SS (min / mean / max); clock power 12.9 mW at SS | `make engine-clock-census`, engine run 30 (run 28: 14,625; 368 / 674 / 770 ps; 13.0 mW) |
 | Mutants caught | 85% of 30, 70% of 20 in control | 46 of 50: 27 of 30, 19 of 20 in control (the four survivors of run 25) | `signoff run`, engine run 30 |
@@ -43,7 +43,7 @@ passes. The commits after e1f7238 change only records and documents.
 | Lane utilization, routed | 52% | 53.5% (cells, taps and macros over the core) | `make figures`, lane run 10 |
 | Lane outline, height / width | 1.5 | 102.384 x 153.632 um (1.501) | lane run 10 |
 | Scan chains, routed | every chain shifts | 17 of 17 chains | `make scan-shift`, engine run 30 |
-| Engine global route | no overflow | 0 (the ECO's incremental route may end congested, not located) | engine run 30 |
+| Engine global route | no overflow | 0; the ECO's incremental route leaves one GCell over by one track at the east edge, which detailed routing resolves (record) | engine run 30 |
 | SLVT share of cells | at most 35% | lane 8.3%, top 6.3%, whole 8.0% | `make figures`, engine run 30 |
 | Engine die | about 444 x 310 um planned | 563.652 x 397.980 um, utilization 60.3% with the lanes | engine run 30 |
 | Top cells | about 16,000 planned | 61,152 routed, 8,879.4 um2 | engine run 30 |
@@ -147,11 +147,13 @@ Closed:
 
 Open, by class (engine run 30):
 
-- Routing, below sign-off. The ECO's detailed route ended with 2 shorts at the outer east
-  pair's stacks (one against VDD, one against VSS), which sign-off's routing and lvs checks do
-  not find; not traced. Where the ECO's incremental global route overflows is not located.
-- Timing margin. The ECO's route took 10.2 ps more setup on run 30 than on run 29 from nearly
-  the same repair (+5.4 ps left); not traced.
+- Timing margin. Setup at sign-off is +5.4 ps. The ECO's repair times the nets that it changes
+  on global-route estimates, and on run 30 the route read those paths 13.6 ps slower than the
+  estimates (run 29: 4.6 ps), where the repair had sized 26 cells differently and moved one hold
+  buffer onto a near-critical path (traced after the run, in the record).
+- The ECO's incremental global route ends with one GCell over by one track beside the east
+  edge's egress pins (capacity 27, usage 28). The ECO's log reports it only as GRT-0115, since
+  the route writes a database marker and no congestion report; the detailed route resolves it.
 - Clock tree and hold buffers. The tree was not shortened: the register tree is delayed by a
   nine-buffer chain to meet the gated registers, which the stock builder balances with the
   lanes' insertion. Run 30 carries 14,294 hold buffers (run 28: 14,625); insertion 365 / 672 /
@@ -177,8 +179,9 @@ release runs were then made on the same build, one level at a time beside the ot
 (`signoff run signoff/NAME.toml --release`, as `SIGNOFF_RELEASE=1` runs them, but started by
 hand after the recorded build rather than within it): SIGNOFF PASS mee_lane with 28 checks and
 SIGNOFF PASS mee_engine with 29, the figures compared with those of the recorded runs. The
-hand-off folder of that build holds 66 files with their manifest. The commits after e1f7238
-change only records and documents.
+hand-off folder of that build holds 66 files with their manifest, which names commit e1f7238
+without local changes (the hand-off was built a second time on the same build for that, with
+the same view files, record). The commits after e1f7238 change only records and documents.
 
 Release 1.0 was commit 4069b94 (engine run 26), which went out from its best routed database
 with the engine not signed off: its release run read SIGNOFF FAIL with 24 checks passed.
