@@ -610,7 +610,7 @@ all others        40% of the period          their clock
 Budgets count from the mean clock arrival at the port registers.
 
 Lane port budgets
-^^^^^^^^^^^^^^^^^
+~~~~~~~~~~~~~~~~~
 
 The lane's budgets are set from the routed top of engine run 22, measured in sta sessions that
 load the design as flat timing does (sign-off's netlists and extractions; the measuring script is
@@ -646,7 +646,7 @@ used. ``rst_n`` arrived up to 26.3 ps early at FF, which flat timing reads as th
 miss into lane 5; its budget stays at 0 and the top must meet it.
 
 Lane boundary, top against flat
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make lane-boundary`` times every lane's worst boundary paths twice: with the lanes' timing
 views, as the top's sign-off reads them, and flat with both netlists and their extractions
@@ -708,7 +708,33 @@ Lane   Setup into (views, flat) Hold into (views, flat)  Setup out of           
 7      62.4, 84.4               22.2, 23.4               314.9, 333.1             14.7, 13.7
 ====== ======================== ======================== ======================== ========================
 
-The hold gap into the lanes is not traced; flat timing is the check that holds it.
+The hold gap into the lanes is the on-chip variation inside the lanes. The views are written
+without derates, so a hold constraint holds the lane's nominal clock insertion and input path,
+and the top's derates do not reach a constraint. Flat timing gives the lane's cells and nets the
+top's 5%, which delays the capture clock inside the lane and speeds up the input path. On engine
+run 30 at FF, flat timing with the lanes' cells and nets at their nominal delays
+(``tests/cases/flat_lanes_without_ocv.sdc``) reads hold into every lane 7.6 to 9.5 ps better
+than with the derate, and then at least as well as the views on every lane:
+
+====== ===================== ===================== =====================
+Lane   Views                 Flat                  Flat, lanes nominal
+====== ===================== ===================== =====================
+0      34.0                  41.8                  49.4
+1      19.8                  13.9                  23.3
+2      20.6                  12.4                  21.9
+3      27.9                  25.2                  34.4
+4      22.9                  20.1                  29.5
+5      20.9                  13.9                  23.4
+6      26.4                  23.3                  32.6
+7      23.0                  24.2                  33.3
+====== ===================== ===================== =====================
+
+Most of it is on the clock side (with nominal clock paths alone, hold into lane 1 reads 20.4 ps
+and into lane 5 20.5 ps). Hold out of lanes 0 and 7, where the views read 1.1 and 2.7 ps more
+kindly, has the same cause: without the lanes' derate flat timing reads 18.0 and 19.2 ps there,
+so the lanes' early launch takes a little more than the views' early derate of 0.88 covers.
+Every such path keeps at least 9.6 ps of hold in flat timing, which is the check that holds the
+lane boundary.
 
 The top's own ports are read differently too. Both analyses count the port budgets from the
 mean clock arrival of the registers they see: the top's sign-off sees its own registers only

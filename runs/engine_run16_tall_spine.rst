@@ -1,5 +1,5 @@
 Engine run 16: a spine as tall as the west zone's fence
-======================================================
+=======================================================
 
 Cause
 -----

@@ -1,5 +1,5 @@
 Engine run 17: repair at global route, the first routed top
-==========================================================
+===========================================================
 
 Cause
 -----

@@ -1,5 +1,5 @@
 Engine run 18: an ECO on run 17's routed top, rerouted whole
-===========================================================
+============================================================
 
 Cause
 -----

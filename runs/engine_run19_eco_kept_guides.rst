@@ -38,14 +38,14 @@ the kept guides (on 8 threads, 50.5 minutes of detailed routing, 37.0 GB peak)::
 Three endpoints still miss setup at SS: ``u_dispatcher/read_len[12]`` (-16.6 ps),
 ``u_lane_3/in_data[31]`` (-14.3 ps) and ``u_dispatcher/read_kind`` (-7.8 ps).
 
-========================== ============ ============ ============
-                           run 17       run 18       run 19
-========================== ============ ============ ============
-setup at SS (TNS)          -15.4 (-309) -39.8 (-1253) -16.6 (-39)
-hold at FF                 -3.6         -1.9         +3.2
-pins over the slew limit   241          76           5
-detailed-route markers     0            2            0
-========================== ============ ============ ============
+======================== ============ ============= ===========
+                         run 17       run 18        run 19
+======================== ============ ============= ===========
+setup at SS (TNS)        -15.4 (-309) -39.8 (-1253) -16.6 (-39)
+hold at FF               -3.6         -1.9          +3.2
+pins over the slew limit 241          76            5
+detailed-route markers   0            2             0
+======================== ============ ============= ===========
 
 (The flow's own OpenRCX extraction, both corners in one session; slew from
 ``report_check_types -max_slew`` there. On run 17 this extraction read the same setup as

@@ -1,5 +1,5 @@
 Engine run 20: new grid, kept lane reset stages and the routed ECO in the chain
-==============================================================================
+===============================================================================
 
 Cause
 -----

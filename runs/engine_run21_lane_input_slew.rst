@@ -1,5 +1,5 @@
 Engine run 21: an 80 ps slew limit at the lane inputs, and the first ``make signoff``
-====================================================================================
+=====================================================================================
 
 Cause
 -----

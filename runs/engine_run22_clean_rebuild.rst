@@ -1,5 +1,5 @@
 Engine run 22: the top rebuilt from a clean checkout, tree balance and ECO estimates
-===================================================================================
+====================================================================================
 
 Cause
 -----

@@ -1,5 +1,5 @@
 Engine run 23: lane boundary, bus layers and east port buffers, judged at global route
-=====================================================================================
+======================================================================================
 
 Cause
 -----

@@ -1,5 +1,5 @@
 Engine run 28 and lane run 8: make signoff of commit 1abdede
-===========================================================
+============================================================
 
 Cause
 -----

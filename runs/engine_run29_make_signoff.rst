@@ -1,5 +1,5 @@
 Engine run 29 and lane run 9: make signoff of commit 2708753
-===========================================================
+============================================================
 
 Cause
 -----

@@ -1,5 +1,5 @@
 Engine run 30 and lane run 10: make signoff of commit e1f7238
-============================================================
+=============================================================
 
 Cause
 -----
@@ -223,8 +223,8 @@ The routed top of run 30 (``make engine-image ENGINE_STAGE=6_final``).
 Traced after the run
 --------------------
 
-The three items that the build left untraced were read on its databases afterwards, without a
-new build.
+The items that the build left untraced were read on its databases afterwards, without a new
+build.
 
 * The ECO route's two shorts are the router's view before its own via repair. Up to the end of
   the ECO's route, the outer east pair's stacks at (556.452, 220.050) (VSS) and (557.068,
@@ -262,6 +262,20 @@ new build.
   the route then read the changed paths 13.6 ps slower at worst (run 29: 4.6 ps), from +19.0 ps
   on the estimates to +5.4 ps.
 
+* The hold gap at the lane boundary is the derate inside the lanes. This run of flat timing
+  (169 s) times the lanes' cells and nets at their nominal delays, as the views hold them, while
+  the top keeps its 5%::
+
+      FLAT_CASE_SDC=tests/cases/flat_lanes_without_ocv.sdc \
+        make flat-timing FLAT_CORNERS=fast FLAT_MODES=func FLAT_BUILD=<scratch folder>
+
+  Hold into the lanes then reads 49.4, 23.3, 21.9, 34.4, 29.5, 23.4, 32.6 and 33.3 ps (lanes 0
+  to 7), 7.6 to 9.5 ps above flat timing with the derate and at least the views' value on every
+  lane. Hold out of lanes 0 and 7 reads 18.0 and 19.2 ps. With only the lanes' clock paths at
+  nominal delay, hold into lanes 1 and 5 reads 20.4 and 20.5 ps, so most of the gap is the
+  derate on the lane's own clock tree, which the views' hold constraints carry at nominal delay
+  (specification, Lane boundary, top against flat).
+
 The hand-off was built again on the same build in the clone, with ``runs/signoff.csv`` restored
 to the commit (``make engine-bus-plan``, then ``make handoff``, 104 s). Its manifest now names
 commit e1f7238 without local changes, and each of the 58 view, netlist, parasitic, constraint and
@@ -274,4 +288,3 @@ Not run or not checked
 
 * The worst lane input after the route, ``u_lane_3/in_data[8]`` at 143.1 ps, had no repeater: it
   lay below the 130 ps threshold on the ECO's estimates.
-* The hold gap between the views and flat timing into six lanes (2.7 to 8.2 ps) is not traced.

@@ -32,7 +32,7 @@ passes. The commits after e1f7238 change only records and documents.
 | Engine setup / hold at sign-off | at least 0 | setup +5.4 ps at SS, hold +2.9 ps at FF; every scan input and lane bus passes | engine run 30 (run 29: +15.6 / +9.4 ps) |
 | Lane input slew at the top | at most 150 ps (the lane's views) | 143.1 ps at SS, worst `u_lane_3/in_data[8]`; no pin over | engine run 30 (run 29: 168.3 ps on `u_lane_2/in_data[25]`) |
 | Flat timing, both levels, both modes | at least 0 | passes at SS and FF in func and shift: setup +5.4 ps at SS and +246.4 ps at FF, hold +16.8 ps at SS and +2.9 ps at FF; inside the lanes setup +40.4 ps, hold +9.8 ps; every lane boundary passes | `make flat-timing`, engine run 30 |
-| Lane boundary, views against flat | views not kinder than flat | setup into and out of every lane read more harshly by the views; hold into six lanes 2.7 to 8.2 ps and hold out of two lanes 1.1 and 2.7 ps kinder in the views, all positive in flat timing (record) | `make lane-boundary`, engine run 30 |
+| Lane boundary, views against flat | views not kinder than flat | setup into and out of every lane read more harshly by the views; hold into six lanes 2.7 to 8.2 ps and hold out of two lanes 1.1 and 2.7 ps kinder in the views, all positive in flat timing (worst +9.6 ps). The gap is the 5% derate inside the lanes, which the views hold at nominal delay: flat timing with the lanes at nominal delay reads every lane at least as well as the views (specification, record) | `make lane-boundary`, engine run 30 |
 | Engine IR drop, static | at most 1% | VSS 0.78% (5.46 mV), VDD 0.73% (5.10 mV), both at egress merger registers on the east edge | engine run 30 (run 26: 1.04%, 1.01%) |
 | Engine routing and LVS | no marker, no short | sign-off's routing check finds no marker and lvs no short. The ECO's router reported 2 shorts against two supply via stacks before its own supply-via repair split those vias, so the layout holds neither (record) | engine run 30 |
 | Engine clock port skew | at most 45.45 ps | 28.1 ps at SS, 30.3 ps at TT, 31.1 ps at FF (1,005 port registers) | engine run 30 (run 28: 52.2 ps at FF) |
