@@ -165,7 +165,11 @@ First review
        run 22). The bus plan now separates M6 over the lanes from M6 in the spine: on engine
        run 22, of 78,671 um of bus M6, 1,237 um lies over the lanes and 828 um on reserved
        tracks, and the input buses to the far columns carry their M6 in the spine, where the
-       fix had planned them on the reserved tracks over the nearer lanes.
+       fix had planned them on the reserved tracks over the nearer lanes. On engine run 30 the
+       global route has no overflow, the ECO's incremental route leaves one GCell at the east
+       edge over by one track, and sign-off finds no routing marker. The ECO router's last two
+       M3 shorts, at the outer east pair's via stacks, are removed by its own supply-via
+       repair, which splits those two vias (run 30 record).
    * - R12
      - At 11 cycles a block the engine carries 102.0 Gb/s with no margin, and one lost
        cycle a page gives 101.97.

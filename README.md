@@ -158,8 +158,9 @@ Open, by class (engine run 30):
   nine-buffer chain to meet the gated registers, which the stock builder balances with the
   lanes' insertion. Run 30 carries 14,294 hold buffers (run 28: 14,625); insertion 365 / 672 /
   774 ps at SS (record).
-- The east zone takes the core reset without a local stage (-0.1 ps into the egress gate's
-  enable on run 22, +50 ps on run 25).
+- The east zone takes the core reset without a local stage. On run 30 the synchronizer's
+  output reaches the egress gate's enable with +30.3 ps of setup at SS, the worst of its east-zone
+  paths (run 22: -0.1 ps, run 25: +50 ps).
 - `scan_en` reaches its farthest flop (`u_egress_merger/assembly[86]`) through 111 buffers in
   series (8.2 ns at SS on engine run 30, 5.7 ns on run 26), since no mode times its change;
   doc/integration.rst gives the rule for the chip (8.80 ns from the launching edge).
