@@ -106,5 +106,5 @@ engine_run30,mee_engine,placed,1.6,0.0,,,,,,,,engine_run30_make_signoff.rst
 engine_run30,mee_engine,cts,0.6,0.0,9.8,,,,,,,engine_run30_make_signoff.rst
 engine_run30,mee_engine,grt,20.5,,10.0,0,,,,,,engine_run30_make_signoff.rst
 engine_run30,mee_engine,routed_rcx,-30.2,-275.5,-12.9,0,21,,,,,engine_run30_make_signoff.rst
-engine_run30,mee_engine,eco_routed_rcx,5.4,0.0,2.6,,2,,,,,engine_run30_make_signoff.rst
+engine_run30,mee_engine,eco_routed_rcx,5.4,0.0,2.6,1,2,,,,,engine_run30_make_signoff.rst
 engine_run30,mee_engine,signoff,5.4,0.0,2.9,0,0,8879,60.3,61152,6.3,engine_run30_make_signoff.rst
