@@ -452,8 +452,11 @@ obstructs M1 to M9 over the whole outline, so with it the chip routes over the e
 only, and routing on M8 and M9 between the straps needs an abstract with the drawn shapes of
 those layers. The views' clock tree paths are written without the driving cell and differ from
 the insertion above (``clk`` at FF, 228.6 to 453.0 ps for the rising edge in the view against
-243.2 to 458.2 ps at the top's registers here). We have not traced the difference, so the chip
-should balance against the figures of this note until it is.
+243.2 to 458.2 ps at the top's registers here). Most of it is the driving cell: timed without it
+(``ENGINE_ABSTRACT=1``) on the same database and extraction, the top's registers take 231.4 to
+446.4 ps at the mean of their early and late arrivals, 11.8 ps earlier at both ends, and 217.1 to
+475.7 ps with the 5% derates. The view's figures lie between the two. The chip should balance
+against the figures of this note, which include the BUFx4 that the constraints put on ``clk``.
 
 Not measured here: the chip's grid and the drop from its bumps, a halo checked against the
 kit's rules, the coupling of chip wires over the engine and a duty cycle other than 50%. The
