@@ -395,7 +395,9 @@ We timed it with its case analysis lifted, in a functional session (``clk`` at 9
 budget, the SDC's derates).
 It reaches its 9,694 pins through buffers that the flow placed without timing them, since the
 flow leaves the enable's setup out, and the farthest (the scan enable of
-``u_egress_merger/assembly[86]``) sits behind 111 buffers in series:
+``u_egress_merger/assembly[86]``) sits behind 111 buffers in series. Of those, 49 come from the
+fan-out repair (at most 24 loads each, each one driving the next), 41 from the placement repair,
+10 from the slew repair and 7 from the hold repair, and one is a wire repeater:
 
 ====== ========== =========== ============== ================== ==========
 Corner Nearest    Farthest    Setup slack at Needed from the    Hold slack

@@ -163,7 +163,11 @@ Open, by class (engine run 30):
   paths (run 22: -0.1 ps, run 25: +50 ps).
 - `scan_en` reaches its farthest flop (`u_egress_merger/assembly[86]`) through 111 buffers in
   series (8.2 ns at SS on engine run 30, 5.7 ns on run 26), since no mode times its change;
-  doc/integration.rst gives the rule for the chip (8.80 ns from the launching edge).
+  doc/integration.rst gives the rule for the chip (8.80 ns from the launching edge). The chain
+  comes from the flow's repairs, which see no setup on the enable: 49 of the buffers are the
+  fan-out repair's (at most 24 loads each, every one driving the next), 41 placement repair
+  buffers, 10 slew repair buffers, 7 hold buffers and 1 wire repeater. A tree for the enable, or
+  a timed change of it in the flow, would shorten it; neither is built.
 - Four mutants survive on the engine bench and five on the lane's own draw, because no port
   shows them (doc/verification.rst).
 - The busy-lane run passes at exactly its bound (80.0% of the small records' rate alone).
