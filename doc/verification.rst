@@ -170,6 +170,11 @@ together with back-to-back beats, mixes counter responses and descriptors with d
 withholds egress credits and restores them, and sends egress credits in bursts. It
 prints ``LATENCY lane=<l> ingress=<n> egress=<n>`` and fails above 5 cycles.
 
+The run also holds the lanes' descriptor credits to the interface's rule. A lane may grant no
+descriptor credit within 256 cycles of its ``rst_n`` rising, since it first writes its 256 cache
+entries invalid at one a cycle, and none while ``in_up`` is 0. Every lane must grant at least
+one. The run ends with ``BENCH PASS``, so that signoff can run it as the lane's extra bench.
+
 Results
 -------
 
@@ -213,7 +218,8 @@ it was taken after it, so the cancelled outcome is allowed but not reached.
 Each main check was seen to fail on a faulty design: trailer order ignored in the
 merger, the engine ID left out of the table address, and a counter not incremented.
 These were private copies of the RTL and are not kept. The latency run was seen to fail
-with its bound set to 4.
+with its bound set to 4, and its credit check on a private copy with ``cache_ready`` of the
+counter unit reset to 1 (every lane granted a descriptor credit 4 cycles after its reset).
 
 The checks added for R7, R9, R14, R16 and S4 were each seen to fail on a private copy of the
 bench with one expectation changed:
@@ -229,21 +235,73 @@ bench with one expectation changed:
   expected with no FLUSH
 * the busy-lane rate required at 120% of the rate alone
 
-Mutation testing by signoff (``signoff run signoff/mee_engine.toml --only mutants``, as CI runs
-it) catches 46 of 50 mutants on the present bench and RTL. The races run catches three of them
-(6, 97 and 98) and the held flush at the end of the mixed run a fourth (91). The four survivors
-change nothing that the ports can show, so no test can catch them:
+Mutation testing by signoff catches 46 of 50 mutants of the engine's draw (``signoff run
+signoff/mee_engine.toml --only mutants``, in CI) and 46 of 50 of the lane's draw (``signoff run
+signoff/mee_lane.toml --only mutants``, in ``make signoff``) on the present benches and RTL. The
+races run catches three of the engine's (6, 97 and 98) and the held flush at the end of the mixed
+run a fourth (91). The lane's draw runs the engine bench and, as an extra bench, the latency
+bench, which taps the lanes' ports inside the engine. Its mutated ``mee_lane`` replaces the
+module in all eight lanes, not only in ``u_lane_0``, so each mutant acts on every lane.
+
+The four survivors of the engine's draw change nothing that the ports can show, so no test can
+catch them:
 
 * The purge case match of lane 7's ``counter_unit`` stuck at 1 in the logic of ``desc_done``
-  changes only the answer to operation codes 4 to 7, which the dispatcher never sends.
+  changes only the answer to operation codes 4 to 7. The mutated netlist still decodes code 1
+  ahead of the stuck match, so refused records are answered as before. The dispatcher sends
+  only codes 0 to 3 (``dispatcher.sv`` lines 242, 461 and 463).
 * Bit 20 of the merger's ``next_seq`` stuck at 0 is never read, because the merger compares
-  and counts only bits 9:0 and a carry never runs downward.
-* The reset no longer opens lane 3's key clock gate. The key register has no reset, and after
-  a core reset every lane loads a new key before it makes a pad. The races run checks a
-  record on every lane after that key.
-* ``key_credit[4]`` stuck at 1 in the dispatcher. The key credit of every lane is back long
-  before a purge ends, and a lane takes its KEY ahead of every later descriptor, so neither
-  the missing wait before sending nor the missing wait before READY changes an output.
+  only bits 9:0 (``egress_merger.sv`` line 107) and a carry never runs downward.
+* The reset no longer opens lane 3's key clock gate. The key register has no reset and is
+  written by the first half of every KEY message, a cycle before the second half starts H
+  (``pad_generator.sv`` lines 93 to 97 and 152 to 170). After a core reset READY needs a
+  commit, which sends every lane a KEY before any descriptor. The races run checks a record
+  on every lane after that key.
+* ``key_credit[4]`` stuck at 1 in the dispatcher removes two waits for lane 4. A KEY is sent
+  only at the end of a commit, at least one purge of more than 1,500 cycles after the last
+  KEY or reset, and the lane returns its key credit about 20 cycles after either, so the
+  wait before sending never holds. READY can rise before lane 4 has H, but the dispatcher
+  sends lane 4's KEY ahead of any later descriptor (``dispatcher.sv`` lines 428 to 431), and
+  the lane computes H before it starts the pads of that descriptor.
+
+Mutant 15 of the lane's draw, ``cache_ready`` stuck at 1, survived the engine bench. It grants
+the descriptor credits before the cache is written invalid after a reset (``lane_input.sv`` line
+183), which the engine's ports do not show: the only descriptor that can then arrive is the
+purge of the first commit, and it waits in the lane's queue until the counter unit is idle. The
+latency bench now holds the credit rule at every lane's ports. No descriptor credit may come
+within 256 cycles of the lane's reset, since the single-port cache takes a cycle an entry, none
+without ``in_up``, and every lane must grant one. With the mutant every lane grants its first
+descriptor credit 4 cycles after its reset and the run fails, and the lane's draw counts it
+caught (``latency_tb.test=latency``).
+
+The four survivors of the lane's draw change nothing at the engine's ports or at the lane ports
+that the latency bench reads:
+
+* Mutant 6 keeps pad entry 0's clock gate shut during reset. The entry has no reset, and it is
+  read only while ``pad_valid`` is 1, after a push that writes entry 0 first
+  (``pad_generator.sv`` lines 188 to 225). Every reader of ``pad_data`` in ``lane_output``
+  waits for ``pad_valid`` (lines 101, 133 and 141).
+* Mutant 27 inverts ``state[1]`` on the hold path of HASH_START, so the pad generator would
+  go to SEEDS while the AES core is busy. HASH_START follows a KEY message, which the top
+  sends only to an idle lane, and an idle lane's core is ready, so ``aes_start`` is 1 in the
+  first cycle of HASH_START (``pad_generator.sv`` lines 80 and 109 to 113).
+* Mutant 106 inverts ``entry_dirty`` at its output, and the hold path of the register is one
+  of its readers, so the register toggles in every cycle that does not load it. It is read
+  only in UPDATE (``counter_unit.sv`` lines 127, 216, 223 and 302), always two cycles after a
+  load in CAPTURE or FILL_WAIT (lines 206 to 212, 262 and 297 to 310), and there the two
+  inversions cancel. A copy of the RTL with only the readers inverted fails the mixed and
+  errors runs.
+* Mutant 108 drops ``!response_error`` from line 304, so a failed victim write-back during a
+  record loads the record's page into ``entry_page``. The counter unit then returns to IDLE,
+  and nothing reads ``entry_page`` before the next CAPTURE reloads it. The page reaches only
+  the lane's ``out_data`` while ``out_valid`` is 0 (``lane_output.sv`` line 356), which the
+  dock does not take (``lane_dock.sv`` line 82). The errors run provokes this case on lane 0.
+
+A further engine bench run, not kept, passed with each of the nine survivors of the earlier
+draws. It committed a key during the cache clear after a reset with records waiting on every
+lane, and on every lane it evicted a clean and a dirty entry, failed a victim write-back and
+flushed afterwards. The lane's ``out_data`` while ``out_valid`` is 0, where mutant 108 shows, is
+not specified, so no check reads it.
 
 Mutant 91, bit 0 of ``flush_wait`` of lane 1 in the dispatcher stuck at 0, survived an earlier
 bench. It lets

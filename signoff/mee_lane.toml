@@ -45,6 +45,25 @@ name = ["scan_en", "scan_in*"]
 modes = ["func", "shift"]
 input_pct = [0, 60]
 
+# The latency bench taps the lanes' ports inside the engine, so it also holds the lane's credit
+# rules that the engine's ports cannot show (no descriptor credit before the cache clear).
+[[extra_bench]]
+top = "latency_tb"
+files = [
+  "rtl/reset_synchronizer.sv",
+  "rtl/ingress_port.sv",
+  "rtl/dispatcher.sv",
+  "rtl/lane_dock.sv",
+  "rtl/counter_table_port.sv",
+  "rtl/egress_merger.sv",
+  "rtl/axil_regs.sv",
+  "rtl/key_commit.sv",
+  "rtl/mee_engine.sv",
+  "tb/latency_tb.sv"
+]
+inc = ["tb"]
+plusargs = ["+test=latency"]
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["rtl/macros/fakeram_256x128.sv"]

@@ -14,6 +14,9 @@ module latency_tb;
   logic         lane_out_valid [8];
   logic [1:0]   lane_out_kind [8];
   logic [127:0] lane_out_data [8];
+  logic         lane_rst_n [8];
+  logic         lane_in_up [8];
+  logic         lane_credit_desc [8];
 
 `define LANE_TAP(n) \
   assign lane_in_valid[n]  = dut.u_lane_``n``.in_valid; \
@@ -21,7 +24,10 @@ module latency_tb;
   assign lane_in_data[n]   = dut.u_lane_``n``.in_data; \
   assign lane_out_valid[n] = dut.u_lane_``n``.out_valid; \
   assign lane_out_kind[n]  = dut.u_lane_``n``.out_kind; \
-  assign lane_out_data[n]  = dut.u_lane_``n``.out_data;
+  assign lane_out_data[n]  = dut.u_lane_``n``.out_data; \
+  assign lane_rst_n[n]     = dut.u_lane_``n``.rst_n; \
+  assign lane_in_up[n]     = dut.u_lane_``n``.in_up; \
+  assign lane_credit_desc[n] = dut.u_lane_``n``.in_credit_desc;
 
   `LANE_TAP(0)
   `LANE_TAP(1)
@@ -120,6 +126,31 @@ module latency_tb;
     end
   end
 
+  // DESCRIPTOR CREDITS AFTER RESET
+  // A lane grants no descriptor credit before it has written its 256 cache entries invalid, and
+  // its single-port cache takes a cycle an entry, so the first credit comes at least 256 cycles
+  // after the lane leaves reset.
+  int unsigned since_reset [8];
+  longint unsigned desc_credits [8];
+
+  always @(posedge clk) begin
+    for (int lane = 0; lane < 8; lane++) begin
+      if (!lane_rst_n[lane]) begin
+        since_reset[lane] <= 0;
+      end else begin
+        if (since_reset[lane] < 1000) since_reset[lane] <= since_reset[lane] + 1;
+        if (lane_credit_desc[lane]) begin
+          desc_credits[lane]++;
+          if (since_reset[lane] < 256)
+            bench_fail($sformatf("lane %0d granted a descriptor credit %0d cycles after its reset, before its cache clear",
+                                 lane, since_reset[lane]));
+        end
+        if (lane_credit_desc[lane] && !lane_in_up[lane])
+          bench_fail($sformatf("lane %0d granted a descriptor credit without in_up", lane));
+      end
+    end
+  end
+
   // SCENARIOS
 
   task automatic launch_together(input int length);
@@ -178,6 +209,10 @@ module latency_tb;
         $display("LATENCY FAIL lane %0d carried no traffic", lane);
         failed = 1'b1;
       end
+      if (desc_credits[lane] == 0) begin
+        $display("LATENCY FAIL lane %0d granted no descriptor credit", lane);
+        failed = 1'b1;
+      end
       if (ingress_worst[lane] > 5 || egress_worst[lane] > 5) failed = 1'b1;
     end
     if (failed) begin
@@ -185,6 +220,7 @@ module latency_tb;
       $fatal(1, "latency bound exceeded or check failed");
     end
     $display("LATENCY PASS");
+    $display("BENCH PASS");
     $finish;
   end
 

@@ -20,7 +20,9 @@ unless the row names another run. Run 30 is one uninterrupted `make signoff SIGN
 commit e1f7238 from a clean checkout with an empty build folder (16,191 s, `failed steps: none`,
 `signoff: 20 passed, 0 failed`). Both levels are signed off: SIGNOFF PASS mee_lane with 27 checks
 and SIGNOFF PASS mee_engine with 28 checks, with `signoff/pending` empty, and every own check
-passes. The commits after e1f7238 change only records and documents.
+passes. The commits after e1f7238 change records and documents, add a diagnostic case for flat
+timing, and add a credit check to the latency bench, which the lane's sign-off now also runs as
+an extra bench (its function checks rerun on run 30's build, below).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -168,8 +170,11 @@ Open, by class (engine run 30):
   fan-out repair's (at most 24 loads each, every one driving the next), 41 placement repair
   buffers, 10 slew repair buffers, 7 hold buffers and 1 wire repeater. A tree for the enable, or
   a timed change of it in the flow, would shorten it; neither is built.
-- Four mutants survive on the engine bench and five on the lane's own draw, because no port
-  shows them (doc/verification.rst).
+- Four mutants survive the engine's draw and four the lane's, each with the reason that no
+  port shows it (doc/verification.rst). The lane's draw catches 46 of 50 since the latency bench
+  became its extra bench and checks the lanes' descriptor credits after reset (`signoff run
+  signoff/mee_lane.toml --only design,bench,mutants,coverage` and `--only gatesim` on run 30's
+  build, both passing; 45 of 50 in run 30's sign-off).
 - The busy-lane run passes at exactly its bound (80.0% of the small records' rate alone).
 - The counter-table tag cannot tell a stale response for the same page from a fresh one, so
   the table must reset with the core (doc/interface.rst, Counter table).
@@ -186,7 +191,8 @@ hand after the recorded build rather than within it): SIGNOFF PASS mee_lane with
 SIGNOFF PASS mee_engine with 29, the figures compared with those of the recorded runs. The
 hand-off folder of that build holds 66 files with their manifest, which names commit e1f7238
 without local changes (the hand-off was built a second time on the same build for that, with
-the same view files, record). The commits after e1f7238 change only records and documents.
+the same view files, record). The commits after e1f7238 change no RTL, constraint or flow
+script.
 
 Release 1.0 was commit 4069b94 (engine run 26), which went out from its best routed database
 with the engine not signed off: its release run read SIGNOFF FAIL with 24 checks passed.
