@@ -283,6 +283,13 @@ report files has the sha256 of the first hand-off. Only the hand-off's own logs 
 plan was written again first, because ``make handoff`` reads it from the flow's run log, which a
 later ``make engine-image`` on this build had emptied (the hand-off failed on it, as it should).
 
+After the run, the latency bench gained a check of the lanes' descriptor credits after reset and
+became the lane's extra bench in sign-off. On this build, ``signoff run signoff/mee_lane.toml
+--only design,bench,mutants,coverage -j 10`` passed (4 of 4 checks; mutants 28 of 30 and 18 of
+20, mutant 15 now caught by ``latency_tb``; line coverage 99.3% and branch 98.4% by the engine
+bench alone) and ``--only gatesim`` passed (22 of 22 items). The lane's other checks were not
+run again.
+
 Not run or not checked
 ----------------------
 
