@@ -1,8 +1,8 @@
 Design review
 =============
 
-The findings below are cases in which the plan failed a requirement, found before any
-design work, each with the fix made to the plan. No requirement was eased.
+The findings below are cases in which the plan failed a requirement, each found before the
+design work it concerns and given with the fix made to the plan. No requirement was eased.
 
 The last column names the run that covers each case on the present RTL: a bench run
 (``+test=...``), ``make latency``, ``make lane-check``, the Murphi models (``make model``),
@@ -354,3 +354,63 @@ resets, the table address and the ingress credits.
        credit to its beat.
      - Covered. ``+test=workload`` with every fabric credit answered after 24 cycles gives
        112.09 Gb/s against 102.
+
+Clock tree review for release 1.2
+---------------------------------
+
+These findings were made on the plan of release 1.2, which changes only the top's clock and
+scan-enable distribution, before any change to the flow. They set the revised tree's aims, its
+groups, the lane pins' last stage and the column branches. The RTL, the lane, the outline, the
+pins, the budgets and the constraints' bars stay as released, and none of the covering runs has
+been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 32 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The lane clock pins were aimed at 200 ps. The far columns lie about 530 um from the
+       ``clk`` pin on the west edge, and at 0.66 ps/um or more their pins cannot arrive before
+       348 ps at SS. A register tree balanced to them could not come down to a mean of 480 ps
+       either.
+     - serious
+     - No insertion target. The revision aims at the skew between groups of registers that
+       exchange data and at the part of their clock paths that they do not share, and the
+       insertion is reported by group.
+     - Planned. Not run yet: the clock census (``make engine-clock-census``) of the release 1.2
+       build's ``make signoff``, with the unshared clock path at FF for each kind of crossing
+       and the ``clk`` insertion by group.
+   * - C2
+     - With one register tree balanced to the lanes at 430 ps, the ``ctr_`` outputs missed by
+       67 ps. They must leave 909 - 450 - 25 = 434 ps after the edge, and the clock-to-output
+       alone is 49 ps at SS. The gap of about 250 ps between the port registers and the lanes
+       also stayed on the first short hop.
+     - serious
+     - The port registers are an early group with targets from the output budgets, about
+       345 ps for ``ctr_`` and about 400 ps for ``egr_`` at SS. The stages between them and the
+       lanes get scheduled arrivals.
+     - Planned. Not run yet: the port budgets in sign-off of the release 1.2 build's
+       ``make signoff``, and the hold buffers on port paths in its clock census.
+   * - C3
+     - A trunk of few stages gave the lane pins slower edges than the views were written at. A
+       BUFx12f into 23 fF takes 29.5 ps behind a 20 ps edge and 45.8 ps behind a 160 ps one,
+       so the lanes' registers arrived 10 to 16 ps late, which flat timing showed first as hold
+       at FF.
+     - minor
+     - Each lane pin has a fixed last driver and wire, which keep its edge inside the window
+       that the views were written for.
+     - Planned. Not run yet: flat timing (``make flat-timing``) of the release 1.2 build, with
+       its report of each lane pin's edge and each lane's insertion against the view.
+   * - C4
+     - Column branches for the dispatcher and merger registers ran eight return trunks of up
+       to 380 um and moved the split between the trees into short hops.
+     - minor
+     - Column branches only for the docks and for the dispatcher registers of the nearest
+       column.
+     - Planned. Not run yet: the hold buffers between trees in the clock census of the
+       release 1.2 build.

@@ -607,7 +607,7 @@ Top ports         Budget outside the engine  Against
 all others        40% of the period          their clock
 ================= ========================== ========================
 
-Budgets count from the mean clock arrival at the port registers.
+Budgets count from the mean clock arrival at the top's registers of their clock.
 
 Lane port budgets
 ~~~~~~~~~~~~~~~~~
@@ -761,14 +761,107 @@ Clock tree
 * In the lane, the tree is built from the ``clk`` pin in the middle of the spine edge.
   The port registers of ``lane_input`` and ``lane_output`` are kept within 45 ps (5% of
   the period) of their mean arrival.
-* The top's ``clk`` tree is planned as a trunk rooted at the middle of the spine, with
-  equal branches to the two zones and a tap at each lane column (R20). A trunk rooted at
-  the west edge would put the east zone's port registers about 150 ps late against 45 ps
-  allowed.
-* The docks and the dispatcher's lane bus registers are clocked near the lanes' own
-  port-register latency, which the lane's timing view gives.
 * The ``axil_clk`` tree stays in the west zone and is balanced to the ``clk`` arrival
   there, because the paths between the two clocks have one ``clk`` period.
+
+Release 1.2 revises the top's ``clk`` tree and the distribution of ``scan_en`` to recover
+power and area. The RTL, the lane, the outline, the pins, the budgets and the constraints'
+bars stay as released. The revised tree is described first. Its figures will come from the
+release 1.2 build's ``make signoff``, which has not been made yet, so none is given here. The
+released tree of release 1.1 follows, and its figures are those of engine run 30 unless another
+run is named.
+
+Revised tree (release 1.2)
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The insertion delay cannot shrink much. The far lane pins lie about 530 um from the ``clk`` pin
+on the west edge, so they arrive at about 350 ps at SS at best, and the lanes' registers about
+200 to 260 ps after their pins. The revised tree therefore has no insertion target (C1). It aims at the
+skew between groups of registers that exchange data, and at the part of each clock path that the
+two registers of a path do not share, since clock OCV and hold repair act on those.
+
+The top's ``clk`` registers fall into three groups:
+
+=========== ================================================= ====================================
+Group       Registers                                         Arrival at SS
+=========== ================================================= ====================================
+Ports       the port registers of ``ing_``, ``ctr_`` and      ``ctr_`` outputs about 345 ps,
+            ``egr_``                                          ``ing_`` and ``egr_`` outputs about
+                                                              400 ps
+Lane-facing the dispatcher's lane bus registers, the docks    their lane's register arrival (its
+            and the merger's input registers                  pin plus its view's insertion)
+Between     the stages between the two                        scheduled between the two groups
+=========== ================================================= ====================================
+
+The port targets come from the output budgets, counted from the clock edge at the ``clk`` pin.
+A ``ctr_`` output must reach its pin 909 - 450 - 25 = 434 ps after that edge. Less 49 ps of
+clock-to-output at SS and the path to the pin, that puts its register at about 345 ps. The
+``ing_`` and ``egr_`` outputs have 909 - 400 - 25 = 484 ps, which puts their registers at about
+400 ps by the same count. A register tree balanced to the lanes would clock them at about
+430 ps and miss the ``ctr_`` budget by 67 ps (C2). The port registers keep their spread within
+the 45.45 ps (5% of the period) that sign-off allows.
+
+The released constraints count the budgets from the mean arrival over every ``clk`` register of
+the top, and the port registers' spread is counted from the same mean
+(``flow/engine/port_balance.tcl``). With the port group the earliest, that mean lies after it,
+and how the revised flow meets both is not settled yet.
+
+The lane-facing registers sit at their lanes' register arrival, so that the lane boundary stays
+balanced. The stages between get arrivals scheduled between the two groups, so that no short hop
+carries the whole gap of about 250 ps.
+
+The tree and the enable are built as follows:
+
+* One register tree carries the free and the gated registers, with the clock gates as nodes of
+  it near their leaves. The lanes' trunk carries the lanes and nothing else, and no delay chain
+  is built only to meet a late branch.
+* Each column's docks share their clock path with that column's lane pins as far as the column,
+  and so do the dispatcher registers of the nearest column, whose hops to the lanes are short.
+  The long hops across the lane boundary need no such branch, so the merger and the other
+  columns' dispatcher registers get none (C4).
+* Each lane pin has a fixed last driver and wire, so that its clock edge stays inside the window
+  that the lane's views were written for, from an ideal edge to 150 ps (Lane views). Flat timing
+  then also reports each lane pin's edge and each lane's insertion against its view (C3).
+* The scan chains are ordered by placement within their group and zone, so that shift hops stay
+  local and inside one group.
+* ``scan_en`` gets a buffer tree that the flow times, with its arrival at every SE pin, every
+  clock gate's test input and every lane's ``scan_en`` pin. It aims at no more than 2.5 ns at SS
+  and 15 buffers in series. There is no RTL change and no added pipeline stage, so the test
+  protocol at the port stays as released (Scan).
+
+The revision is judged on a full ``make signoff`` from a clean checkout, against engine run 30:
+
+============================================= ================================== ========================
+Figure                                        Engine run 30                      Aim for release 1.2
+============================================= ================================== ========================
+Top hold buffers, by cause                    14,294 (3,391 on port paths, 2,844 at most 9,000
+                                              on scan hops, 2,578 between trees,
+                                              2,464 at the lane boundary, 3,017
+                                              other)
+Unshared clock path at FF, each crossing kind not in the run's record            against run 30
+``clk`` insertion by group, SS and FF         365 / 672 / 774 ps at SS and 228   against run 30
+                                              to 488 ps at FF, over every top
+                                              register
+Top cells, cell area                          61,152, 8,879.4 um2                against run 30
+Clock power, total power on the workload      clock 12.9 mW at SS (census,       against run 30
+                                              default activity), total 235.0 mW
+                                              (TT, workload)
+Worst setup (SS), hold (FF)                   +5.4 ps, +2.9 ps                   at least 0
+``scan_en``, farthest flop (SS)               8.2 ns, 111 buffers in series      2.5 ns, 15 buffers at most
+Sign-off                                      SIGNOFF PASS at both levels, flat  the same
+                                              timing passing
+============================================= ================================== ========================
+
+Released tree (release 1.1)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The released tree was planned as follows:
+
+* The top's ``clk`` tree is a trunk rooted at the middle of the spine, with equal branches to
+  the two zones and a tap at each lane column (R20). A trunk rooted at the west edge would put
+  the east zone's port registers about 150 ps late against 45 ps allowed.
+* The docks and the dispatcher's lane bus registers are clocked near the lanes' own
+  port-register latency, which the lane's timing view gives.
 
 The top's ``clk`` tree is the stock tree builder's, and it is rooted at mid-spine: the
 ``clk`` pin stands on the west edge at the spine's height, two repeaters carry the clock to
@@ -791,6 +884,17 @@ registers at 788.0 ps (slow corner, placement parasitics). The insertion delay i
 every gated branch follows the lanes'. On the routed top of engine run 17, with its sign-off
 extraction, the top's ``clk`` registers arrive between 560.3 and 803.6 ps at the slow corner
 and the port registers spread 54.7 ps about their mean, against 45.5 ps allowed.
+
+On engine run 30 the top's ``clk`` registers arrive 365 to 774 ps after the pin at SS (mean
+672 ps), the lane pins 336 to 434 ps, and the lanes' own registers about 200 to 260 ps behind
+their pins. Since the gates hang on the lanes' tree, the register tree runs behind a nine-buffer
+delay chain (``register_delay_*``) to meet them, and the two trees share only the trunk to
+mid-die. The worst lane bus setup path shares its clock path with its lane only up to
+``clkbuf_0_clk`` and pays 30.3 ps of clock OCV. The top carries 14,294 hold buffers, 23.4% of
+its 61,152 cells, of which 3,391 are on port paths, 2,844 on scan hops, 2,578 between the trees
+and 2,464 at the lane boundary (``make engine-clock-census``). ``scan_en`` reaches its farthest
+flop through 111 buffers in series (8.2 ns at SS), which the flow's repairs built on a net that
+no mode times (Scan).
 
 Steps after the tree balance the port registers and the lane reset stages:
 
@@ -927,8 +1031,9 @@ chains after global placement (``flow/engine/scan_stitch.tcl``). Chain 2L runs f
 flops into the lane's chain 0, and then through a share of the east flops to
 ``scan_out[2L]``. Chain 2L+1 runs through a share of the west flops into the lane's chain
 1, and then through dock L and a share of the east flops. Each share is a strip of
-flops by position, and each segment is ordered by clock net and then in strips, so that
-most shift paths stay inside one branch of the tree. The port buffers of the scan ports
+flops by position. In release 1.1 each segment is ordered by clock net and then in strips, so
+that most shift paths stay inside one branch of the tree. In release 1.2 it is ordered by
+placement within its clock group and zone (Clock tree). The port buffers of the scan ports
 move beside their ports. Timing-driven global placement buffers the pre-stitch net from each
 scan input to its lane, so the stitch moves every chain's head to the output of its port
 buffer and takes the repeater string out: on engine run 26 the string still led the chain,
@@ -947,9 +1052,10 @@ The counts are those of engine run 14.
 
 The flow times the design in a mode of its own, with ``scan_en`` free, so that the shift
 paths get hold repair too. Its constraints leave out the setup of paths from ``scan_en``,
-which only counts in shift mode at 5 ns. The scan inputs keep their setup, since the sign-off's
-``func`` mode times a scan input into its chain's first SI pin at the port budget (engine run
-25: -376.1 ps from ``scan_in[14]``). The sign-off modes have no exception here: ``func`` holds
+which only counts in shift mode at 5 ns. In release 1.1 the enable's buffers are therefore
+placed untimed, and release 1.2 gives the enable a timed tree (Clock tree). The scan inputs
+keep their setup, since the sign-off's ``func`` mode times a scan input into its chain's first
+SI pin at the port budget (engine run 25: -376.1 ps from ``scan_in[14]``). The sign-off modes have no exception here: ``func`` holds
 ``scan_en`` at 0 and ``shift`` at 1.
 
 Cell mix
