@@ -10,11 +10,9 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The lanes' timing views hold one clock-to-output delay per arc, the lane's nominal arrival, and the
-# early derate above would take only 5% off it: on lane run 6's routed lane the earliest arrival at an
-# output is 0.886 of the view's delay at FF and 0.898 at SS (scan_out[0]; the data outputs 0.892 and
-# 0.908). An early derate of 0.88 on the view cells gives the top's hold checks the lane's earliest
-# launch, which flat timing sees; the late side keeps 1.05.
+# The view cells take an early derate of 0.88, so that the top's hold checks see a lane's earliest
+# launch as flat timing does. A view holds the lane's nominal clock-to-output, and the routed lane
+# launches up to 11.4% sooner than that, more than the 5% above takes off. The late side keeps 1.05.
 if {[llength [get_lib_cells -quiet */mee_lane]] > 0} {
   set_timing_derate -early -cell_delay 0.88 [get_lib_cells */mee_lane]
 }
@@ -44,10 +42,9 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set register_block [at_mean_arrival axil_clk]
-# The budgets count from the mean arrival of the top's own registers. Flat timing counts from the
-# mean over every register, the lanes' included, which sits earlier: at FF it found 184 hold misses
-# from clk inputs (worst -8.8 ps, ing_data into the ingress port registers; engine run 26). The flow
-# repairs input hold 20 ps beyond the budget; sign-off keeps the budget.
+# The budgets count from the mean arrival of the top's own registers. The flow repairs input hold
+# 20 ps beyond the budget, because flat timing counts from the mean over every register, the lanes'
+# included, which sits earlier. Sign-off keeps the budget.
 set input_hold [expr {$engine_mode eq "flow" ? -20 : 0}]
 
 # ingress
@@ -91,10 +88,9 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 set register_block_in [get_ports {axil_rst_n scan_in[16]}]
 set_input_delay {*}$core -max 364 $core_in
-# In the flow scan_en is free, so that the shift paths get hold repair. The enable's tree across
-# the die takes longer than the functional period, so the flow leaves its setup out; func holds
-# it at 0. The scan inputs keep their setup: sign-off times a scan input into its chain's first
-# SI pin in func mode too (engine run 25: -376 ps from scan_in[14], 0.79 ns of buffered route).
+# In the flow scan_en is free, so that the shift paths get hold repair, and its setup is left out,
+# since the enable's tree across the die takes longer than the functional period. The scan inputs
+# keep their setup, because sign-off times each into its chain's first SI pin in func mode too.
 if {$engine_mode eq "flow"} {
   set_false_path -setup -from [get_ports scan_en]
 }

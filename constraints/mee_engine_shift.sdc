@@ -10,11 +10,9 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The lanes' timing views hold one clock-to-output delay per arc, the lane's nominal arrival, and the
-# early derate above would take only 5% off it: on lane run 6's routed lane the earliest arrival at an
-# output is 0.886 of the view's delay at FF and 0.898 at SS (scan_out[0]; the data outputs 0.892 and
-# 0.908). An early derate of 0.88 on the view cells gives the top's hold checks the lane's earliest
-# launch, which flat timing sees; the late side keeps 1.05.
+# The view cells take an early derate of 0.88, so that the top's hold checks see a lane's earliest
+# launch as flat timing does. A view holds the lane's nominal clock-to-output, and the routed lane
+# launches up to 11.4% sooner than that, more than the 5% above takes off. The late side keeps 1.05.
 if {[llength [get_lib_cells -quiet */mee_lane]] > 0} {
   set_timing_derate -early -cell_delay 0.88 [get_lib_cells */mee_lane]
 }
@@ -22,11 +20,11 @@ if {[llength [get_lib_cells -quiet */mee_lane]] > 0} {
 # MODE
 # Shift mode holds the scan enable high, so every scan flop takes its scan input and the
 # clock gates stay open.
-# The project's flat timing leaves scan_en free (ENGINE_SCAN_EN=free): OpenSTA passes no clock edge
-# through a clock gate whose test enable is held at 1, and with scan_en held it timed no path at
-# 35,226 of the 46,228 register clock pins in shift (engine run 17). Free, and with no path timed
-# from it (it does not change during shift), it times shift and functional paths at the shift
-# clocks together. Sign-off holds scan_en at 1.
+# Flat timing leaves scan_en free (ENGINE_SCAN_EN=free), because OpenSTA passes no clock edge
+# through a clock gate whose test enable is held at 1, and about three quarters of the register
+# clock pins would go untimed. With no path timed from it (it does not change during shift),
+# scan_en free times shift and functional paths at the shift clocks together. Sign-off holds
+# scan_en at 1.
 if {[info exists ::env(ENGINE_SCAN_EN)] && $::env(ENGINE_SCAN_EN) eq "free"} {
   set_false_path -from [get_ports scan_en]
 } else {

@@ -52,8 +52,8 @@ if {[info exists ::env(LANE_ABSTRACT)] && $::env(LANE_ABSTRACT)} {
 set_load 5.0 [all_outputs]
 
 # Budgets count from the mean clock arrival at the lane's registers, as shares of the period
-# outside the lane (max) and as the earliest arrival that the top gives (min). They come from the
-# routed top of engine run 22.
+# outside the lane (max) and as the earliest arrival that the top gives (min), both read on the
+# routed top.
 set outside [at_mean_arrival clk]
 
 # INPUT BUS

@@ -98,3 +98,9 @@ The router's M6 resources grow from 1,282,068 to 2,152,374 and its M7 resources 
 2,651,506, and the overflow falls from 110,820 to 26,059. With the strips, the router also counts
 most of M7 over the lanes as unusable. The reserved tracks stay free of lane wiring either way.
 The trial was not taken further in this pass: the abstract in the flow still has the strips.
+
+Notes carried from the flow scripts
+-----------------------------------
+
+The flow leaves the antenna repair out from this run on. The kit has no diode, and on this run
+the repair found no violation but dropped the routes that the extraction reads.

@@ -135,3 +135,11 @@ eight lane placements back from the placed top; on ``3_place.odb`` and ``6_final
 channels 8.016 um. ``make engine-bus-plan`` now splits each bus's M6 into M6 over the lanes, on
 reserved tracks or not, and M6 outside them: of 78,671 um of bus M6, 1,237 um lies over the lanes
 and 828 um on reserved tracks, and the input buses to the far columns carry their M6 in the spine.
+
+Notes carried from the flow scripts
+-----------------------------------
+
+Written from this run's top with the drawn shapes (``write_abstract_lef -bloat_factor 0``), the
+hand-off's abstract LEF was 147 MB. The hand-off therefore writes its obstructions over every
+layer that the top uses, across the whole outline, as OpenROAD-flow-scripts writes its block
+abstracts.

@@ -67,3 +67,12 @@ Not run on run 25 by the time of this record: the clock census, the bus plan wit
 the hand-off.
 
 .. image:: engine_run25_routed.png
+
+Notes carried from the flow scripts
+-----------------------------------
+
+``make engine-clock-branches`` on this run found the register tree's level-3 branches to be
+BUFx8 cells carrying 56 to 57 fF of leaves and wire. Their outputs reached 105 to 110 ps of slew
+at SS and their leaves came about 18 ps late, which set the top's port skew. Resized to BUFx16f
+in the timer alone, the same branches read 45 to 49 ps on the same wires, and the flow now makes
+every level-3 branch a BUFx16f (``tree_branches.tcl``).

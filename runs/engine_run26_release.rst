@@ -195,3 +195,14 @@ Not run or not checked
   stopped after the top's flow. Every later step ran on its own on the same build and commit.
 * The chain-head fix (bfe4059) and the register tree's branch drive (40ddadf) are not in this
   build.
+
+Notes carried from the flow scripts
+-----------------------------------
+
+* At global route the head of chain 6 ran 0.64 ns of buffered route from ``scan_in[6]`` east to
+  x = 466 um and back to its first flop, 15 um from the west edge.
+* The ECO's detailed route, stopped at 15 rounds, still fell from 19 to 3 markers in its last
+  three rounds. The router gets 25 rounds from engine run 28 on.
+* Two BUFx8 register-tree branches in neighbouring rows, 4 um from a strap pair, shared one VSS
+  rail and dropped 1.04% there, as much as the worst point at the egress merger's cells. From
+  engine run 28 on each branch goes over the middle of the M7 pair nearest its leaves.

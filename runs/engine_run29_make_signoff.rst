@@ -251,3 +251,10 @@ Not run or not checked
   is not among sign-off's routing or lvs findings; its cause (a 25-load net with a pin 0.3 um
   from the stack) was read, not changed.
 * doc/integration.rst still gives run 26's figures.
+
+Notes carried from the flow scripts
+-----------------------------------
+
+Without the half-pitch pairs east of the lanes, no cell between the outer east pair and the main
+grid's pair 8.1 um west of it lies more than 4.1 um from a stack of its rail. The edge cells stay
+7.2 um from one, as on run 28.

@@ -70,3 +70,11 @@ which its near columns can afford.
 
 Engine run 24 was built with lane run 5's views. Lane run 6's views differ from them only where
 the GHASH repair touched the lane; the top has not been timed with them yet.
+
+Notes carried from the flow scripts
+-----------------------------------
+
+The early cell derate of 0.88 that the top's constraints give the lane's view cells was read on
+this lane. Timed alone on its extraction, the routed lane of run 6 reaches its outputs at the
+earliest at 0.886 of the view's clock-to-output at FF and 0.898 at SS (``scan_out[0]``), and at
+0.892 and 0.908 on the data outputs, where the top's early derate of 5% alone would leave 0.95.

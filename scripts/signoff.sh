@@ -83,11 +83,10 @@ verdict() {
 }
 
 # LANE AND ENGINE
-# The top's sign-off takes the lane's power and its levels check from the lane's own sign-off
-# report, which a lane run empties when it starts: run beside the top's, the lane's left the top
-# with 12 mW and levels failed (engine run 28). The lane's sign-off therefore runs beside the
-# top's flow, on 4 of the 15 cores (27 minutes on run 28), and is collected before the top's
-# sign-off starts; the top's detailed route, which peaks at 36 GB, starts about 50 minutes in.
+# The lane's sign-off runs beside the top's flow on 4 of the 15 cores and is collected before the
+# top's sign-off starts, because the top takes the lane's power and levels from the lane's report,
+# which a lane sign-off empties when it starts. The top's detailed route, which peaks at 36 GB,
+# starts about 50 minutes in.
 step lane-final make --no-print-directory lane-final
 step lane-abstract make --no-print-directory lane-abstract
 rm -f build/signoff_make/lane-signoff.status

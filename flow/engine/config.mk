@@ -43,7 +43,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LANE_FAST_LIB)
 
 # FLOORPLAN
 # Sizes in um, lane outline from its LEF. The spine is as tall as the west zone's fence, so that
-# the dispatcher's outputs run straight into it (engine run 16: no global route overflow).
+# the dispatcher's outputs run straight into it rather than over the first lane column.
 export ENGINE_WEST_ZONE = 100
 export ENGINE_EAST_ZONE = 30
 export ENGINE_CHANNEL = 8
@@ -104,36 +104,36 @@ export SLEW_MARGIN = 30
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
-# Five rounds, then routes kept with any overflow (pre_grt.tcl): the router counts no capacity over
-# the lanes, so routes on the reserved M6 tracks show as overflow (engine run 13).
-# No resistance-aware layer assignment: its incremental route after the repair ended in
-# congestion (GRT-0116, engine run 24), which the first route is allowed and the later ones are not.
+# Five rounds, then routes kept with any overflow (pre_grt.tcl), because the router counts no
+# capacity over the lanes and routes on the reserved M6 tracks show as overflow.
+# No resistance-aware layer assignment, since its incremental route after the repair can end in
+# congestion (GRT-0116), which only the first route is allowed.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(ENGINE_FLOW)/pre_grt.tcl
 # Repair at global route (pre_grt.tcl)
 export SKIP_INCREMENTAL_REPAIR = 0
 export ENGINE_GRT_SETUP_MARGIN = 20
 export ENGINE_MAX_FANOUT = 24
-# No antenna repair: the kit has no diode, and the repair found no violation but dropped the
-# routes that the extraction reads (engine run 14)
+# No antenna repair, as the kit has no diode and the repair drops the routes that the extraction
+# reads
 export SKIP_ANTENNA_REPAIR = 1
-# 25 rounds, so a top that does not converge lists its violations; the ECO's route of engine run 26
-# still fell from 19 to 3 markers in its last three rounds at 15
+# 25 rounds, since a route can still be converging at 15. A top that does not converge lists its
+# violations.
 export DETAILED_ROUTE_END_ITERATION = 25
-# Supply vias under the last M3 markers go (engine run 22: five, against west-zone via stacks)
+# Supply vias under the last M3 markers go, as those markers sit against supply via stacks
 export REPAIR_PDN_VIA_LAYER = M3
 
 # ECO
 # Repair on the routed extraction (eco.tcl), with margins for what the new route takes back. Hold
-# stays at 15 ps: at 25 ps the repair had not converged after 20 minutes (engine run 22).
+# stays at 15 ps, since at 25 ps the repair runs on for long without converging.
 export ENGINE_ECO_SLEW_MARGIN = 30
 export ENGINE_ECO_SETUP_MARGIN = 35
 export ENGINE_ECO_HOLD_MARGIN = 15
-# Setup that the ECO's hold repair keeps: the route took 8.8 ps from the estimates on run 28
+# Setup that the ECO's hold repair keeps for the route
 export ENGINE_ECO_HOLD_SETUP_GUARD = 15
-# Lane inputs above this slew after repair_design get a repeater of their own (lane_input_repeaters.tcl):
-# the lane's inputs carry a 150 ps limit, and the route and sign-off's extraction added up to 10 ps
-# to the ECO's figure on engine run 29 (158.7 -> 168.3 ps)
+# Lane inputs above this slew after repair_design get a repeater of their own
+# (lane_input_repeaters.tcl), 20 ps under the lanes' 150 ps limit for what the route and sign-off's
+# extraction add
 export ENGINE_ECO_LANE_INPUT_SLEW = 130
 export ENGINE_ECO_LANE_INPUT_REPEATER = BUFx4f_ASAP7_75t_L
 

@@ -1,10 +1,8 @@
 # EAST EDGE PORT BUFFERS
-# Without the outer pair of straps, the east pins' output buffers sat 9 um from the nearest VSS
-# via stack and dropped 1.15% (engine run 22). Before legalisation every port buffer east of the
-# last pair is moved to within 4 um of it, which halves the rail between them and the strap; the
-# wire to the pin grows by the same few um. A placement blockage over the strip made global
-# placement diverge (GPL-0305, it counts the blockage against every region) and legalisation fail
-# among the tap and end cells there.
+# Before legalisation every port buffer east of the last strap pair moves to within 4 um of it, so
+# that the east pins' output buffers draw their current over half as much VSS rail.
+# A placement blockage over the strip is no substitute, since global placement counts it against
+# every region and diverges (GPL-0305).
 set block [ord::get_db_block]
 set micron [[ord::get_db_tech] getDbUnitsPerMicron]
 set last_strap 0

@@ -1,6 +1,6 @@
 # EAST ZONE STRAPS
-# Two east-zone M7 pairs go with their via stacks, which took the M2 to M6 tracks among the egress
-# merger's port registers and the east pins (engine run 20: 607 of 673 route markers within 2 um).
+# Two east-zone M7 pairs go with their via stacks, which would take the M2 to M6 tracks among the
+# egress merger's port registers and the east pins.
 # Run after the grid, and in the ECO on an older database.
 set block [ord::get_db_block]
 set micron [[ord::get_db_tech] getDbUnitsPerMicron]

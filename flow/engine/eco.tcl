@@ -48,7 +48,7 @@ proc slack_line {id label} {
 }
 
 # ROUTED TIMING
-# OpenRCX, which read engine run 17's setup as sign-off did (-15.4 ps)
+# OpenRCX, which reads setup as sign-off does
 extract_and_constrain $results/5_4_eco_before.spef
 slack_line 990 "routed"
 report_check_types -max_slew -max_capacitance -violators > $reports/eco_before_electrical.rpt
@@ -65,20 +65,20 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-# Changed nets estimated from the incremental global route, the others keep the extraction;
-# without estimates the repair timed new nets without wires (EST-0027, engine run 20).
+# Changed nets estimated from the incremental global route, the others keep the extraction.
+# Without estimates the repair times new nets without wires (EST-0027).
 estimate_parasitics -global_routing
 read_spef $results/5_4_eco_before.spef
 source $::env(ENGINE_SDC)
 source $::env(ENGINE_FLOW)/reset_stages.tcl
 source $::env(ENGINE_FLOW)/pre_grt.tcl
 repair_design -slew_margin $::env(ENGINE_ECO_SLEW_MARGIN) -cap_margin $::env(ENGINE_ECO_SLEW_MARGIN) -verbose
-# Lane inputs that repair_design left above the threshold on the routed extraction (engine run 29)
+# Lane inputs that repair_design leaves above the threshold on the routed extraction
 source $::env(ENGINE_FLOW)/lane_input_repeaters.tcl
 utl::info FLW 985 "[engine_lane_input_repeaters $block $::env(ENGINE_ECO_LANE_INPUT_SLEW) $::env(ENGINE_ECO_LANE_INPUT_REPEATER)] lane input repeaters added"
 repair_timing -setup -setup_margin $::env(ENGINE_ECO_SETUP_MARGIN) -repair_tns 100 -skip_gate_cloning -skip_buffer_removal -verbose
-# Hold repair keeps setup above its own guard: unguarded, its 880 buffers took the setup repair's
-# +32.9 ps to +6.0 ps, which the route made -2.8 ps (engine run 28).
+# Hold repair keeps setup above its own guard, since unguarded it spends the setup repair's margin
+# before the route takes its share.
 repair_timing -hold -hold_margin $::env(ENGINE_ECO_HOLD_MARGIN) -setup_margin $::env(ENGINE_ECO_HOLD_SETUP_GUARD) -verbose
 slack_line 991 "repaired, on the routed extraction and estimates for changed nets"
 
@@ -101,8 +101,8 @@ foreach inst $locked {
 check_placement
 
 # CHANGED NETS
-# New guides for changed nets only. Every signal wire goes: with the old wires in place the router
-# routed every net again over them (engine run 19: 727,803 violations at a tenth of a round).
+# New guides for changed nets only. Every signal wire goes, because with the old wires in place the
+# router routes every net again over them.
 set changed_cells 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -110,9 +110,9 @@ foreach inst [$block getInsts] {
     incr changed_cells
   }
 }
-# The incremental route may end with a few overflowing edges among the new cells: engine run 29's
-# stopped there (GRT-0116) after 3,661 changed cells. The detailed router takes them as guides and
-# sign-off's routing check judges the result; the overflowing edges are counted here.
+# The incremental route may end with a few overflowing edges among the new cells (GRT-0116). The
+# detailed router takes them as guides and sign-off's routing check judges the result, so the
+# overflowing edges are only counted here.
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_eco.rpt
 set overflow_edges 0
 set overflow_total 0

@@ -1,12 +1,8 @@
 # LANE INPUT REPEATERS
-# repair_design sizes a driver and buffers a net by its own Steiner estimate of the wire. On a lane
-# input at the far end of a long routed net that estimate can pass where the extraction fails: in
-# engine run 29 the net to u_lane_2/in_data[25] (110 um from a BUFx24) read 158.7 ps on the routed
-# extraction, repair_design left it as it was, and sign-off read 168.3 ps against the lane's 150 ps.
-# A lane input whose slew, on the parasitics loaded, is still above the threshold after
-# repair_design gets a repeater of its own (the resizer's insert_buffer), placed halfway between
-# the net's driver and the lane pin, so that the wire to the pin is halved; the detailed placement
-# that follows legalises it. The inputs of one lane on one net share a repeater.
+# A lane input still above the threshold after repair_design, on the parasitics loaded, gets a
+# repeater of its own (the resizer's insert_buffer) halfway from the net's driver to the lane pin,
+# shared by that lane's inputs on the net. repair_design buffers by its own Steiner estimate of the
+# wire, which can pass a long routed net that the extraction fails.
 
 proc engine_pin_slew {pin} {
   set worst 0.0

@@ -37,14 +37,9 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.072 -pitch $m7_step -offset $m7_offset
-# One pair 7.2 um in from the east edge, clear of the pair that east_straps.tcl takes out of the
-# east pins' access: without it the egress merger's edge registers sat 9.7 um of M1 and M2 rail from
-# the nearest stack and dropped 1.04% (VSS) and 1.01% (VDD) in engine run 26. It stands in for the
-# half-pitch pairs east of the lanes: the one of those that east_straps.tcl kept stood 2.6 um west
-# of this pair, and the two via stacks left the egress merger's signals too few M3 tracks between
-# them (engine run 28: 12 route markers at the two stacks after the ECO, 1 in sign-off). Between
-# this pair and the main grid's pair 8.1 um west, no cell is more than 4.1 um from a stack of its
-# rail; the edge cells stay 7.2 um from one, as in run 28 (0.77% VSS, 0.66% VDD).
+# One pair 7.2 um in from the east edge, clear of the pair that east_straps.tcl takes out, keeps the
+# egress merger's edge registers within the drop limit. It replaces the half-pitch pairs east of the
+# lanes, because two via stacks so close leave the egress merger's signals too few M3 tracks.
 set east_edge [expr {[[[ord::get_db_block] getDieArea] xMax] / double($micron)}]
 set outer_offset [format %.3f [expr {$east_edge - 7.2}]]
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.072 -pitch $m7_step -offset $outer_offset -number_of_straps 1

@@ -1,7 +1,7 @@
 # PORT REGISTER BALANCE
-# East-edge port registers see clk early (about 50 ps once routed, engine run 17). Early registers
-# get delay buffers, late ones an earlier leaf. The mean is over every clk register, as for the port
-# budgets, without clock gates and lanes.
+# East-edge port registers see clk early, about 50 ps once routed. Early registers get delay
+# buffers, late ones an earlier leaf. The mean is over every clk register, as for the port budgets,
+# without clock gates and lanes.
 set block [ord::get_db_block]
 
 # Clock pin arrival, midway early to late

@@ -1,6 +1,6 @@
 # LANE RESET STAGES
-# Later stages back on their lane's clock net behind a BUFx4 of their own: on the net directly
-# their clock pins saw 119 ps of slew at TT against 60 (engine run 20).
+# Later stages back on their lane's clock net behind a BUFx4 of their own, since on the net
+# directly their clock pins break the 60 ps slew limit at TT.
 set block [ord::get_db_block]
 set stage_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set stage_buffers 0

@@ -15,8 +15,8 @@ foreach region [$block getRegions] {
 utl::info FLW 940 "$removed fences removed ahead of the clock tree"
 
 # LANE RESET STAGES
-# Off the clock for the tree, then on their lane's clock net (post_cts.tcl): their 24 flops along
-# the spine made the tree feed the west zone from mid-spine (engine run 20).
+# Off the clock for the tree, then on their lane's clock net (post_cts.tcl). Left on, their 24 flops
+# along the spine make the tree feed the west zone from mid-spine.
 set ::engine_lane_reset_flops {}
 foreach inst [$block getInsts] {
   if {[regexp {^lane_reset\\?\[([0-7])\\?\]\.stage} [$inst getName] -> lane]} {

@@ -12,7 +12,7 @@ utl::info FLW 980 "non-default rule taken off $cleared nets"
 
 # ROUTES WITH OVERFLOW
 # The first route keeps any overflow, so that a congested floorplan is judged from its map.
-# Incremental routes get no such allowance: under overflow they dropped every route (engine run 14).
+# Incremental routes get no such allowance, since under overflow they drop every route.
 if {[info commands ::global_route_strict] eq ""} {
   rename ::global_route ::global_route_strict
   proc ::global_route {args} {
@@ -24,9 +24,10 @@ if {[info commands ::global_route_strict] eq ""} {
 }
 
 # REPAIR AT GLOBAL ROUTE
-# On the global routes, with a setup margin for detailed routing and a fanout limit: repaired only
-# after the tree, engine run 16 came out 98 ps short at slow once routed. No buffer removal, which
-# crashed the repair on the routed top (rsz::Resizer::stitchTrees, signal 11).
+# On the global routes, with a setup margin for detailed routing and a fanout limit, since the
+# repair after the tree does not see the routed length of high-fanout selects and far-column buses.
+# No buffer removal, which crashed the repair on a routed top (rsz::Resizer::stitchTrees,
+# signal 11).
 set ::env(SETUP_SLACK_MARGIN) $::env(ENGINE_GRT_SETUP_MARGIN)
 set ::env(SKIP_BUFFER_REMOVAL) 1
 set_max_fanout $::env(ENGINE_MAX_FANOUT) [current_design]

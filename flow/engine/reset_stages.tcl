@@ -1,6 +1,6 @@
 # LANE RESET FIRST STAGES
-# Onto the nearest register tree leaf: on the lane's clock net, about 220 ps early, the core reset
-# path into it missed setup by 34 ps at global route (engine run 20).
+# Onto the nearest register tree leaf, since the lane's clock net arrives about 220 ps early and
+# the core reset path into the first stage would miss setup there.
 set block [ord::get_db_block]
 set leaves {}
 foreach inst [$block getInsts] {

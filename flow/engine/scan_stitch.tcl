@@ -292,10 +292,9 @@ drive_port $block "scan_out\[16\]" $last [[lindex $order end] getLocation]
 utl::info FLW 933 "scan chain 16: [llength $order] flops"
 
 # CHAIN HEADS
-# Timing-driven global placement buffers the pre-stitch net from a scan input to its lane, and the
-# chain took that string's last net as its head: scan_in[6] ran 0.64 ns east to x = 466 um and back
-# to its first flop 15 um from the west edge (engine run 26, global route). Each head moves to the
-# output of its port's input buffer, and the string, now unloaded, goes.
+# Each head moves to the output of its port's input buffer, and the string, now unloaded, goes.
+# Timing-driven global placement buffers the pre-stitch net from a scan input to its lane, and a
+# head left on that string's last net runs far east and back to a first flop near the west edge.
 proc port_buffer_net {block port_name} {
   set net [port_net $block $port_name]
   foreach iterm [$net getITerms] {

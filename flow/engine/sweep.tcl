@@ -1,7 +1,7 @@
 # UNDRIVEN BUFFER SWEEP
 # The scan stitch leaves floating the repeater strings that global placement put on the lane
-# scan-out nets (engine run 17: 11 strings, 33 buffers). Passes remove undriven buffers and
-# inverters, then pinless nets, until nothing is left.
+# scan-out nets. Passes remove undriven buffers and inverters, then pinless nets, until nothing is
+# left.
 proc engine_sweep_undriven_buffers {block} {
   set removed {}
   while 1 {

@@ -1,6 +1,6 @@
 # REGISTER TREE BRANCHES
 # A leaf hung on a far branch through long-wire buffers moves to the nearest branch when that is
-# over 100 um closer (engine run 20: two west-zone leaves through 330 um); unloaded buffers go.
+# over 100 um closer, and unloaded buffers go.
 set block [ord::get_db_block]
 set micron [[ord::get_db_tech] getDbUnitsPerMicron]
 
@@ -84,10 +84,9 @@ while {$again} {
 utl::info FLW 944 "$moved register tree leaves moved to a nearer branch, $removed long-wire buffers removed"
 
 # BRANCH DRIVE
-# A BUFx8 branch carrying 56 to 57 fF of leaves and wire left its output at 105 to 110 ps at SS and
-# its leaves about 18 ps late, which set the top's port skew (engine run 25, make
-# engine-clock-branches). Each level-3 branch becomes a BUFx16f, which the timer put at 45 to 49 ps
-# on the same wires; detailed placement after the tree legalizes the larger cells.
+# Each level-3 branch becomes a BUFx16f, since a BUFx8 on over 50 fF of leaves and wire slews
+# past 100 ps at SS and clocks its leaves late enough to set the top's port skew. Detailed
+# placement after the tree legalizes the larger cells.
 set branch_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 if {$branch_master eq "NULL"} {
   utl::error FLW 926 "no BUFx16f_ASAP7_75t_L master for the register tree branches"
@@ -104,10 +103,10 @@ foreach branch $branches {
 utl::info FLW 925 "$resized of [llength $branches] register tree branches resized to [$branch_master getName]"
 
 # LEAF CLUSTERS
-# The tree builder leaves the level-3 branches near mid-die and hangs each on leaves up to 125 um
-# away, some on both sides of another branch's leaves (engine run 28). In up to three rounds, each
-# leaf moves to the branch whose leaves' centre is over 30 um nearer than its own branch's, up to
-# 20 leaves a branch; BRANCH SUPPLY then puts each branch at its leaves' centre.
+# In up to three rounds, each leaf moves to the branch whose leaves' centre is over 30 um nearer
+# than its own branch's, up to 20 leaves a branch, and BRANCH SUPPLY then puts each branch at its
+# leaves' centre. The tree builder leaves the level-3 branches near mid-die, each on leaves up to
+# 125 um away and some on both sides of another branch's leaves.
 proc engine_branch_centre {branch} {
   set sum_x 0
   set sum_y 0
@@ -173,15 +172,12 @@ for {set round 0} {$round < 3} {incr round} {
 utl::info FLW 952 "$reclustered register tree leaves moved to a branch whose leaves lie nearer"
 
 # BRANCH SUPPLY
-# Two BUFx8 branches in neighbouring rows 4 um from a strap pair shared one VSS rail and dropped
-# 1.04% there, as much as the worst point elsewhere (engine run 26). Each branch goes over the middle
-# of the M7 pair nearest its leaves' centre, where its rails meet the via stacks; a branch within
-# four rows of one already there moves eight rows north, onto rails of its own. Detailed placement
-# follows.
-# The leaves' centre, not the branch's own place: the tree builder left the four west branches at
-# x = 85 um with leaves 8 to 44 um from the die's west edge, and the routed star of one (54 fF)
-# reached its farthest leaf 76 um away with 271 ps of slew and 90 ps of wire delay at FF, which put
-# that leaf's port registers 52.2 ps after the mean (engine run 28, port skew at FF and TT).
+# Each branch goes over the middle of the M7 pair nearest its leaves' centre, where its rails meet
+# the via stacks, and a branch within four rows of one already there moves eight rows north, onto
+# rails of its own. Two branches sharing a rail away from the stacks would drop as much as the
+# worst point of the die. Detailed placement follows.
+# The leaves' centre, not the branch's own place, because the tree builder can leave a branch far
+# from its leaves, and the slow far end of that star then sets the port skew.
 set pair_middles {}
 set vss_centers {}
 set vdd_centers {}

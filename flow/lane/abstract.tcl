@@ -70,7 +70,7 @@ report_checks -path_delay max -format end > $views/mee_lane_$corner.checks
 # LAYOUT VIEW
 # Slow session only. Obstructions: the whole lane on M1 to M4, M5 clear of the south pin band, and
 # the lane's own M6 shapes, since strips over every usable M6 track cost the top's global route
-# most of its M6 and M7 capacity over the lanes (engine run 14: 110,820 of overflow against 26,059).
+# most of its M6 and M7 capacity over the lanes.
 if {$corner eq "slow"} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]

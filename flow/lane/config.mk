@@ -63,15 +63,15 @@ export PRE_CTS_TCL = $(LANE_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(LANE_FLOW)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
-# Flat timing found the lane's own hold paths into the trailer SRAM at -3.1 to 0 ps at FF in four of
-# the eight placements, where the lane's sign-off read +1.7 ps (engine run 26): repair keeps 20 ps.
+# Hold repair keeps 20 ps, since flat timing of the top reads the lane's own hold paths into the
+# trailer SRAM a few ps worse at FF in some of the eight placements than the lane's sign-off does.
 export HOLD_SLACK_MARGIN = 20
-# Detailed routing took 10 to 18 ps of setup from the global route's estimate (lane runs 4 and 5),
-# and lane run 5 left global route at +0.7 ps and sign-off at -9.6 ps, so repair keeps 20 ps.
+# Repair keeps 20 ps of setup, since detailed routing takes 10 to 18 ps from the global route's
+# estimate.
 export SETUP_SLACK_MARGIN = 20
 export TNS_END_PERCENT = 100
 
-# 20% below the 320 ps limit: extraction read slews up to 8% above the estimates (lane run 4)
+# 20% below the 320 ps limit, since extraction reads slews up to 8% above the estimates
 export SLEW_MARGIN = 20
 
 # ROUTING
