@@ -297,6 +297,19 @@ With these budgets every path passes in sign-off of engine run 30. The worst set
 at SS and the worst hold +2.9 ps at FF, both between registers of the dispatcher, and the
 outputs keep at least +155.8 ps of setup (SS) and +23.0 ps of hold (FF).
 
+The project's constraints find the register at the mean arrival with a helper of the sign-off
+installation while they are read, so a tool without that installation cannot read them. ``make handoff`` therefore
+also writes each mode of both levels to ``sdc/standalone``. A session reads the mode with the
+helper on the routed database and its extraction, and the mode is written out again with the
+register that the helper picked as the ``-reference_pin`` of every budget, the mode's case
+analysis as it stands and nothing sourced or taken from the environment. The helper picks anew
+at each corner, so one file serves a mode only where SS, TT and FF pick the same registers, and
+otherwise each corner has a file of its own (``mee_engine_func_SS.sdc`` and so on). Each file is
+read back in OpenROAD in a session that never loads the helper, and must give the same
+constraints and reference pins, and the same worst setup and hold slack to 0.1 ps, as the
+session with the helper at each corner (``reports/standalone_sdc.txt``). The reference pins are
+registers of the handed-off netlists, so the files hold for those netlists only.
+
 Ingress credits
 ---------------
 

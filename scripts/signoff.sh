@@ -115,6 +115,7 @@ step engine-floorplan-check-fails make --no-print-directory engine-floorplan-che
 # The manifest names the run by its commit unless SIGNOFF_RUN names it.
 step handoff make --no-print-directory handoff HANDOFF_RUN="${SIGNOFF_RUN:-make signoff of $(git rev-parse --short HEAD)}"
 step handoff-fails make --no-print-directory handoff-fails
+step handoff-sdc-check-fails make --no-print-directory handoff-sdc-check-fails
 
 echo "failed steps:${failures:- none}" | tee -a "$log"
 echo "signoff: ${passed} passed, ${failed} failed, $((SECONDS - start_all)) s" | tee -a "$log"

@@ -63,3 +63,45 @@ proc unannotated {text} {
   }
   return [list $floating $missing]
 }
+
+# ROUTED DESIGN
+# The final database, its extraction and the kit's Liberty of one corner, with the lane's view at
+# the top. Returns what went wrong, an empty list when nothing did.
+proc read_routed {level corner odb spef lane_lib} {
+  set failures {}
+  suppress_message STA 1212
+  foreach file [corner_libraries $corner] {
+    read_liberty $file
+  }
+  if {$level eq "mee_engine"} {
+    read_liberty $lane_lib
+  }
+  read_db $odb
+  # Sign-off writes its SPEF with '|' as the divider, so that names holding a '/' are read whole.
+  set divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
+  sta::set_path_divider $divider
+  capture text {read_spef $spef}
+  sta::set_path_divider /
+  set mismatches [regexp -all -inline -line {^\[WARNING STA-16(4[7-9]|5[0-7])\].*$} $text]
+  if {[llength $mismatches]} {
+    lappend failures "$spef names [llength $mismatches] objects that the database lacks, first: [lindex $mismatches 0]"
+  }
+  utl::redirectStringBegin
+  report_parasitic_annotation -report_unannotated
+  lassign [unannotated [utl::redirectStringEnd]] floating missing
+  if {[llength $missing]} {
+    lappend failures "[llength $missing] drivers with a load lack parasitics, first: [lindex $missing 0]"
+  }
+  return $failures
+}
+
+# Worst slack of one side in ps, from the report at three digits
+proc worst_slack {side} {
+  utl::redirectStringBegin
+  report_worst_slack -$side -digits 3
+  set text [utl::redirectStringEnd]
+  if {![regexp "worst slack $side (\\S+)" $text -> slack] || ![string is double -strict $slack]} {
+    error "report_worst_slack -$side gave no slack: [string trim $text]"
+  }
+  return $slack
+}

@@ -239,6 +239,23 @@ budgets() {
   tail -n 1 "$out/reports/lane_port_budgets.txt" | sed 's/^#/ /'
 }
 
+# STANDALONE CONSTRAINTS
+# The mode SDCs source the sign-off helper, which an integrator lacks. Each mode is also written
+# with the helper's reference pins as literals and read back against a session with the helper.
+standalone_sdcs() {
+  HANDOFF_DIR="$out" ENGINE_RESULTS="$engine" LANE_RESULTS="$lane" FLOW_HOME="$FLOW_HOME" \
+    HANDOFF_SDC_JOBS=$((jobs < 2 ? jobs : 2)) bash scripts/handoff/standalone_sdc.sh || return 1
+  local file name level mode
+  for file in "$out"/sdc/standalone/*.sdc; do
+    name=$(basename "$file" .sdc)
+    level=$(echo "$name" | grep -o "^mee_[a-z]*")
+    mode=${name#"${level}_"}
+    mode=${mode%%_*}
+    written "sdc/standalone/$name.sdc" "scripts/handoff/standalone_sdc.tcl on sdc/mode_${level}_$mode.sdc, $([ "$level" = mee_engine ] && echo "$engine" || echo "$lane")/6_final.odb and the handed-off SPEF"
+  done
+  written reports/standalone_sdc.txt "scripts/handoff/standalone_sdc.sh, the result lines of its reference and read-back sessions"
+}
+
 # READ-BACK
 readback() {
   local name=$1 check=$2 level=$3 corner=$4
@@ -282,6 +299,7 @@ step copies copies
 step layout layout
 step timing-views timing_views
 step port-budgets budgets
+step standalone-sdc standalone_sdcs
 step readback readbacks
 
 # The steps' record is closed before the manifest takes its checksum.

@@ -94,7 +94,8 @@ only add what it does not judge.
 | `make engine-floorplan-check`, `engine-floorplan-check-fails` | reads the eight lane placements back from the placed top: orientation, M5 pins and M6 shapes on the top's tracks, slots and channels |
 | `make engine-ir-map` | drop maps of the east zone (PNG, `scripts/ir_map.py`) from the voltage tables of the top's last sign-off run, with its worst pins |
 | `make engine-clock-census` | the top's hold buffers by cause and zone, tree insertion and the clock OCV of the lane bus stages, at SS and FF |
-| `make handoff`, `handoff-fails` | the hand-off folder (build/handoff): both levels' GDS, LEF abstracts, Liberty views at slow, typical and fast, netlists, SPEFs, mode SDCs, lane port budgets, bus plan and flat timing reports, each read back in OpenROAD, with a sha256 manifest (about 2.5 minutes) |
+| `make handoff`, `handoff-fails` | the hand-off folder (build/handoff): both levels' GDS, LEF abstracts, Liberty views at slow, typical and fast, netlists, SPEFs, mode SDCs, the same modes written without the sign-off helper, lane port budgets, bus plan and flat timing reports, each read back in OpenROAD, with a sha256 manifest (about 2.5 minutes before the standalone SDCs, which take about 5 minutes more when run alone) |
+| `make handoff-sdc`, `handoff-sdc-check-fails` | the standalone mode SDCs of both levels and their read-back against a session with the helper, alone, on the flow's extraction (build/handoff_sdc); the read-back must refuse an SDC that sources the helper and one with a budget moved by 0.1 ps |
 
 ## Documents
 
