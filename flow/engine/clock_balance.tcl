@@ -132,64 +132,67 @@ proc balance_to {block source loads prefix target measure} {
 }
 
 # REGISTER TREE
-set register_roots {}
-foreach inst [$block getInsts] {
-  if {[string match clkbuf_regs_0_* [$inst getName]]} {
-    lappend register_roots $inst
-  }
-}
-if {[llength $register_roots] != 1} {
-  utl::error FLW 964 "expected one root buffer of the register tree, found [llength $register_roots]"
-}
-set register_root [[lindex $register_roots 0] findITerm A]
-set removed 0
-while {1} {
-  set net [$register_root getNet]
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
+# The grouped tree has its own schedule (clock_schedule.tcl).
+if {$::env(ENGINE_CLOCK_TREE) ne "grouped"} {
+  set register_roots {}
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_regs_0_* [$inst getName]]} {
+      lappend register_roots $inst
     }
   }
-  if {$driver eq "" || ![string match delaybuf_* [[$driver getInst] getName]]} {
-    break
+  if {[llength $register_roots] != 1} {
+    utl::error FLW 964 "expected one root buffer of the register tree, found [llength $register_roots]"
   }
-  set source [[[$driver getInst] findITerm A] getNet]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm disconnect
-      $iterm connect $source
+  set register_root [[lindex $register_roots 0] findITerm A]
+  set removed 0
+  while {1} {
+    set net [$register_root getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
     }
+    if {$driver eq "" || ![string match delaybuf_* [[$driver getInst] getName]]} {
+      break
+    }
+    set source [[[$driver getInst] findITerm A] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $source
+      }
+    }
+    odb::dbInst_destroy [$driver getInst]
+    odb::dbNet_destroy $net
+    incr removed
   }
-  odb::dbInst_destroy [$driver getInst]
-  odb::dbNet_destroy $net
-  incr removed
-}
-set source [$register_root getNet]
-utl::info FLW 965 "$removed delay buffers taken out ahead of [[lindex $register_roots 0] getName]"
-estimate_parasitics -placement
+  set source [$register_root getNet]
+  utl::info FLW 965 "$removed delay buffers taken out ahead of [[lindex $register_roots 0] getName]"
+  estimate_parasitics -placement
 
-set clock_pins {}
-foreach pin [get_pins -hierarchical */CLK] {
-  dict set clock_pins [get_full_name $pin] $pin
-}
-set gated {}
-set free {}
-foreach inst [$block getInsts] {
-  set name [string map {\\ {}} [$inst getName]]
-  if {![string match SDFH* [[$inst getMaster] getName]] || [string match u_axil_regs/* $name] || [string match lane_reset* $name]} {
-    continue
+  set clock_pins {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    dict set clock_pins [get_full_name $pin] $pin
   }
-  set pin [dict get $clock_pins $name/CLK]
-  if {[behind_gate $inst]} {
-    lappend gated $pin
-  } else {
-    lappend free $pin
+  set gated {}
+  set free {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match u_axil_regs/* $name] || [string match lane_reset* $name]} {
+      continue
+    }
+    set pin [dict get $clock_pins $name/CLK]
+    if {[behind_gate $inst]} {
+      lappend gated $pin
+    } else {
+      lappend free $pin
+    }
   }
+  set gated_mean [mean_clock_arrival $gated]
+  utl::info FLW 966 [format "%d gated clk flops at %.1f ps, %d free ones at %.1f ps" [llength $gated] $gated_mean [llength $free] [mean_clock_arrival $free]]
+  balance_to $block $source [list $register_root] register_delay $gated_mean [list mean_clock_arrival $free]
 }
-set gated_mean [mean_clock_arrival $gated]
-utl::info FLW 966 [format "%d gated clk flops at %.1f ps, %d free ones at %.1f ps" [llength $gated] $gated_mean [llength $free] [mean_clock_arrival $free]]
-balance_to $block $source [list $register_root] register_delay $gated_mean [list mean_clock_arrival $free]
 
 # AXIL_CLK
 set key_commit [mean_clock_arrival [flop_clock_pins $block u_key_commit/*/CLK]]

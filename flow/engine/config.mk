@@ -82,6 +82,10 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export TNS_END_PERCENT = 100
 export POST_GLOBAL_PLACE_TCL = $(ENGINE_FLOW)/scan_stitch.tcl
+export ENGINE_SCAN_ENABLE_TREE ?= 0
+ifeq ($(ENGINE_SCAN_ENABLE_TREE),1)
+export PRE_RESIZE_TCL = $(ENGINE_FLOW)/scan_enable_tree.tcl
+endif
 export PRE_DETAIL_PLACE_TCL = $(ENGINE_FLOW)/adopt.tcl
 export POST_DETAIL_PLACE_TCL = $(ENGINE_FLOW)/place_repair.tcl
 # Repeaters over a lane reach the spine
@@ -90,6 +94,15 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {120 170}
 # CLOCK TREE
 # Lane clock pins balanced against their views' insertion delay (202 to 258 ps), so lane and top
 # port registers come out near one arrival. Fences come off first (pre_cts.tcl).
+# ENGINE_CLOCK_TREE: shared (release 1.1: lanes and clock gates on one tree, registers behind a
+# delay chain) or grouped (lane trunk of its own, register groups scheduled to the lanes' arrival)
+export ENGINE_CLOCK_TREE ?= shared
+ifeq ($(ENGINE_CLOCK_TREE),grouped)
+# The trunk, not the builder, pulls the lanes ahead, so the builder keeps clock gates in the
+# register tree.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
+	-buf_list {$(CTS_BUF_LIST)}
+endif
 export PRE_CTS_TCL = $(ENGINE_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(ENGINE_FLOW)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -33,6 +33,10 @@ foreach lane {0 1 2 3 4 5 6 7} {
     incr y $flop_y
     [$inst findITerm CLK] connect $stage_clock
   }
+  # The grouped tree keeps the lane pin's net to the pin alone: the stages hang on its trunk.
+  if {$::env(ENGINE_CLOCK_TREE) eq "grouped"} {
+    set lane_clock [[[$block findInst lane_clock_driver_$lane] findITerm A] getNet]
+  }
   [$buffer findITerm A] connect $lane_clock
   [$buffer findITerm Y] connect $stage_clock
   $buffer setLocation [expr {$x / [llength $flops]}] [expr {$y / [llength $flops]}]
@@ -41,7 +45,9 @@ foreach lane {0 1 2 3 4 5 6 7} {
 }
 utl::info FLW 942 "[llength $::engine_lane_reset_flops] lane reset flops on their lanes' clock nets behind $stage_buffers clock buffers"
 
-source $::env(ENGINE_FLOW)/tree_branches.tcl
+if {$::env(ENGINE_CLOCK_TREE) ne "grouped"} {
+  source $::env(ENGINE_FLOW)/tree_branches.tcl
+}
 source $::env(ENGINE_FLOW)/reset_stages.tcl
 
 # CONSTRAINTS AGAIN
@@ -49,6 +55,9 @@ source $::env(ENGINE_FLOW)/reset_stages.tcl
 set ::clock_tree_built 1
 source $::env(ENGINE_SDC)
 estimate_parasitics -placement
+if {$::env(ENGINE_CLOCK_TREE) eq "grouped"} {
+  source $::env(ENGINE_FLOW)/clock_schedule.tcl
+}
 source $::env(ENGINE_FLOW)/clock_balance.tcl
 source $::env(ENGINE_FLOW)/port_balance.tcl
 source $::env(ENGINE_SDC)

@@ -25,3 +25,8 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 941 "[llength $::engine_lane_reset_flops] lane reset flops off the clock ahead of the tree"
+
+# CLOCK GROUPS
+if {$::env(ENGINE_CLOCK_TREE) eq "grouped"} {
+  source $::env(ENGINE_FLOW)/clock_groups.tcl
+}
