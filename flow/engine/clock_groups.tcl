@@ -1,6 +1,7 @@
 # CLOCK GROUPS
-# Before the tree, clk is split into a lane trunk and one register net for each group, each with a
-# root buffer at the clk pin. The lane trunk holds only the lanes' last drivers. Registers that
+# After global placement, ahead of the scan stitch, clk is split into one register net for each
+# group, each with a root buffer at the clk pin, so that the chains keep their shift hops inside
+# one group. The lanes stay on clk until the tree (lane_trunk.tcl). Registers that
 # exchange data with a lane sit in the lane-facing group, the stages one and two hops from them in
 # groups of their own, and the rest in clk_regs. A clock gate joins the group of most of its
 # registers. clock_schedule.tcl later delays each root to its group's arrival.
@@ -208,44 +209,9 @@ foreach key [lsort [dict keys $counts]] {
 }
 utl::info FLW 1002 "[dict size $facing] lane-facing registers, [dict size $hops] within two hops of a lane"
 
-# LANE TRUNK
-# Each lane pin has its own BUFx12f 2 um outside the lane, so its edge and wire stay as the views
-# were written for; the tree builder only buffers the trunk to these drivers.
-set trunk [odb::dbNet_create $block clk_lane_trunk]
-$trunk setSigType CLOCK
-set trunk_root [odb::dbInst_create $block $root_master clock_lane_root]
-[$trunk_root findITerm A] connect $clock_net
-[$trunk_root findITerm Y] connect $trunk
-$trunk_root setLocation [expr {$pin_x + 3 * $micron}] [expr {$pin_y - 270}]
-$trunk_root setPlacementStatus PLACED
-set driver_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-foreach lane $lanes {
-  regexp {([0-9]+)$} [$lane getName] -> index
-  set lane_pin [$lane findITerm clk]
-  set box [$lane_pin getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set lane_box [$lane getBBox]
-  set offset [expr {2 * $micron}]
-  if {abs($y - [$lane_box yMin]) < abs($y - [$lane_box yMax])} {
-    set y [expr {[$lane_box yMin] - $offset - [$driver_master getHeight]}]
-  } else {
-    set y [expr {[$lane_box yMax] + $offset}]
-  }
-  set driver [odb::dbInst_create $block $driver_master "lane_clock_driver_$index"]
-  set pin_net [odb::dbNet_create $block "lane_clock_$index"]
-  $pin_net setSigType CLOCK
-  $lane_pin disconnect
-  $lane_pin connect $pin_net
-  [$driver findITerm Y] connect $pin_net
-  [$driver findITerm A] connect $trunk
-  $driver setLocation [expr {$x - [$driver_master getWidth] / 2}] $y
-  $driver setPlacementStatus PLACED
-}
-
 set left {}
 foreach iterm [$clock_net getITerms] {
-  if {[$iterm isInputSignal] && ![string match clock_group_root_* [[$iterm getInst] getName]] && [[$iterm getInst] getName] ne "clock_lane_root"} {
+  if {[$iterm isInputSignal] && ![string match clock_group_root_* [[$iterm getInst] getName]] && ![[[$iterm getInst] getMaster] isBlock]} {
     lappend left [[$iterm getInst] getName]
   }
 }

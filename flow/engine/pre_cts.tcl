@@ -26,7 +26,7 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 941 "[llength $::engine_lane_reset_flops] lane reset flops off the clock ahead of the tree"
 
-# CLOCK GROUPS
+# LANE TRUNK
 if {$::env(ENGINE_CLOCK_TREE) eq "grouped"} {
-  source $::env(ENGINE_FLOW)/clock_groups.tcl
+  source $::env(ENGINE_FLOW)/lane_trunk.tcl
 }

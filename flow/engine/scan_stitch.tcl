@@ -3,6 +3,10 @@
 # chain 2L+1 from the lane's chain 1 through its dock. The other clk flops are shared out by
 # position: those west of the die's middle ahead of the lanes, those east of it behind them. Chain 16
 # holds the axil_clk flops. SDFH has only QN, so every stage inverts the shifted data.
+if {$::env(ENGINE_CLOCK_TREE) eq "grouped"} {
+  source $::env(ENGINE_FLOW)/clock_groups.tcl
+}
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die_width [[$block getDieArea] dx]
