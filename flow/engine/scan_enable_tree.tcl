@@ -9,6 +9,11 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 if {$scan_enable eq "NULL"} {
   utl::error FLW 980 "scan_en drives no net"
 }
+# Past the port buffer
+set port_loads [lmap iterm [$scan_enable getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+if {[llength $port_loads] == 1 && [string match BUF* [[[[lindex $port_loads 0] getInst] getMaster] getName]]} {
+  set scan_enable [[[[lindex $port_loads 0] getInst] findITerm Y] getNet]
+}
 
 proc scan_tree_point {iterm} {
   if {[$iterm getInst] ne "NULL" && [[[$iterm getInst] getMaster] isBlock]} {
