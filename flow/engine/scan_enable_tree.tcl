@@ -77,11 +77,33 @@ proc scan_tree_level {block items limit master prefix level} {
 }
 
 # LOADS
-set loads {}
-foreach iterm [$scan_enable getITerms] {
-  if {[$iterm isInputSignal]} {
-    lappend loads [list $iterm {*}[scan_tree_point $iterm]]
+# The timing-driven placement has already buffered the enable by fan-out: those buffers go, and
+# their loads come back onto the enable's net.
+proc scan_tree_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend loads {*}[scan_tree_loads $output]
+        odb::dbNet_destroy $output
+      }
+      odb::dbInst_destroy $inst
+    } else {
+      lappend loads $iterm
+    }
   }
+  return $loads
+}
+set loads {}
+foreach iterm [scan_tree_loads $scan_enable] {
+  $iterm disconnect
+  $iterm connect $scan_enable
+  lappend loads [list $iterm {*}[scan_tree_point $iterm]]
 }
 if {[llength $loads] < 2} {
   utl::error FLW 981 "scan_en has [llength $loads] loads"
