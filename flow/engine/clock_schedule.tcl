@@ -156,9 +156,13 @@ set means {}
 dict for {group root} $::engine_group_roots {
   dict set means $group [schedule_mean [schedule_sinks [[$root findITerm Y] getNet]]]
 }
-set base [dict get $means 3]
-set gap [expr {$lane_registers - $base}]
-set targets [dict create 0 $lane_registers 1 [expr {$base + 2 * $gap / 3}] 2 [expr {$base + $gap / 3}] 3 $base]
+if {[dict size $means] == 1} {
+  set targets [dict create 3 $lane_registers]
+} else {
+  set base [dict get $means 3]
+  set gap [expr {$lane_registers - $base}]
+  set targets [dict create 0 $lane_registers 1 [expr {$base + 2 * $gap / 3}] 2 [expr {$base + $gap / 3}] 3 $base]
+}
 # A target earlier than its group's own arrival moves every target later.
 set shift 0.0
 dict for {group target} $targets {

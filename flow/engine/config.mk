@@ -97,6 +97,8 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {120 170}
 # ENGINE_CLOCK_TREE: shared (release 1.1: lanes and clock gates on one tree, registers behind a
 # delay chain) or grouped (lane trunk of its own, register groups scheduled to the lanes' arrival)
 export ENGINE_CLOCK_TREE ?= shared
+# Grouped tree: one register group at the lanes' arrival (single) or groups by hops from a lane
+export ENGINE_CLOCK_GROUPS ?= single
 ifeq ($(ENGINE_CLOCK_TREE),grouped)
 # The trunk, not the builder, pulls the lanes ahead, so the builder keeps clock gates in the
 # register tree.
