@@ -143,7 +143,7 @@ for {set distance 1} {$distance <= 2 && [llength $frontier]} {incr distance} {
 
 # Group of a register: 0 lane-facing, 1 and 2 hops from one, 3 the rest. With one group, every
 # register is in clk_regs.
-set single [expr {$::env(ENGINE_CLOCK_GROUPS) eq "single"}]
+set ::single [expr {$::env(ENGINE_CLOCK_GROUPS) eq "single"}]
 proc register_group {hops register} {
   if {$::single} {
     return 3
@@ -152,7 +152,7 @@ proc register_group {hops register} {
 }
 
 # GROUP NETS
-set ::engine_clock_groups [expr {$single ? {3 clk_regs} : {0 clk_lane_facing 1 clk_stage_1 2 clk_stage_2 3 clk_regs}}]
+set ::engine_clock_groups [expr {$::single ? {3 clk_regs} : {0 clk_lane_facing 1 clk_stage_1 2 clk_stage_2 3 clk_regs}}]
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
