@@ -5,6 +5,19 @@
 # the way from clk_regs to it. Arrivals are at the slow corner, midway between early and late.
 set block [ord::get_db_block]
 
+# Timer pins by their database names
+set ::schedule_pins {}
+foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */clk]] {
+  dict set ::schedule_pins [string map {\\ {}} [get_full_name $pin]] $pin
+}
+proc schedule_pin {iterm} {
+  set name "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+  if {![dict exists $::schedule_pins $name]} {
+    utl::error FLW 1016 "no timer pin for $name"
+  }
+  return [dict get $::schedule_pins $name]
+}
+
 proc schedule_arrival {pin} {
   set vertex [lindex [$pin vertices] 0]
   set times {}
@@ -50,7 +63,7 @@ proc schedule_sinks {net {gated_only 0} {behind_gate 0}} {
     } elseif {[string match BUF* $master] || [string match CKINV* $master] || [string match INV* $master]} {
       lappend pins {*}[schedule_sinks [[$inst findITerm Y] getNet] $gated_only $behind_gate]
     } elseif {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK" && (!$gated_only || $behind_gate)} {
-      lappend pins [sta::db_network_get_sta_pin $iterm]
+      lappend pins [schedule_pin $iterm]
     }
   }
   return $pins
@@ -84,7 +97,7 @@ proc free_sinks {net} {
     if {[string match BUF* $master]} {
       lappend pins {*}[free_sinks [[$inst findITerm Y] getNet]]
     } elseif {![string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
-      lappend pins [sta::db_network_get_sta_pin $iterm]
+      lappend pins [schedule_pin $iterm]
     }
   }
   return $pins
@@ -144,7 +157,7 @@ set view_latency [expr {([lindex $latency 0] + [lindex $latency 1]) / 2}]
 set lane_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    lappend lane_pins [sta::db_network_get_sta_pin [$inst findITerm clk]]
+    lappend lane_pins [schedule_pin [$inst findITerm clk]]
   }
 }
 set lane_registers [expr {[schedule_mean $lane_pins] + $view_latency}]
