@@ -51,6 +51,9 @@ proc schedule_mean {pins} {
 
 # Clock pins of the registers below a net, through buffers and clock gates
 proc schedule_sinks {net {gated_only 0} {behind_gate 0}} {
+  if {$net eq "NULL"} {
+    return {}
+  }
   set pins {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
@@ -70,6 +73,9 @@ proc schedule_sinks {net {gated_only 0} {behind_gate 0}} {
 }
 
 proc schedule_gates {net} {
+  if {$net eq "NULL"} {
+    return {}
+  }
   set gates {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
@@ -87,6 +93,9 @@ proc schedule_gates {net} {
 }
 
 proc free_sinks {net} {
+  if {$net eq "NULL"} {
+    return {}
+  }
   set pins {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
@@ -104,6 +113,9 @@ proc free_sinks {net} {
 }
 
 proc net_driver {net} {
+  if {$net eq "NULL"} {
+    return ""
+  }
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       return [$iterm getInst]
