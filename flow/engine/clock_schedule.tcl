@@ -124,35 +124,82 @@ proc net_driver {net} {
   return ""
 }
 
-# CLOCK GATES UP THE TREE
-# Half a stage of lateness is left, about 15 ps.
+# FREE REGISTERS TO THE GATED ONES
+# The builder hangs each clock gate on a leaf net like a register, and the gate's own tree puts its
+# registers about 140 ps after the free ones. Hanging the gates higher up put them on long upper
+# wires and made them later still, so each leaf net's free registers get a chain of BUFx4 of their
+# own instead, sized in two rounds to the gated registers' mean.
+proc schedule_chain_on {block net loads count prefix} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set x [expr {$sum_x / [llength $loads]}]
+  set y [expr {$sum_y / [llength $loads]}]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set source $net
+  for {set step 0} {$step < $count} {incr step} {
+    set index [incr ::schedule_buffers]
+    set buffer [odb::dbInst_create $block $master "clock_free_delay_$index"]
+    set delayed [odb::dbNet_create $block "clock_free_delay_net_$index"]
+    $delayed setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $delayed
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set source $delayed
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $source
+  }
+  return $source
+}
+
+set ::schedule_buffers 0
 estimate_parasitics -placement
-set lifted 0
 dict for {group root} $::engine_group_roots {
   set group_net [[$root findITerm Y] getNet]
-  set free_mean [schedule_mean [free_sinks $group_net]]
-  if {$free_mean eq ""} {
+  set gated [schedule_sinks $group_net 1]
+  set gated_mean [schedule_mean $gated]
+  if {$gated_mean eq ""} {
     continue
   }
-  foreach gate [schedule_gates $group_net] {
-    for {set step 0} {$step < 6} {incr step} {
-      set gated [schedule_sinks [[$gate findITerm GCLK] getNet]]
-      set late [expr {[schedule_mean $gated] - $free_mean}]
-      set input [$gate findITerm CLK]
-      set driver [net_driver [$input getNet]]
-      if {$late < 15 || $driver eq "" || $driver eq $root} {
-        break
-      }
-      set parent [[$driver findITerm A] getNet]
-      $input disconnect
-      $input connect $parent
-      estimate_parasitics -placement
-      incr lifted
+  set leaves {}
+  foreach pin [free_sinks $group_net] {
+    set iterm [sta::sta_to_db_pin $pin]
+    dict lappend leaves [[$iterm getNet] getName] $iterm
+  }
+  set stage 20.0
+  set chains {}
+  dict for {name loads} $leaves {
+    set pins [lmap iterm $loads {schedule_pin $iterm}]
+    set need [expr {$gated_mean - [schedule_mean $pins]}]
+    set count [expr {int(round($need / $stage))}]
+    if {$count > 0} {
+      dict set chains $name [list [schedule_chain_on $block [$block findNet $name] $loads $count free] $pins $count]
     }
   }
-  utl::info FLW 1011 [format "group %s: free registers at %.1f ps" $group $free_mean]
+  estimate_parasitics -placement
+  set added 0
+  dict for {name chain} $chains {
+    lassign $chain net pins count
+    set late [expr {[schedule_mean $pins] - $gated_mean}]
+    set extra [expr {int(round(-$late / $stage))}]
+    if {$extra > 0} {
+      set loads [lmap pin $pins {sta::sta_to_db_pin $pin}]
+      schedule_chain_on $block $net $loads $extra free
+      incr count $extra
+    }
+    incr added $count
+  }
+  estimate_parasitics -placement
+  utl::info FLW 1011 [format "group %s: gated registers at %.1f ps, free ones at %.1f ps behind %d buffers on %d leaf nets" \
+    $group $gated_mean [schedule_mean [free_sinks $group_net]] $added [dict size $chains]]
 }
-utl::info FLW 1012 "$lifted clock gate moves up the tree"
 
 # LANE REGISTER ARRIVAL
 set view [open $::env(LANE_SLOW_LIB)]
