@@ -108,3 +108,4 @@ engine_run30,mee_engine,grt,20.5,,10.0,0,,,,,,engine_run30_make_signoff.rst
 engine_run30,mee_engine,routed_rcx,-30.2,-275.5,-12.9,0,21,,,,,engine_run30_make_signoff.rst
 engine_run30,mee_engine,eco_routed_rcx,5.4,0.0,2.6,1,2,,,,,engine_run30_make_signoff.rst
 engine_run30,mee_engine,signoff,5.4,0.0,2.9,0,0,8879,60.3,61152,6.3,engine_run30_make_signoff.rst
+engine_run31,mee_engine,cts_baseline,147.1,,14.2,,,,,65447,,engine_run31_tree_trials.rst

@@ -148,6 +148,25 @@ Closed:
   names the run), and the integration notes (doc/integration.rst) cover placement, power,
   clocks, resets, budgets and scan, with engine run 30's figures.
 
+Release 1.2 (power and area recovery at the top's clock tree and scan enable), in progress:
+
+- Done: the testbench is locked for the job and `signoff run --only lock` passes at both levels;
+  the design review has the clock revision's cases C1 to C4 (planned, not run yet); the
+  specification's clock tree section gives the revised tree beside the released one; the run
+  histories left in code comments are in the run records; the hand-off carries mode SDCs that
+  read without the sign-off helper (`make handoff-sdc`, `handoff-sdc-check-fails`; the read-back
+  matched the helper's sessions on a rebuild of release 1.1 with the flow's extraction, not yet
+  inside a full `make handoff`).
+- Built but not yet through a route: the grouped tree (`ENGINE_CLOCK_TREE=grouped`: a lane trunk
+  with a fixed last driver at each lane pin, one register tree with the clock gates in it,
+  leaf chains that bring the free registers to the gated ones) and the `scan_en` tree
+  (`ENGINE_SCAN_ENABLE_TREE=1`, 5 levels over 9,694 loads at placement). Both are off by default,
+  so `make signoff` still builds release 1.1's tree. The first trial and what it showed are in
+  runs/engine_run31_tree_trials.rst.
+- Open: the census of crossing kinds and group arrivals, the trials through global route, the
+  early port group (see the record), scan order by group, the release build and its
+  before-and-after table.
+
 Open, by class (engine run 30):
 
 - Timing margin. Setup at sign-off is +5.4 ps. The ECO's repair times the nets that it changes
