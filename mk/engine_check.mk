@@ -5,7 +5,7 @@ ENGINE_FLOORPLAN_ODB ?= $(ENGINE_RESULTS)/3_place.odb
 ENGINE_FLOORPLAN_CHECK = ENGINE_CONFIG=flow/engine/config.mk ENGINE_DIE=flow/engine/die.awk \
 	openroad -no_init -threads 2 -exit scripts/check_engine_floorplan.tcl
 
-.PHONY: engine-floorplan-check engine-floorplan-check-fails engine-clock-census engine-clock-branches
+.PHONY: engine-floorplan-check engine-floorplan-check-fails engine-clock-census engine-clock-census-fails engine-clock-branches
 
 engine-floorplan-check:
 	ENGINE_ODB=$(ENGINE_FLOORPLAN_ODB) $(ENGINE_FLOORPLAN_CHECK)
@@ -26,19 +26,45 @@ engine-floorplan-check-fails:
 	fi
 
 # CLOCK CENSUS
-# Hold buffers by cause and zone, tree insertion and the clock OCV of the lane bus stages, on the
-# routed top with sign-off's extraction, one session a corner side by side (about 11 minutes).
+# Hold buffers by cause and zone, tree insertion, register group arrivals, the unshared clock paths
+# of the crossings and the clock OCV of the lane bus stages, one session a corner side by side. By
+# default on the routed top with sign-off's extraction (about 2 minutes). An empty
+# ENGINE_CENSUS_SPEF estimates the wires instead, from the global routes for a 5_* stage and from
+# placement otherwise, with the engine flow's LAYER_PARASITICS_FILE, for example
+#   make engine-clock-census ENGINE_CENSUS_STAGE=4_cts ENGINE_CENSUS_SPEF=
+# Earlier stage databases tell the stage of each hold buffer.
 ENGINE_CENSUS = $(ENGINE_BUILD)/census
+ENGINE_CENSUS_STAGE ?= 6_final
+ENGINE_CENSUS_SPEF ?= $(CURDIR)/build/signoff/mee_engine/parasitics/%CORNER%.spef
+ENGINE_CENSUS_ESTIMATE = $(if $(filter 5_%,$(ENGINE_CENSUS_STAGE)),global_route,placement)
+ENGINE_CENSUS_STAGES = $(strip \
+	$(if $(filter 5_% 6_%,$(ENGINE_CENSUS_STAGE)),tree=$(ENGINE_RESULTS)/4_cts.odb) \
+	$(if $(filter-out 5_1_grt,$(filter 5_% 6_%,$(ENGINE_CENSUS_STAGE))),global_route=$(ENGINE_RESULTS)/5_1_grt.odb))
+ENGINE_CENSUS_SESSION = CENSUS_RC=$(CURDIR)/flow/lane/rc.tcl CENSUS_LANE_VIEWS=$(abspath $(FLAT_LANE_VIEWS)) \
+	CENSUS_SDC=$(CURDIR)/constraints/mee_engine_func.sdc openroad -no_init -threads 2 -exit scripts/clock_census.tcl
 engine-clock-census:
 	@mkdir -p $(ENGINE_CENSUS)
 	@status=0; pids=""; for corner in slow fast; do \
-	  CENSUS_CORNER=$$corner CENSUS_REPORTS=$(ENGINE_CENSUS) CENSUS_ODB=$(ENGINE_RESULTS)/6_final.odb \
-	    CENSUS_SPEF=$(CURDIR)/build/signoff/mee_engine/parasitics/%CORNER%.spef \
-	    CENSUS_LANE_VIEWS=$(abspath $(FLAT_LANE_VIEWS)) CENSUS_SDC=$(CURDIR)/constraints/mee_engine_func.sdc \
-	    CENSUS_STAGES="tree=$(ENGINE_RESULTS)/4_cts.odb global_route=$(ENGINE_RESULTS)/5_1_grt.odb" \
-	    openroad -no_init -threads 2 -exit scripts/clock_census.tcl > $(ENGINE_CENSUS)/$$corner.log 2>&1 & pids="$$pids $$!"; \
+	  CENSUS_CORNER=$$corner CENSUS_REPORTS=$(ENGINE_CENSUS) CENSUS_ODB=$(ENGINE_RESULTS)/$(ENGINE_CENSUS_STAGE).odb \
+	    CENSUS_SPEF=$(ENGINE_CENSUS_SPEF) CENSUS_ESTIMATE=$(ENGINE_CENSUS_ESTIMATE) CENSUS_STAGES="$(ENGINE_CENSUS_STAGES)" \
+	    $(ENGINE_CENSUS_SESSION) > $(ENGINE_CENSUS)/$$corner.log 2>&1 & pids="$$pids $$!"; \
 	done; for pid in $$pids; do wait $$pid || status=1; done; \
 	cat $(ENGINE_CENSUS)/slow/summary.txt $(ENGINE_CENSUS)/fast/summary.txt; exit $$status
+
+# The census must stop on a tree database whose lane clock pins hang on no clock net.
+ENGINE_CENSUS_FAILS = $(ENGINE_BUILD)/census_fails
+engine-clock-census-fails:
+	@mkdir -p $(ENGINE_CENSUS_FAILS)
+	@if CENSUS_CORNER=fast CENSUS_REPORTS=$(ENGINE_CENSUS_FAILS) CENSUS_ODB=$(ENGINE_RESULTS)/4_cts.odb CENSUS_SPEF= \
+	  CENSUS_EDIT=tests/cases/census_lanes_unclocked.tcl $(ENGINE_CENSUS_SESSION) > $(ENGINE_CENSUS_FAILS)/fast.log 2>&1; then \
+	  echo "clock_census passed a top without lane clock pins"; exit 1; \
+	elif grep -q "^CENSUS ERROR: lane clock pins: 0 of the 8" $(ENGINE_CENSUS_FAILS)/fast.log; then \
+	  grep "CENSUS ERROR" $(ENGINE_CENSUS_FAILS)/fast.log; \
+	  echo "clock_census fails on tests/cases/census_lanes_unclocked.tcl, as it must"; \
+	else \
+	  echo "clock_census failed on tests/cases/census_lanes_unclocked.tcl, but not on the lane clock pins"; \
+	  tail -n 5 $(ENGINE_CENSUS_FAILS)/fast.log; exit 1; \
+	fi
 
 # REGISTER TREE BRANCHES
 # Load and slew of the register tree's level-3 branches on the routed top, and the same with every

@@ -34,10 +34,51 @@ proc fmt {value} {
 proc table_line {out fields} {
   puts $out [join $fields "\t"]
 }
+# A table in the summary with its columns aligned, and the same rows in a TSV file
+proc note_table {title file header rows} {
+  set out [open $::reports/$file w]
+  table_line $out $header
+  foreach row $rows {
+    table_line $out $row
+  }
+  close $out
+  set widths [lrepeat [llength $header] 0]
+  foreach row [list $header {*}$rows] {
+    set index 0
+    foreach field $row {
+      lset widths $index [expr {max([lindex $widths $index], [string length $field])}]
+      incr index
+    }
+  }
+  note $title
+  foreach row [list $header {*}$rows] {
+    set fields [list [format %-*s [lindex $widths 0] [lindex $row 0]]]
+    foreach field [lrange $row 1 end] width [lrange $widths 1 end] {
+      lappend fields [format %*s $width $field]
+    }
+    note "  [join $fields "  "]"
+  }
+}
 
 # INPUTS
 set odb_file $::env(CENSUS_ODB)
-set spef_file [string map [list %CORNER% $corner_tag] $::env(CENSUS_SPEF)]
+set spef_file [string map [list %CORNER% $corner_tag] [expr {[info exists ::env(CENSUS_SPEF)] ? $::env(CENSUS_SPEF) : ""}]]
+# Without an extraction the wires are estimated, from placement or from the global routes
+set estimate ""
+set rc_file ""
+if {$spef_file eq ""} {
+  set estimate placement
+  if {[info exists ::env(CENSUS_ESTIMATE)] && $::env(CENSUS_ESTIMATE) ne ""} {
+    set estimate $::env(CENSUS_ESTIMATE)
+  }
+  if {$estimate ni {placement global_route}} {
+    give_up "CENSUS_ESTIMATE is $estimate, not placement or global_route"
+  }
+  if {![info exists ::env(CENSUS_RC)] || $::env(CENSUS_RC) eq ""} {
+    give_up "estimated parasitics need the flow's layer RC file in CENSUS_RC"
+  }
+  set rc_file $::env(CENSUS_RC)
+}
 set lane_view $::env(CENSUS_LANE_VIEWS)/mee_lane_$corner.lib
 set sdc $::env(CENSUS_SDC)
 # Earlier stage databases, as "tree=FILE global_route=FILE", tell where each hold buffer was inserted
@@ -65,10 +106,14 @@ foreach item $stage_odbs {
 
 note "clock census, corner $corner, mode [expr {[info exists ::env(ENGINE_MODE)] ? $::env(ENGINE_MODE) : "func"}]"
 note "design $odb_file"
-note "parasitics $spef_file"
+if {$estimate eq ""} {
+  note "parasitics $spef_file"
+} else {
+  note "parasitics estimated from [expr {$estimate eq "placement" ? "placement" : "the global routes"}], wire RC of $rc_file"
+}
 note "lane view $lane_view"
 note "constraints $sdc"
-foreach file [concat $libraries [list $odb_file $spef_file $sdc] [dict values $stage_files]] {
+foreach file [concat $libraries [list $odb_file $sdc] [expr {$estimate eq "" ? $spef_file : $rc_file}] [dict values $stage_files]] {
   if {![file readable $file]} {
     give_up "$file is missing"
   }
@@ -82,21 +127,47 @@ foreach file $libraries {
 read_db $odb_file
 set block [ord::get_db_block]
 set micron [$block getDefUnits]
-capture spef_text {read_spef $spef_file}
-set mismatches [regexp -all -line {^Warning 16(4[7-9]|5[0-7]):.*$} $spef_text]
-if {$mismatches} {
-  give_up "$spef_file names $mismatches objects that the design lacks"
+if {[info exists ::env(CENSUS_EDIT)] && $::env(CENSUS_EDIT) ne ""} {
+  note "edit $::env(CENSUS_EDIT)"
+  source $::env(CENSUS_EDIT)
 }
 set ::clock_tree_built 1
-read_sdc $sdc
+if {$estimate eq ""} {
+  capture spef_text {read_spef $spef_file}
+  set mismatches [regexp -all -line {^Warning 16(4[7-9]|5[0-7]):.*$} $spef_text]
+  if {$mismatches} {
+    give_up "$spef_file names $mismatches objects that the design lacks"
+  }
+  read_sdc $sdc
+} else {
+  if {![info exists ::env(PLATFORM_DIR)]} {
+    set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/asap7
+  }
+  source $rc_file
+  # The clocks must exist before the estimate, which gives clock nets the clock layer's RC. The
+  # SDC is read again after it, so that the port budgets count from the estimated tree.
+  read_sdc $sdc
+  if {$estimate eq "global_route"} {
+    if {![grt::have_routes]} {
+      give_up "$odb_file holds no global routes"
+    }
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
+  array unset ::clock_arrival::chosen
+  read_sdc $sdc
+}
 foreach key [lsort [array names ::clock_arrival::chosen]] {
   lassign [split $key ,] clock_name reference
   note "port budgets of $clock_name count from $reference"
 }
-capture annotation_text {report_parasitic_annotation}
-regexp -line {^Found ([0-9]+) unannotated drivers} $annotation_text -> unannotated
-regexp -line {^Found ([0-9]+) partially unannotated drivers} $annotation_text -> partial
-note "unannotated drivers $unannotated, partially annotated $partial (dummy clock loads and unused outputs among them)"
+if {$estimate eq ""} {
+  capture annotation_text {report_parasitic_annotation}
+  regexp -line {^Found ([0-9]+) unannotated drivers} $annotation_text -> unannotated
+  regexp -line {^Found ([0-9]+) partially unannotated drivers} $annotation_text -> partial
+  note "unannotated drivers $unannotated, partially annotated $partial (dummy clock loads and unused outputs among them)"
+}
 sta::worst_slack_cmd max
 note "loaded in [expr {[clock seconds] - $start_time}] s"
 
@@ -278,8 +349,12 @@ proc driver_pin {net} {
   return [sta::find_pin "$name/$term"]
 }
 
+set arrival_cache {}
 proc arrivals {pin} {
-  return [list [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
+  if {![dict exists $::arrival_cache $pin]} {
+    dict set ::arrival_cache $pin [list [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
+  }
+  return [dict get $::arrival_cache $pin]
 }
 
 # Last clock net shared by two clock pins' networks, as its driver pin with its early and late arrival
@@ -448,6 +523,161 @@ if {[dict size $lane_latency] != 2} {
 # A lane's registers are taken to be clocked midway through the view's range.
 set lane_register_latency [expr {([dict get $lane_latency min] + [dict get $lane_latency max]) / 2}]
 
+# LANE PINS
+set lane_clocks 0
+foreach value [dict values $clock_sinks] {
+  if {[lindex $value 0] eq "lane"} {
+    incr lane_clocks
+  }
+}
+if {$lane_clocks != [dict size $lanes]} {
+  give_up "lane clock pins: $lane_clocks of the [dict size $lanes] lanes' reached from the clock ports"
+}
+set lane_inputs {}
+set lane_outputs {}
+foreach pin [get_pins u_lane_*/*] {
+  set direction [get_property $pin direction]
+  if {$direction eq "input" && ![string match */clk [get_full_name $pin]]} {
+    lappend lane_inputs $pin
+  } elseif {$direction eq "output"} {
+    lappend lane_outputs $pin
+  }
+}
+if {![llength $lane_inputs] || ![llength $lane_outputs]} {
+  give_up "the lanes show [llength $lane_inputs] data inputs and [llength $lane_outputs] outputs"
+}
+
+# PORT REGISTERS
+# Clocked at the end of a timed path from an input (scan_en left out, as in the flow's port
+# balance) or at the start of one to an output
+proc register_clock_pin {pin_name} {
+  set clock [clock_of $pin_name]
+  if {![llength $clock] || [lindex [dict get $::clock_sinks [lindex $clock 0]] 0] ne "register"} {
+    return ""
+  }
+  return [lindex $clock 0]
+}
+set port_registers {}
+set inputs [lmap port [all_inputs -no_clocks] {expr {[get_name $port] eq "scan_en" ? [continue] : $port}}]
+foreach path_end [find_timing_paths -from $inputs -path_delay min -group_path_count 1000000 -endpoint_path_count 1] {
+  set clock_pin [register_clock_pin [get_full_name [get_property $path_end endpoint]]]
+  if {$clock_pin ne ""} {
+    dict set port_registers $clock_pin 1
+  }
+}
+set input_registers [dict size $port_registers]
+foreach path_end [find_timing_paths -to [all_outputs] -path_delay min -group_path_count 1000000 -endpoint_path_count 100 -unique_paths_to_endpoint] {
+  set clock_pin [register_clock_pin [get_full_name [get_property $path_end startpoint]]]
+  if {$clock_pin ne ""} {
+    dict set port_registers $clock_pin 1
+  }
+}
+if {!$input_registers || $input_registers == [dict size $port_registers]} {
+  give_up "port registers: $input_registers on input paths, [expr {[dict size $port_registers] - $input_registers}] more on output paths"
+}
+note "port registers: [dict size $port_registers], $input_registers of them on input paths"
+
+# LANE-FACING REGISTERS
+# The dispatcher's lane bus stages, the docks, and the egress merger's registers that capture from
+# a lane output
+set lane_facing {}
+set facing_parts {dispatcher 0 docks 0 merger 0}
+foreach {name value} $clock_sinks {
+  if {[lindex $value 0] ne "register"} {
+    continue
+  }
+  if {[regexp {^u_dispatcher/lane_bus\\?\[} $name]} {
+    dict set lane_facing $name 1
+    dict incr facing_parts dispatcher
+  } elseif {[regexp {^dock\\?\[[0-9]+\\?\]\.u_lane_dock/} $name]} {
+    dict set lane_facing $name 1
+    dict incr facing_parts docks
+  }
+}
+foreach path_end [find_timing_paths -through $lane_outputs -path_delay min -group_path_count 1000000 -endpoint_path_count 1] {
+  set name [get_full_name [get_property $path_end endpoint]]
+  if {![string match u_egress_merger/* $name]} {
+    continue
+  }
+  set clock_pin [register_clock_pin $name]
+  if {$clock_pin ne "" && ![dict exists $lane_facing $clock_pin]} {
+    dict set lane_facing $clock_pin 1
+    dict incr facing_parts merger
+  }
+}
+dict for {part count} $facing_parts {
+  if {!$count} {
+    give_up "lane-facing registers: none found in the $part"
+  }
+}
+note "lane-facing registers: [dict get $facing_parts dispatcher] dispatcher lane bus, [dict get $facing_parts docks] dock, [dict get $facing_parts merger] egress merger"
+
+# REGISTER GROUPS
+# clk arrival of the top's registers by group, of the lane clock pins, and of the lanes' registers
+# as a lane pin's arrival plus its view's latency (min early, max late)
+set group_names {"port registers" "lane-facing registers" "stages between" "gated registers" "lane clock pins" "lane registers, by lane"}
+set members {}
+set both 0
+foreach {name value} $clock_sinks {
+  lassign $value kind tree net
+  if {$kind eq "sram" || [string match *axil_clk* [tree_label $tree]]} {
+    continue
+  }
+  lassign [arrivals [sta::find_pin $name]] early late
+  if {$kind eq "lane"} {
+    dict lappend members "lane clock pins" [list $early $late]
+    dict lappend members "lane registers, by lane" [list [expr {$early + [dict get $lane_latency min]}] [expr {$late + [dict get $lane_latency max]}]]
+    continue
+  }
+  set port [dict exists $port_registers $name]
+  set facing [dict exists $lane_facing $name]
+  if {$port} {
+    dict lappend members "port registers" [list $early $late]
+  }
+  if {$facing} {
+    dict lappend members "lane-facing registers" [list $early $late]
+  }
+  if {$port && $facing} {
+    incr both
+  } elseif {!$port && !$facing} {
+    dict lappend members "stages between" [list $early $late]
+  }
+  if {[behind_gate $net]} {
+    dict lappend members "gated registers" [list $early $late]
+  }
+}
+set rows {}
+foreach group $group_names {
+  set low 1e30
+  set high -1e30
+  set total 0.0
+  set count 0
+  set edgeless 0
+  foreach pair [expr {[dict exists $members $group] ? [dict get $members $group] : {}}] {
+    lassign $pair early late
+    if {abs($early) > 1e20 || abs($late) > 1e20} {
+      incr edgeless
+      continue
+    }
+    set low [expr {min($low, $early)}]
+    set high [expr {max($high, $late)}]
+    set total [expr {$total + ($early + $late) / 2}]
+    incr count
+  }
+  if {!$count} {
+    give_up "register groups: no $group reached by a rising clk edge ($edgeless pins without one)"
+  }
+  if {$edgeless} {
+    note "register groups: $edgeless $group without a rising clk edge, left out"
+  }
+  lappend rows [list $group $count [fmt $low] [fmt [expr {$total / $count}]] [fmt $high]]
+}
+note_table "clk arrival by register group at $corner_tag (min early, mean midway, max late)" register_groups.tsv \
+  {group pins min_ps mean_ps max_ps} $rows
+if {$both} {
+  note "register groups: $both registers are both port and lane-facing registers and count in both groups"
+}
+
 # WORST PATHS
 # report_checks also sets up the path report format that the per-path reports below use.
 foreach side {max min} {
@@ -507,6 +737,9 @@ foreach inst [$block getInsts] {
   }
 }
 note "hold buffers: [llength $hold_buffers] instances named hold<N> among $core_cells cells ([format %.1f [expr {100.0 * [llength $hold_buffers] / $core_cells}]]%); masters $hold_masters; $same_masters other instances of those masters"
+if {$estimate ne ""} {
+  note "hold buffers are counted as this database holds them, before any hold repair of a later stage"
+}
 
 # Stage that inserted each, by the names present in earlier databases
 set stage_of {}
@@ -575,35 +808,40 @@ proc chain_driver {net} {
   return ""
 }
 
-# Facts of a timed path, taken before any other query can free it: its ends, slack, full report
-# with STA's reconvergence credit, and the hold buffers on it with their delay
-proc path_facts {path_end} {
+# Facts of a timed path, taken before any other query can free it: its ends, slack, the hold
+# buffers on it with their delay, and its full report with STA's reconvergence credit (always, or
+# only for a path with hold buffers)
+proc path_facts {path_end {report_all 1}} {
   set start [get_full_name [get_property $path_end startpoint]]
   set end [get_full_name [get_property $path_end endpoint]]
-  set facts [dict create start $start end $end slack [get_property $path_end slack]]
+  set facts [dict create start $start end $end slack [get_property $path_end slack] crpr 0.0 report ""]
   foreach {role property} {start_clock startpoint_clock end_clock endpoint_clock} {
     set clock [get_property $path_end $property]
     dict set facts $role [expr {$clock eq "" || $clock eq "NULL" ? "" : [get_name $clock]}]
   }
-  sta::set_report_path_format full_clock_expanded
-  capture text {sta::report_path_end $path_end}
-  set crpr 0.0
-  regexp -line {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+clock reconvergence pessimism} $text -> crpr
-  dict set facts crpr [expr {abs($crpr)}]
-  dict set facts report $text
-  set buffers 0
+  set on_path {}
   set delay 0.0
   set previous 0.0
   foreach point [get_property $path_end points] {
     set arrival [get_property $point arrival]
-    if {[regexp {(^|/)hold[0-9]+/Y$} [get_full_name [get_property $point pin]]]} {
-      incr buffers
+    set pin_name [get_full_name [get_property $point pin]]
+    if {[regexp {^(.*)/Y$} $pin_name -> buffer] && [regexp {(^|/)hold[0-9]+$} $buffer]} {
+      dict set on_path [string map {\\ {}} $buffer] [expr {$arrival - $previous}]
       set delay [expr {$delay + $arrival - $previous}]
     }
     set previous $arrival
   }
-  dict set facts buffers $buffers
+  dict set facts on_path $on_path
+  dict set facts buffers [dict size $on_path]
   dict set facts delay $delay
+  if {$report_all || [dict size $on_path]} {
+    sta::set_report_path_format full_clock_expanded
+    capture text {sta::report_path_end $path_end}
+    set crpr 0.0
+    regexp -line {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+clock reconvergence pessimism} $text -> crpr
+    dict set facts crpr [expr {abs($crpr)}]
+    dict set facts report $text
+  }
   return $facts
 }
 
@@ -651,9 +889,29 @@ proc is_scan_pin {pin master} {
   return [expr {[regexp {/(SI|SE)$} $pin] && [regexp {^(SDF|ICG)} $master] || [regexp {^u_lane_[0-9]+/scan_} $pin] || [regexp {^scan_out} $pin]}]
 }
 
+# Worst hold path to each endpoint, for the crossings and as the first guess at a hold buffer's
+# worst path, which it is when the buffer's own slack is the path's
+set endpoint_paths {}
+set carried {}
+foreach path_end [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1] {
+  set facts [path_facts $path_end 0]
+  dict unset facts report
+  dict for {buffer delay} [dict get $facts on_path] {
+    if {![dict exists $carried $buffer] || [dict get $facts slack] < [dict get [lindex $endpoint_paths [dict get $carried $buffer]] slack]} {
+      dict set carried $buffer [llength $endpoint_paths]
+    }
+  }
+  lappend endpoint_paths $facts
+}
+if {![llength $endpoint_paths]} {
+  give_up "no timed hold path"
+}
+
 set census {}
+set buffer_class {}
 set path_cache {}
 set searched 0
+set reused 0
 set out [open $reports/hold_buffers.tsv w]
 table_line $out {buffer master stage x_um y_um zone class tree_relation slack_ps startpoint endpoint launch_tree capture_tree skew_ps clock_ocv_ps crpr_ps hold_buffers_on_path hold_buffer_delay_ps first_load}
 foreach inst $hold_buffers {
@@ -674,14 +932,31 @@ foreach inst $hold_buffers {
   # Worst hold path through the buffer, searched once for the buffers of one chain
   set key [lsort $loads]
   if {![dict exists $path_cache $key]} {
-    set path_end [lindex [find_timing_paths -path_delay min -through [sta::find_pin "$name/Y"]] 0]
-    incr searched
-    set figures {}
-    if {$path_end ne ""} {
-      set figures [clock_figures [path_facts $path_end]]
-      dict unset figures report
+    set pin [sta::find_pin "$name/Y"]
+    set plain [string map {\\ {}} $name]
+    set facts {}
+    if {[dict exists $carried $plain]} {
+      set candidate [lindex $endpoint_paths [dict get $carried $plain]]
+      if {abs([get_property $pin slack_min] - [dict get $candidate slack]) < 0.01} {
+        set facts $candidate
+        incr reused
+      }
     }
-    dict set path_cache $key $figures
+    if {![dict size $facts]} {
+      # The search gives one path a path group, the buffer's worst is the worst of them.
+      set worst ""
+      foreach path_end [find_timing_paths -path_delay min -through $pin] {
+        if {$worst eq "" || [get_property $path_end slack] < [get_property $worst slack]} {
+          set worst $path_end
+        }
+      }
+      incr searched
+      if {$worst ne ""} {
+        set facts [path_facts $worst]
+        dict unset facts report
+      }
+    }
+    dict set path_cache $key [expr {[dict size $facts] ? [clock_figures $facts] : {}}]
   }
   set figures [dict get $path_cache $key]
 
@@ -719,13 +994,14 @@ foreach inst $hold_buffers {
   } else {
     set class other
   }
+  dict set buffer_class [string map {\\ {}} $name] $class
   set zone_name [zone $x $y]
   dict lappend census $class [list $stage $zone_name $relation $figures $trees]
   table_line $out [list $name [[$inst getMaster] getName] $stage [fmt [expr {double($x) / $micron}]] [fmt [expr {double($y) / $micron}]] \
     $zone_name $class $relation {*}$row [lindex [lindex $loads 0] 0]]
 }
 close $out
-note "hold buffers: $searched path searches for [llength $hold_buffers] buffers"
+note "hold buffers: [expr {$searched + $reused}] chains for [llength $hold_buffers] buffers, the worst path of $reused taken from an endpoint's, $searched searched"
 
 # Counts by class against stage, zone and the trees of the path's two ends
 foreach {field label} {0 stage 1 zone 2 relation 4 trees} {
@@ -810,18 +1086,101 @@ foreach group [lsort [dict keys $groups]] {
 }
 close $out
 
+# CROSSINGS
+# At FF, the worst hold path to each endpoint whose two ends are clocked, a port counting at its
+# budget's reference register. The kinds follow the hold buffer causes in their order, with the
+# port registers' paths to and from the next stage split off from the cause "other". The unshared
+# clock path is the launch's early and the capture's late arrival below their common point, a
+# lane's side with its view's latency added (min early, max late).
+proc view_latency {pin side} {
+  return [expr {[regexp {^u_lane_[0-9]+/clk$} $pin] ? [dict get $::lane_latency $side] : 0.0}]
+}
+if {$corner eq "fast"} {
+  set kind_causes {"port register, port side" port "port register, next stage" other "scan hop" "scan hop"
+    "between trees" "between trees" "lane boundary" "lane boundary" other other}
+  set crossings {}
+  set kind_buffers {}
+  set left_out 0
+  set out [open $reports/crossing_paths.tsv w]
+  table_line $out {kind slack_ps startpoint endpoint launch_pin capture_pin common_point launch_unshared_ps capture_unshared_ps unshared_ps hold_buffers hold_buffer_delay_ps}
+  foreach facts $endpoint_paths {
+    set figures [clock_figures $facts]
+    lassign [dict get $figures launch] launch_pin launch_early launch_late launch_tree
+    lassign [dict get $figures capture] capture_pin capture_early capture_late capture_tree
+    if {$launch_pin eq "-" || $capture_pin eq "-" || max(abs($launch_early), abs($capture_late)) > 1e20} {
+      incr left_out
+      continue
+    }
+    lassign [dict get $figures common] common common_early common_late
+    set launch_unshared [expr {$launch_early + [view_latency $launch_pin min] - $common_early}]
+    set capture_unshared [expr {$capture_late + [view_latency $capture_pin max] - $common_late}]
+    set buffers [dict get $facts on_path]
+
+    set start [dict get $facts start]
+    set end [dict get $facts end]
+    if {[is_scan_pin $end SDF]} {
+      set kind "scan hop"
+    } elseif {[regexp {^u_lane_[0-9]+/} $start] || [regexp {^u_lane_[0-9]+/} $end]} {
+      set kind "lane boundary"
+    } elseif {[string first / $start] < 0 || [string first / $end] < 0} {
+      set kind "port register, port side"
+    } elseif {$launch_tree ne $capture_tree} {
+      set kind "between trees"
+    } elseif {[dict exists $port_registers $launch_pin] || [dict exists $port_registers $capture_pin]} {
+      set kind "port register, next stage"
+    } else {
+      set kind other
+    }
+    dict lappend crossings $kind [expr {$launch_unshared + $capture_unshared}]
+    dict for {buffer delay} $buffers {
+      if {![dict exists $kind_buffers $kind $buffer]} {
+        dict set kind_buffers $kind $buffer $delay
+      }
+    }
+    set delay 0.0
+    foreach value [dict values $buffers] {
+      set delay [expr {$delay + $value}]
+    }
+    table_line $out [list $kind [fmt [dict get $facts slack]] $start $end $launch_pin $capture_pin $common \
+      [fmt $launch_unshared] [fmt $capture_unshared] [fmt [expr {$launch_unshared + $capture_unshared}]] [dict size $buffers] [fmt $delay]]
+  }
+  close $out
+  note "crossings: [llength $endpoint_paths] endpoints with a timed hold path, $left_out of them left out for an end without a clock pin or edge (clock gates among them)"
+
+  set rows {}
+  dict for {kind cause} $kind_causes {
+    if {![dict exists $crossings $kind]} {
+      give_up "crossings: no hold path of kind $kind"
+    }
+    set values [dict get $crossings $kind]
+    set total 0.0
+    foreach value $values {
+      set total [expr {$total + $value}]
+    }
+    set buffers [expr {[dict exists $kind_buffers $kind] ? [dict get $kind_buffers $kind] : {}}]
+    set delay 0.0
+    set of_cause 0
+    dict for {buffer value} $buffers {
+      set delay [expr {$delay + $value}]
+      if {![dict exists $buffer_class $buffer]} {
+        give_up "crossings: hold buffer $buffer on a path of kind $kind is missing from the census"
+      }
+      if {[dict get $buffer_class $buffer] eq $cause} {
+        incr of_cause
+      }
+    }
+    set cause_total [expr {[dict exists $census $cause] ? [llength [dict get $census $cause]] : 0}]
+    lappend rows [list $kind $cause [llength $values] [fmt [expr {$total / [llength $values]}]] [fmt [tcl::mathfunc::max {*}$values]] \
+      [dict size $buffers] [fmt $delay] $of_cause $cause_total]
+  }
+  note_table "unshared clock path of the worst hold path to each endpoint by crossing at $corner_tag, and the hold buffers on those paths" crossings.tsv \
+    {kind cause paths unshared_mean_ps unshared_max_ps hold_buffers hold_delay_ps buffers_of_cause cause_buffers} $rows
+} else {
+  note "crossings: counted at FF only"
+}
+
 # LANE BUS STAGES
 # Worst paths into a lane pin and out of one, 20 of each check with one path an endpoint
-set lane_inputs {}
-set lane_outputs {}
-foreach pin [get_pins u_lane_*/*] {
-  set direction [get_property $pin direction]
-  if {$direction eq "input" && ![string match */clk [get_full_name $pin]]} {
-    lappend lane_inputs $pin
-  } elseif {$direction eq "output"} {
-    lappend lane_outputs $pin
-  }
-}
 foreach {check side} {setup max hold min} {
   set records {}
   set seen {}

@@ -93,7 +93,7 @@ only add what it does not judge.
 | `make lane-boundary` | each lane's worst boundary setup and hold with the lanes' timing views, as the top's sign-off reads them, beside flat timing (after `make flat-timing`) |
 | `make engine-floorplan-check`, `engine-floorplan-check-fails` | reads the eight lane placements back from the placed top: orientation, M5 pins and M6 shapes on the top's tracks, slots and channels |
 | `make engine-ir-map` | drop maps of the east zone (PNG, `scripts/ir_map.py`) from the voltage tables of the top's last sign-off run, with its worst pins |
-| `make engine-clock-census` | the top's hold buffers by cause and zone, tree insertion and the clock OCV of the lane bus stages, at SS and FF |
+| `make engine-clock-census`, `engine-clock-census-fails` | the top's hold buffers by cause and zone, tree insertion, `clk` arrival by register group, the unshared clock path of each kind of crossing with the hold buffers on those paths (FF), and the clock OCV of the lane bus stages, at SS and FF; `ENGINE_CENSUS_STAGE=4_cts ENGINE_CENSUS_SPEF=` reads the tree database with estimated wires instead (`5_1_grt` with its global routes) |
 | `make handoff`, `handoff-fails` | the hand-off folder (build/handoff): both levels' GDS, LEF abstracts, Liberty views at slow, typical and fast, netlists, SPEFs, mode SDCs, lane port budgets, bus plan and flat timing reports, each read back in OpenROAD, with a sha256 manifest (about 2.5 minutes) |
 
 ## Documents
