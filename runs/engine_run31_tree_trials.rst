@@ -3,15 +3,16 @@ Engine run 31: clock tree trials for release 1.2
 
 Release 1.2 changes only the top's ``clk`` tree and the distribution of ``scan_en``. We rebuilt
 release 1.1 (commit f3aac51) as the baseline, and tried the first version of the grouped tree
-on its synthesized and floorplanned databases, judged at the tree stage. Both runs stopped when
-the session ended: the baseline in its detailed route, the trial in its tree step. No routed
-database, no sign-off and no clock census of either exists yet.
+on its synthesized and floorplanned databases, judged at the tree stage. The baseline reached its
+final database and the trial stopped in its tree step when the session was interrupted. Neither
+has been signed off.
 
 Baseline at the tree stage
 --------------------------
 
 ``make lane-final``, ``make lane-abstract`` and ``make engine-final`` of f3aac51 in a clean clone
-reached the top's detailed route. Its tree database was read with placement parasitics in the
+repeated run 30's flow: its ECO printed run 30's figures (``FLW-0993 after the ECO, slow corner:
+setup 5.4 ps``, ``fast corner: ... hold 2.6 ps``). Its tree database was read with placement parasitics in the
 flow's mode (``ENGINE_MODE=flow``), a corner a session:
 
 =============================== ==========================================
@@ -28,6 +29,44 @@ Lane clock pins (8)             393.7 / 408.7 / 431.1 ps at SS, 246.7 / 264.6 / 
 Arrivals are min / mean / max, midway between early and late. The free registers wait behind
 the register tree's delay chain for the gated ones, which hang on the lanes' tree, as run 28's
 record describes.
+
+Before: the census of the baseline's final database
+----------------------------------------------------
+
+``make engine-clock-census`` as extended for release 1.2, on the baseline's ``6_final.odb`` with
+the flow's own ``6_final.spef`` for both corners (sign-off's extraction was not made), 115 s.
+Arrival of ``clk`` by register group (min / mean / max):
+
+======================== ===== ========================= =========================
+Group                    Pins  SS (ps)                   FF (ps)
+======================== ===== ========================= =========================
+Port registers           1,005 600.7 / 667.1 / 734.0     362.1 / 413.6 / 465.2
+Lane-facing registers    6,279 568.3 / 676.4 / 774.2     347.3 / 420.3 / 488.1
+Stages between           1,994 364.7 / 662.2 / 740.3     228.2 / 415.6 / 472.3
+Gated registers          8,402 568.3 / 675.4 / 774.2     347.3 / 420.2 / 488.1
+Lane clock pins          8     336.4 / 378.4 / 433.6     212.3 / 248.7 / 281.5
+Lane registers, by lane  8     530.8 / 609.7 / 702.0     331.6 / 390.7 / 446.3
+======================== ===== ========================= =========================
+
+Unshared clock path at FF of the worst hold path to each endpoint, and the hold buffers on those
+paths:
+
+========================== ===== ============== ============ ============
+Crossing                   Paths Mean / max     Hold buffers Buffer delay
+========================== ===== ============== ============ ============
+Port register, port side   1,081 579.8 / 703.0  3,389        46,094.8 ps
+Port register, next stage  1,821 258.7 / 441.5  224          3,544.8 ps
+Scan hop                   9,664 37.7 / 718.7   2,836        42,625.4 ps
+Between trees              1,291 731.7 / 847.9  2,968        37,265.4 ps
+Lane boundary              3,220 443.0 / 705.7  2,467        33,620.4 ps
+Other                      3,885 261.6 / 609.3  1,826        23,799.9 ps
+========================== ===== ============== ============ ============
+
+The port side counts from the budgets' reference register, which stands in for the port. The
+census now takes each hold buffer's worst path as the worst of those it finds, and 479 buffers
+that the earlier census filed under other (a path on ``axil_clk`` instead of the worst one, into
+``u_key_commit`` on ``clk``) are now between trees: 3,057 between trees and 2,538 other, where
+run 30's record gives 2,578 and 3,017. The other causes are unchanged (14,294 in all).
 
 Trial: grouped tree, one register group
 ---------------------------------------
@@ -55,9 +94,8 @@ ENGINE_SCAN_ENABLE_TREE=1`` ran from global placement (8 threads):
 What was not run
 ----------------
 
-The trial's repair, global route and routing; the census with the unshared clock path per
-crossing kind and the arrival per group (the census change is not in this commit); the
-baseline's route, ECO and final database.
+The trial's repair, global route and routing; the census of the baseline on sign-off's
+extraction; sign-off of either.
 
 The revised plan's early port group is not built. The flow's port balance takes sign-off's port
 skew to count from the mean arrival over the clock's registers, the mean from which the budgets

@@ -163,9 +163,11 @@ Release 1.2 (power and area recovery at the top's clock tree and scan enable), i
   (`ENGINE_SCAN_ENABLE_TREE=1`, 5 levels over 9,694 loads at placement). Both are off by default,
   so `make signoff` still builds release 1.1's tree. The first trial and what it showed are in
   runs/engine_run31_tree_trials.rst.
-- Open: the census of crossing kinds and group arrivals, the trials through global route, the
-  early port group (see the record), scan order by group, the release build and its
-  before-and-after table.
+- The clock census gives `clk` arrival by register group and the unshared clock path of each
+  crossing kind with its hold buffers; its "before" table, on a rebuild of release 1.1 that
+  repeats run 30, is in runs/engine_run31_tree_trials.rst (flow extraction, not sign-off's).
+- Open: the trials through global route, the early port group (see the record), scan order by
+  group, the release build and its before-and-after table.
 
 Open, by class (engine run 30):
 
