@@ -136,13 +136,53 @@ module counter_table_port (
     ctr_req_data  <= stage_counter;
   end
 
+  // OUTSTANDING REQUESTS
+  // A lane's page is kept from the request's staging, because the lane sends no other request
+  // before it has the answer.
+  logic [7:0]       awaited;
+  logic [7:0][51:0] awaited_page;
+  logic [7:0]       response_match;
+  logic             response_awaited;
+
+  for (genvar lane = 0; lane < 8; lane++) begin : outstanding
+    logic page_clk;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        awaited[lane] <= 1'b0;
+      end else if (ctr_req_valid && ctr_req_ready && (ctr_req_tag[54:52] == 3'(lane))) begin
+        awaited[lane] <= 1'b1;
+      end else if (response_awaited && (ctr_rsp_tag[54:52] == 3'(lane))) begin
+        awaited[lane] <= 1'b0;
+      end
+    end
+
+    clock_gate u_page_gate (
+      .clk       (clk),
+      .enable    (stage_move && (stage_lane == 3'(lane))),
+      .scan_en   (scan_en),
+      .rst_n     (rst_n),
+      .gated_clk (page_clk)
+    );
+
+    always_ff @(posedge page_clk) begin
+      awaited_page[lane] <= stage_page;
+    end
+
+    assign response_match[lane] = awaited[lane] && (awaited_page[lane] == ctr_rsp_tag[51:0]);
+  end
+
   // RESPONSE PORT REGISTER
+  // Only the response that its lane awaits goes on, so a stale one can never take the lane's
+  // holding register in the dispatcher.
+  assign response_awaited = ctr_rsp_valid && response_match[ctr_rsp_tag[54:52]];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rsp_valid   <= 1'b0;
       table_error <= 1'b0;
     end else begin
-      rsp_valid   <= ctr_rsp_valid;
+      rsp_valid   <= response_awaited;
       table_error <= ctr_rsp_valid && ctr_rsp_error;
     end
   end

@@ -61,7 +61,10 @@ module dispatcher (
   input  logic [7:0]        in_credit_key
 );
 
-  localparam int QUEUE_DEPTH = 4;
+  localparam int READ_DEPTH      = 4;
+  localparam int LANE_DEPTH      = 16;
+  localparam int LANE_POINTER_BITS = $clog2(LANE_DEPTH);
+  localparam int LANE_COUNT_BITS   = $clog2(LANE_DEPTH + 1);
 
   localparam logic [1:0] KIND_DESC    = 2'd0;
   localparam logic [1:0] KIND_DATA    = 2'd1;
@@ -102,169 +105,109 @@ module dispatcher (
     end
   end
 
-  // COMMAND QUEUE
-  // The queue keeps command order for the read requests. Its head is sent as DESC and
-  // issued as a read in the same cycle.
-  logic [1:0]                   queue_write;
-  logic [1:0]                   queue_read;
-  logic [2:0]                   queue_count;
-  logic                         queue_pop;
-  logic [QUEUE_DEPTH-1:0][2:0]  queue_lane;
-  logic [QUEUE_DEPTH-1:0]       queue_legal;
-  logic [QUEUE_DEPTH-1:0]       queue_kind;
-  logic [QUEUE_DEPTH-1:0][12:0] queue_len;
-  logic [QUEUE_DEPTH-1:0][51:0] queue_page;
-  logic [QUEUE_DEPTH-1:0][63:0] queue_seq;
-  logic                         head_valid;
-  logic [2:0]                   head_lane;
-  logic                         head_legal;
-  logic [12:0]                  head_len;
-  logic [127:0]                 head_desc;
-  logic [7:0]                   send_head;
+  // READ QUEUE
+  // Reads leave in command order, apart from the lane queues, so a lane that is slow to take
+  // descriptors holds back no other lane.
+  logic [1:0]                   read_write;
+  logic [1:0]                   read_read;
+  logic [2:0]                   read_count;
+  logic                         read_push;
+  logic                         read_pop;
+  logic [READ_DEPTH-1:0][2:0]   read_entry_lane;
+  logic [READ_DEPTH-1:0][51:0]  read_entry_page;
+  logic [READ_DEPTH-1:0][12:0]  read_entry_len;
+  logic [READ_DEPTH-1:0]        read_entry_kind;
+
+  assign read_push = cmd_taken && cmd_legal;
+  assign read_pop  = (read_count != 3'd0) && !read_busy;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_write <= 2'd0;
-      queue_read  <= 2'd0;
-      queue_count <= 3'd0;
+      read_write <= 2'd0;
+      read_read  <= 2'd0;
+      read_count <= 3'd0;
     end else begin
-      if (cmd_taken) begin
-        queue_write <= queue_write + 2'd1;
+      if (read_push) begin
+        read_write <= read_write + 2'd1;
       end
-      if (queue_pop) begin
-        queue_read <= queue_read + 2'd1;
+      if (read_pop) begin
+        read_read <= read_read + 2'd1;
       end
-      queue_count <= queue_count + {2'd0, cmd_taken} - {2'd0, queue_pop};
+      read_count <= read_count + {2'd0, read_push} - {2'd0, read_pop};
     end
   end
 
-  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : queue_entry
-    logic entry_clk;
+  for (genvar entry = 0; entry < READ_DEPTH; entry++) begin : read_slot
+    logic slot_clk;
 
-    clock_gate u_entry_gate (
+    clock_gate u_slot_gate (
       .clk       (clk),
-      .enable    (cmd_taken && (queue_write == 2'(entry))),
+      .enable    (read_push && (read_write == 2'(entry))),
       .scan_en   (scan_en),
       .rst_n     (rst_n),
-      .gated_clk (entry_clk)
+      .gated_clk (slot_clk)
     );
 
-    logic [2:0]  entry_lane;
-    logic        entry_legal;
-    logic        entry_kind;
-    logic [12:0] entry_len;
-    logic [51:0] entry_page;
-    logic [63:0] entry_seq;
+    logic [2:0]  slot_lane;
+    logic [51:0] slot_page;
+    logic [12:0] slot_len;
+    logic        slot_kind;
 
-    always_ff @(posedge entry_clk) begin
-      entry_lane  <= cmd_lane;
-      entry_legal <= cmd_legal;
-      entry_kind  <= cmd_kind;
-      entry_len   <= cmd_len;
-      entry_page  <= cmd_page;
-      entry_seq   <= sequence_next;
+    always_ff @(posedge slot_clk) begin
+      slot_lane <= cmd_lane;
+      slot_page <= cmd_page;
+      slot_len  <= cmd_len;
+      slot_kind <= cmd_kind;
     end
 
-    assign queue_lane[entry]  = entry_lane;
-    assign queue_legal[entry] = entry_legal;
-    assign queue_kind[entry]  = entry_kind;
-    assign queue_len[entry]   = entry_len;
-    assign queue_page[entry]  = entry_page;
-    assign queue_seq[entry]   = entry_seq;
+    assign read_entry_lane[entry] = slot_lane;
+    assign read_entry_page[entry] = slot_page;
+    assign read_entry_len[entry]  = slot_len;
+    assign read_entry_kind[entry] = slot_kind;
   end
 
-  // HEAD REGISTER
-  // The head is a registered copy of entry queue_read, loaded with the entry that will be at
-  // the head next cycle, because the eight lane buses lie too far from the queue for a select
-  // after queue_read. A command written into that entry comes straight from the pins. The pop
-  // arrives late from the lane arbiters, so it selects last, between staying and stepping.
-  logic [1:0]  read_step;
-  logic        stay_from_command;
-  logic        step_from_command;
-  logic        head_kind;
-  logic [51:0] head_page;
-  logic [63:0] head_seq;
-  logic [2:0]  stay_lane;
-  logic        stay_legal;
-  logic        stay_kind;
-  logic [12:0] stay_len;
-  logic [51:0] stay_page;
-  logic [63:0] stay_seq;
-  logic [2:0]  step_lane;
-  logic        step_legal;
-  logic        step_kind;
-  logic [12:0] step_len;
-  logic [51:0] step_page;
-  logic [63:0] step_seq;
+  assign read_load = read_pop;
+  assign read_lane = read_entry_lane[read_read];
+  assign read_page = read_entry_page[read_read];
+  assign read_len  = read_entry_len[read_read];
+  assign read_kind = read_entry_kind[read_read];
 
-  assign read_step         = queue_read + 2'd1;
-  assign stay_from_command = cmd_taken && (queue_write == queue_read);
-  assign step_from_command = cmd_taken && (queue_write == read_step);
-
-  assign stay_lane  = stay_from_command ? cmd_lane      : head_lane;
-  assign stay_legal = stay_from_command ? cmd_legal     : head_legal;
-  assign stay_kind  = stay_from_command ? cmd_kind      : head_kind;
-  assign stay_len   = stay_from_command ? cmd_len       : head_len;
-  assign stay_page  = stay_from_command ? cmd_page      : head_page;
-  assign stay_seq   = stay_from_command ? sequence_next : head_seq;
-
-  assign step_lane  = step_from_command ? cmd_lane      : queue_lane[read_step];
-  assign step_legal = step_from_command ? cmd_legal     : queue_legal[read_step];
-  assign step_kind  = step_from_command ? cmd_kind      : queue_kind[read_step];
-  assign step_len   = step_from_command ? cmd_len       : queue_len[read_step];
-  assign step_page  = step_from_command ? cmd_page      : queue_page[read_step];
-  assign step_seq   = step_from_command ? sequence_next : queue_seq[read_step];
+  // SEQUENCE RECOVERY
+  // Lane queues keep the low ten bits of a sequence number. Every command taken after a queued
+  // one is still in flight, because trailers leave in sequence order, so at most 512 numbers
+  // lie between the two and the high bits are those of sequence_next or one less.
+  logic [63:10] sequence_high_previous;
 
   always_ff @(posedge clk) begin
-    if (queue_pop) begin
-      head_lane  <= step_lane;
-      head_legal <= step_legal;
-      head_kind  <= step_kind;
-      head_len   <= step_len;
-      head_page  <= step_page;
-      head_seq   <= step_seq;
-    end else begin
-      head_lane  <= stay_lane;
-      head_legal <= stay_legal;
-      head_kind  <= stay_kind;
-      head_len   <= stay_len;
-      head_page  <= stay_page;
-      head_seq   <= stay_seq;
+    if (!rst_n) begin
+      sequence_high_previous <= '1;
+    end else if (seq_load) begin
+      sequence_high_previous <= seq_start[63:10] - 54'd1;
+    end else if (cmd_taken && (&sequence_next[9:0])) begin
+      sequence_high_previous <= sequence_next[63:10];
     end
   end
 
-  head_matches_queue: assert property (@(posedge clk) disable iff (!rst_n)
-    head_valid |-> ({head_lane, head_legal, head_kind, head_len, head_page, head_seq} ==
-                    {queue_lane[queue_read], queue_legal[queue_read], queue_kind[queue_read],
-                     queue_len[queue_read], queue_page[queue_read], queue_seq[queue_read]}));
-
-  assign head_valid = queue_count != 3'd0;
-  assign head_desc  = {head_seq, head_page, head_len[11:4] - 8'd1, head_kind, head_legal ? OP_RECORD : OP_REFUSED};
-
-  assign queue_pop = |send_head;
-  assign read_load = queue_pop && head_legal;
-  assign read_lane = head_lane;
-  assign read_page = head_page;
-  assign read_len  = head_len;
-  assign read_kind = head_kind;
-
   // COMMAND READY
-  // The fast term needs room for every command that may still be taken before the
-  // counts are updated. The exact term judges the command held at the pins, which the
-  // fabric keeps while ready is low.
-  logic [7:0][6:0] inflight;
-  logic [7:0]      lane_room;
-  logic [7:0]      lane_full;
-  logic            ready_fast;
-  logic            ready_exact;
+  // The fast term needs room for every command that may still be taken before the counts are
+  // updated. The exact term judges the command held at the pins, which the fabric keeps while
+  // ready is low.
+  logic [7:0][6:0]              inflight;
+  logic [7:0][LANE_COUNT_BITS-1:0] lane_waiting;
+  logic [7:0]                   lane_room;
+  logic [7:0]                   lane_full;
+  logic                         ready_fast;
+  logic                         ready_exact;
 
   for (genvar lane = 0; lane < 8; lane++) begin : lane_limit
-    assign lane_room[lane] = inflight[lane] <= (RECORDS_MAX - 7'd3);
-    assign lane_full[lane] = inflight[lane] == RECORDS_MAX;
+    assign lane_room[lane] = (inflight[lane] <= (RECORDS_MAX - 7'd3)) &&
+                             (lane_waiting[lane] <= LANE_COUNT_BITS'(LANE_DEPTH - 3));
+    assign lane_full[lane] = (inflight[lane] == RECORDS_MAX) ||
+                             (lane_waiting[lane] == LANE_COUNT_BITS'(LANE_DEPTH));
   end
 
-  assign ready_fast  = (&lane_room) && (({1'b0, queue_count} + {3'd0, cmd_taken} + {3'd0, cmd_ready}) < 4'(QUEUE_DEPTH));
-  assign ready_exact = cmd_valid && !cmd_taken && !cmd_ready && (queue_count != 3'(QUEUE_DEPTH)) && !lane_full[cmd_lane];
+  assign ready_fast  = (&lane_room) && (({1'b0, read_count} + {3'd0, cmd_taken} + {3'd0, cmd_ready}) < 4'(READ_DEPTH));
+  assign ready_exact = cmd_valid && !cmd_taken && !cmd_ready && (read_count != 3'(READ_DEPTH)) && !lane_full[cmd_lane];
 
   assign cmd_ready_next = !cmd_block && (ready_fast || ready_exact);
 
@@ -317,6 +260,19 @@ module dispatcher (
   logic [7:0] lane_empty;
 
   for (genvar lane = 0; lane < 8; lane++) begin : lane_bus
+    logic [LANE_POINTER_BITS-1:0]  queue_write;
+    logic [LANE_POINTER_BITS-1:0]  queue_read;
+    logic                          queue_push;
+    logic                          queue_pop;
+    logic [LANE_DEPTH-1:0][71:0]   queue_entry;
+    logic [71:0]                   queue_head;
+    logic [51:0]                   head_page;
+    logic [9:0]                    head_sequence_low;
+    logic [7:0]                    head_size;
+    logic                          head_kind;
+    logic                          head_legal;
+    logic [63:10]                  head_sequence_high;
+    logic [127:0]                  head_desc;
     logic         beat_held;
     logic         beat_upper;
     logic         beat_store_last;
@@ -344,6 +300,7 @@ module dispatcher (
     logic         send_key_lower;
     logic         send_flush;
     logic         send_purge;
+    logic         send_head;
     logic         send_desc;
     logic         send_any;
     logic [1:0]   bus_kind_next;
@@ -391,9 +348,61 @@ module dispatcher (
       end
     end
 
+    // lane queue
+    assign queue_push = cmd_taken && (cmd_lane == 3'(lane));
+    assign queue_pop  = send_head;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        queue_write        <= '0;
+        queue_read         <= '0;
+        lane_waiting[lane] <= '0;
+      end else begin
+        if (queue_push) begin
+          queue_write <= queue_write + 1'b1;
+        end
+        if (queue_pop) begin
+          queue_read <= queue_read + 1'b1;
+        end
+        lane_waiting[lane] <= lane_waiting[lane] + LANE_COUNT_BITS'(queue_push) - LANE_COUNT_BITS'(queue_pop);
+      end
+    end
+
+    for (genvar entry = 0; entry < LANE_DEPTH; entry++) begin : queue_slot
+      logic slot_clk;
+
+      clock_gate u_slot_gate (
+        .clk       (clk),
+        .enable    (queue_push && (queue_write == LANE_POINTER_BITS'(entry))),
+        .scan_en   (scan_en),
+        .rst_n     (rst_n),
+        .gated_clk (slot_clk)
+      );
+
+      logic [71:0] slot_command;
+
+      always_ff @(posedge slot_clk) begin
+        slot_command <= {cmd_page, sequence_next[9:0], cmd_len[11:4] - 8'd1, cmd_kind, cmd_legal};
+      end
+
+      assign queue_entry[entry] = slot_command;
+    end
+
+    assign queue_head = queue_entry[queue_read];
+    assign {head_page, head_sequence_low, head_size, head_kind, head_legal} = queue_head;
+    assign head_sequence_high = (head_sequence_low < sequence_next[9:0]) ? sequence_next[63:10] : sequence_high_previous;
+    assign head_desc = {head_sequence_high, head_sequence_low, head_page, head_size, head_kind,
+                        head_legal ? OP_RECORD : OP_REFUSED};
+
+    lane_queue_bound: assert property (@(posedge clk) disable iff (!rst_n)
+      !(queue_push && !queue_pop && (lane_waiting[lane] == LANE_COUNT_BITS'(LANE_DEPTH))));
+
     // counter response holding register
-    // A second response for the lane before the first has left replaces it. Only a
-    // stale response from before a core reset can do that, and the lane drops it.
+    // The counter-table port passes on only the response that the lane awaits, and the lane
+    // sends no other request before this one has reached it, so nothing can overwrite it.
+    lane_response_single: assert property (@(posedge clk) disable iff (!rst_n)
+      !(rsp_load && rsp_held && !send_response));
+
     assign rsp_load = rsp_valid && (rsp_tag[54:52] == 3'(lane));
 
     always_ff @(posedge clk) begin
@@ -429,9 +438,9 @@ module dispatcher (
     assign desc_free       = lane_quiet && !rsp_held && !send_key_lower && (desc_credit != 3'd0);
     assign send_flush      = desc_free && flush_pending[lane];
     assign send_purge      = desc_free && !flush_pending[lane] && purge_pending[lane];
-    assign send_head[lane] = desc_free && !flush_pending[lane] && !purge_pending[lane] && head_valid &&
-                             (head_lane == 3'(lane)) && (!head_legal || !read_busy);
-    assign send_desc       = send_flush || send_purge || send_head[lane];
+    assign send_head       = desc_free && !flush_pending[lane] && !purge_pending[lane] &&
+                             (lane_waiting[lane] != '0);
+    assign send_desc       = send_flush || send_purge || send_head;
     assign send_any        = send_beat_upper || send_key_upper || send_beat_lower || send_response ||
                              send_key_lower || send_desc;
 
@@ -559,7 +568,7 @@ module dispatcher (
   // STATUS FOR THE COMMIT SEQUENCE
   logic pipe_empty_now;
 
-  assign pipe_empty_now = !cmd_ready && !cmd_taken && (queue_count == 3'd0);
+  assign pipe_empty_now = !cmd_ready && !cmd_taken && (read_count == 3'd0) && (lane_waiting == '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
