@@ -75,9 +75,10 @@ trailer in its sequence slot.
 
 ``ing_cmd_ready`` is 0 while the core is in reset, from reset until a key has been
 committed and every lane holds its GHASH key, while a commit is pending, while the
-read request queue is full, and while the command's lane already holds 64 records in
-flight. A record is in flight from the cycle its command is taken until its trailer
-leaves at the egress port.
+read request queue is full, while the command's lane already holds 64 records in
+flight, and while 16 records of the command's lane wait to be handed to the lane. A
+record is in flight from the cycle its command is taken until its trailer leaves at the
+egress port. A record waits to be handed to its lane until the lane has room for its descriptor.
 
 The lane of a page is the XOR fold of the page number: bit ``j`` of the lane is the
 XOR of every ``page[i]`` with ``i mod 3 = j``.
@@ -116,7 +117,8 @@ Port                      Dir   Description
 Every request gets exactly one response, a write too. Responses may come in any order
 and at any time after the request. The engine has at most one request outstanding a
 lane, so at most eight in all. A response whose tag does not match the lane's
-outstanding request is dropped. The tag cannot tell a stale response for the same page
+outstanding request is dropped, also while the lane's answer waits in the engine to be
+handed on. The tag cannot tell a stale response for the same page
 from a fresh one, so the counter table must be reset with the core and drop every
 request and response in flight at a core reset (an integration requirement).
 

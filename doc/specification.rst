@@ -154,7 +154,7 @@ Unit                   Job
 ====================== ==============================================================
 ``ingress_port``       Port registers of ``ing_``, credit return to the fabric
 ``dispatcher``         Length check, lane hash, sequence stamp, in-flight counts,
-                       command queue, lane bus arbiters, 256-to-128 split
+                       read queue, lane queues, lane bus arbiters, 256-to-128 split
 ``lane_dock``          First register of a lane's output bus, egress beats east and
                        counter-table requests west
 ``counter_table_port`` Westbound request chain, address, the ``ctr_`` port, responses
@@ -170,22 +170,29 @@ fabric for each lane (at most two), adds the lane's credit pulses to it, and pul
 ``ing_credit[L]`` while the count is above zero and ``ing_up`` is 1 (S4).
 
 ``dispatcher`` stamps each taken command and hashes its page. The lane is the XOR fold
-of the page number described in the interface specification, section Ingress. Commands
-wait in a four-entry command queue in command order. The head of the queue is sent to
-its lane as a descriptor and, if it is legal, issued as a read on ``ing_rd_*`` in the
-same cycle. An illegal command is sent as a refused record and issues no read. The head is
-a register of its own, loaded each cycle with the entry that will be at the head next
-cycle (or with the command being written into that entry), so that the eight lane buses
-see a register and not a select after the read pointer. The assertion
-``head_matches_queue`` holds it equal to the queue's head. Each lane
-has a 7-bit in-flight count, raised when a command is taken and lowered when the merger
-reports that lane's trailer at the egress port.
+of the page number described in the interface specification, section Ingress. A taken
+command goes into two queues:
 
-``ing_cmd_ready`` comes from a register. It is set when every lane has room for the
-commands that may still be taken before the counts are updated and the queue has room
-for them, or when the command held at the pins fits in the queue and its lane is not
-full. The second term relies on the controller holding an offered command while ready is
-0.
+* A four-entry read queue in command order, for legal commands only. Its head is issued on
+  ``ing_rd_*`` as soon as the read register is free, so reads keep command order whatever
+  the lanes do.
+* A 16-entry queue of the command's own lane. Its head is sent to the lane as a descriptor
+  whenever the lane has a descriptor credit, so a lane that is slow to take descriptors
+  holds back no other lane. An illegal command is sent as a refused record.
+
+A lane queue entry keeps the page, the length field, the kind, the legal bit and the low
+10 bits of the sequence number (72 bits). The high 54 bits are recovered at send from
+``sequence_next``, or from a register that holds its high part minus one when the low bits
+have wrapped since. This is exact because every command taken after a queued one is still
+in flight (trailers leave in sequence order), so at most 512 numbers lie between the two.
+Each lane has a 7-bit in-flight count, raised when a command is taken and lowered when
+the merger reports that lane's trailer at the egress port.
+
+``ing_cmd_ready`` comes from a register. It is set when every lane has room, in its
+in-flight count and in its queue, for the commands that may still be taken before the
+counts are updated and the read queue has room for them, or when the command held at the
+pins fits in the read queue and its lane is below 64 records in flight and 16 queued. The
+second term relies on the controller holding an offered command while ready is 0.
 
 For every lane the dispatcher has a beat register, a counter-response register and the
 lane bus register that drives the lane's input bus. A beat that follows another to the
@@ -204,7 +211,11 @@ from its own two lanes. A lane has at most one request outstanding, so no lane w
 behind more than seven others. The port adds the table base to the entry offset in a
 stage before the ``ctr_req_*`` registers and returns the lane's request credit when the
 table takes the request. A response is registered at the port and routed by tag bits
-54:52 to that lane's counter-response register in the dispatcher. The port also sets
+54:52 to that lane's counter-response register in the dispatcher. The port keeps each
+lane's outstanding page from the request's staging until its answer arrives and passes on
+only a response whose tag matches it. A stale response (for another page, or one that comes
+while nothing is outstanding) is dropped there, so the lane's counter-response register
+never holds more than the one answer that the lane awaits. The port also sets
 TABLE_ERROR for every response with ``ctr_rsp_error``. It grants a lane's first request
 credit once it sees that lane's ``out_up``.
 
@@ -926,8 +937,7 @@ Steps after the tree balance the port registers and the lane reset stages:
   leaf within 40 um behind the same root; behind a clock gate whose leaves are all late, the
   gate's clock input moves instead. On run 20's placement this took the port registers'
   spread from 47.8 to 28.0 ps at slow (41.6 to 20.9 ps at fast), moving 2 registers and
-  4 gates, among them the gate of ``queue_entry[1]``, whose ``entry_page[27]`` was the
-  latest port register of run 20 (56.0 ps at SS after routing).
+  4 gates.
 
 Sizes and margins
 -----------------
@@ -1139,7 +1149,7 @@ Core reset alone
 * Every ``clk`` flop is reset. Records in flight, queued descriptors, credits, the staged
   key, the lanes' keys and READY are lost. ``egr_up``, ``in_up`` and ``out_up`` fall.
 * The fabric, the counter table and the packet engine are reset with the core and drop
-  transfers in flight (an integration requirement). The lane's tag check drops a stale
+  transfers in flight (an integration requirement). The counter-table port drops a stale
   counter-table response for another page, or one that comes while nothing is
   outstanding. It cannot tell a stale write acknowledgement for page P from the answer to
   a new read of P, so the counter table's reset with the core is what excludes that

@@ -235,6 +235,9 @@ module dispatcher (
     end
   end
 
+  wait_register_single: assert property (@(posedge clk) disable iff (!rst_n)
+    !(wait_load && wait_valid && !(|take_wait)));
+
   clock_gate u_wait_gate (
     .clk       (clk),
     .enable    (wait_load),
