@@ -250,7 +250,7 @@ Reset          Clock        Minimum assertion  Reset with it
 ``axil_rst_n`` ``axil_clk`` 16 cycles          AXI4-Lite master
 ============== ============ ================== ============================================
 
-The engine itself needs 8 ``clk`` cycles of ``rst_n`` and 4 ``axil_clk`` cycles of ``axil_rst_n``
+The engine itself needs 7 ``clk`` cycles of ``rst_n`` and 4 ``axil_clk`` cycles of ``axil_rst_n``
 (specification, section Minimum lengths). The peers on the core's ports must be reset with the
 core and drop every transfer in flight, because the engine's credit counts start from zero and
 its lanes cannot tell a stale counter-table response for a page from a fresh one.
@@ -320,22 +320,26 @@ core reset it returns both credits of every lane once the lane is out of reset a
 reads 1.
 
 The fabric must send the beat that spends a credit at most 24 ``clk`` cycles after the edge at
-which it samples the pulse. The loop of a lane is then 31 cycles:
+which it samples the pulse. The loop of a lane is then 35 cycles:
 
-======================================================== ======
-Step                                                     Cycles
-======================================================== ======
-lane's credit register to the fabric sampling the pulse  3
-fabric, credit pulse to the beat                         24
-ingress port register to the lane's input register       4
-**total**                                                **31**
-======================================================== ======
+============================================================================ ======
+Step                                                                         Cycles
+============================================================================ ======
+lane's input register (second half of a beat) to its beat buffer             1
+beat buffer to the pad XOR, whose pop lowers the held-credit count           1
+held-credit count to the lane's credit register (``in_credit_data``)         1
+lane's credit register to ``ing_credit`` (dispatcher's register and count)   3
+``ing_credit`` to the fabric's sampling edge                                 1
+fabric, credit pulse to the beat                                             24
+ingress port register to the lane's input register                           4
+**total**                                                                    **35**
+============================================================================ ======
 
-Two beats in 31 cycles keep up with a lane, which consumes one beat in 20 cycles, and the
+Two beats in 35 cycles keep up with a lane, which consumes one beat in 20 cycles, and the
 throughput of 112.09 Gb/s on the workload run was measured at this bound (engine run 30). Every
 register that the chip puts on ``ing_credit`` or on the ingress beat between the engine and the
-fabric counts inside the 24 cycles. By the same count a lane would keep up to a bound of 33
-cycles, which no run has tried.
+fabric counts inside the 24 cycles. By the same count a lane keeps its rate up to a bound of
+29 cycles.
 
 Counter table
 -------------

@@ -32,7 +32,7 @@ block. Each reset is asserted for at least its minimum length:
 
 * ``rst_n``: 300 ``clk`` cycles. The counter caches are written invalid after the
   release, so the minimum only has to clear the synchronizer, the reset pipeline to
-  the lanes (4 cycles), the bus stations and every credit link. 300 cycles also
+  the lanes (3 cycles), the bus stations and every credit link. 300 cycles also
   covers an AXI4-Lite transaction in flight (the register block sees the core reset
   within 3 ``axil_clk`` cycles and answers SLVERR).
 * ``axil_rst_n``: 16 ``axil_clk`` cycles.
@@ -79,6 +79,9 @@ read request queue is full, and while the command's lane already holds 64 record
 flight. A record is in flight from the cycle its command is taken until its trailer
 leaves at the egress port.
 
+``ing_cmd_ready`` falls 2 ``clk`` cycles after the edge that takes a COMMIT write, and a
+command taken until then uses the old key and sequence.
+
 The lane of a page is the XOR fold of the page number: bit ``j`` of the lane is the
 XOR of every ``page[i]`` with ``i mod 3 = j``.
 
@@ -92,7 +95,7 @@ that leaves reset later loses no credit. The fabric must be reset with the core 
 integration requirement), and beats or credits in flight at a core reset are dropped.
 
 The fabric's longest time from a credit pulse to the beat that spends it is 24 cycles.
-With two credits each lane then receives two beats in every 31 cycles at least, above
+With two credits each lane then receives two beats in every 35 cycles at least, above
 the one beat in 20 cycles that its AES core consumes.
 
 Counter table (``ctr_``, west edge)
@@ -189,8 +192,8 @@ sequence number ``s`` and counter ``c`` (after the increment):
 
 The counter of a page starts from the table's value ``t`` and the record uses
 ``t + 1``, which is then cached dirty. A counter of all ones is never incremented:
-the record gets status 3. A counter-table error gives status 2, and the cache entry
-stays as it was.
+the record gets status 3. On a miss the page is installed clean with that counter. A
+counter-table error gives status 2, and the cache entry stays as it was.
 
 AXI4-Lite registers (``s_axil_``, west edge, ``axil_clk``)
 ----------------------------------------------------------
@@ -203,8 +206,8 @@ The slave has 12-bit addresses and 32-bit data, with the usual channels
 one write (address and data together) and one read at a time. A write is taken once
 both ``awvalid`` and ``wvalid`` are 1. A read and a write taken in the same cycle are
 independent, and a read of the register being written returns the old value. Write
-strobes are ignored, so every write writes the whole register. Unmapped addresses read
-0 and answer OKAY to writes, which are dropped.
+strobes are ignored, so every write writes the whole register. Address bits 1:0 are
+ignored. Unmapped addresses read 0 and answer OKAY to writes, which are dropped.
 
 ======= ================= ====== ============================================================
 Offset  Name              Access Description
@@ -225,6 +228,25 @@ Offset  Name              Access Description
 0x02C   ``SEQ_START_HI``  RW     bits 63:32
 ======= ================= ====== ============================================================
 
+STATUS follows the core with the delays below. Each is the most ``clk`` cycles from the
+``clk`` edge of the event to the first ``axil_clk`` edge at which a read of STATUS registers
+the new value.
+
+=================== ================================================================ ======
+Bit                 Event                                                            Cycles
+=================== ================================================================ ======
+READY               the core's READY register changes                                2
+COMMIT_PENDING      the commit ends in the core (READY rises)                        2
+FLUSH_BUSY          the flush ends in the core                                       2
+TABLE_ERROR         an error response is taken at ``ctr_rsp_*``, or a trailer with   9
+                    status 2 is sent on ``egr_*``
+COUNTER_EXHAUSTED   a trailer with status 3 is sent on ``egr_*``                     9
+LENGTH_ERROR        a trailer with status 1 is sent on ``egr_*``                     9
+=================== ================================================================ ======
+
+The sticky events cross to ``axil_clk`` by one request and acknowledge at a time. A sticky bit
+takes at most 6 cycles when no earlier event is still crossing.
+
 Write responses:
 
 * Every write while the core is in reset answers SLVERR and changes nothing.
@@ -239,8 +261,7 @@ Write responses:
 
 ``WRITTEN`` is cleared by every accepted commit, by every core reset and by an
 AXI4-Lite reset. The AXI4-Lite reset also clears the key, table base and sequence start
-registers and any commit not yet taken by the core. It does not disturb the core,
-whose staged key stays in use.
+registers. It does not disturb the core, whose staged key stays in use.
 
 A commit proceeds in the core as follows. The core copies the key, table base and
 sequence start, and ``ing_cmd_ready`` falls. Once every record in flight has left,
@@ -261,9 +282,9 @@ goes on). Records taken after the write may go on meanwhile.
 
 A core reset clears the committed key and READY, invalidates every cache entry and drops
 every dirty counter. Software must never commit again a key that was in use at a core
-reset. A core reset cancels a pending commit whether or not the core has taken it, and an
-AXI4-Lite reset cancels one that the core has not yet taken. COMMIT_PENDING then falls,
-and no commit follows without a new write of COMMIT.
+reset. A core reset cancels a pending commit whether or not the core has taken it.
+COMMIT_PENDING then falls, and no commit follows without a new write of COMMIT. An
+AXI4-Lite reset never cancels an accepted commit.
 
 ``mee_lane`` ports
 ------------------

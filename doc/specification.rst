@@ -130,7 +130,7 @@ no reset, because the busy and round registers qualify them.
 
 ``ghash_unit`` keeps the accumulator Y, the operand and H, and multiplies
 ``GHASH_DIGIT_BITS`` bits of the operand each cycle with a reduction folded into every
-step. The parameter is 32 (16 is allowed) and is set inside ``mee_lane``, never on an
+step. The parameter is 16 (32 is allowed) and is set inside ``mee_lane``, never on an
 instance. It takes the two header blocks, built from the descriptor and the counter, and
 then the ciphertext blocks, in the order that ``lane_output`` sequences them.
 
@@ -215,9 +215,9 @@ credit in hand. A trailer grant is given only to the lane whose ``trl_seq`` equa
 low 10 bits of the next sequence number and takes priority over ciphertext. A trailer
 grant at edge t claims the port slot of a ciphertext grant at t + 1, so no ciphertext
 grant is given in the cycle after a trailer grant. The merger joins the two trailer
-halves into one beat, reports the trailer's lane to the dispatcher and sets
-COUNTER_EXHAUSTED for a trailer with status 3. It drives ``egr_up`` from the core's reset
-state.
+halves into one beat, reports the trailer's lane to the dispatcher and sets LENGTH_ERROR,
+TABLE_ERROR or COUNTER_EXHAUSTED for a trailer with status 1, 2 or 3. It drives ``egr_up``
+from the core's reset state.
 
 ``axil_regs`` is the AXI4-Lite slave with the register map of the interface specification.
 It keeps the key, table base and sequence start registers, the WRITTEN flags and the
@@ -941,18 +941,22 @@ A 4 KiB page is 256 blocks and one tag-mask block. At 10 cycles a block a lane t
 102.0 Gb/s with no margin (R12).
 
 The data has to keep up. A lane consumes one beat every 20 cycles. The credit loop of a
-lane is 31 cycles at most:
+lane is 35 cycles at most:
 
-======================================================== ======
-Step                                                     Cycles
-======================================================== ======
-lane's credit register to the fabric sampling the pulse  3
-fabric, credit pulse to the beat (the stated bound)      24
-ingress port register to the lane's input register       4
-total                                                    31
-======================================================== ======
+============================================================================ ======
+Step                                                                         Cycles
+============================================================================ ======
+lane's input register (second half of a beat) to its beat buffer             1
+beat buffer to the pad XOR, whose pop lowers the held-credit count           1
+held-credit count to the lane's credit register (``in_credit_data``)         1
+lane's credit register to ``ing_credit`` (dispatcher's register and count)   3
+``ing_credit`` to the fabric's sampling edge                                 1
+fabric, credit pulse to the beat (the stated bound)                          24
+ingress port register to the lane's input register                           4
+total                                                                        35
+============================================================================ ======
 
-With two credits a lane receives two beats in every 31 cycles at least, which is within
+With two credits a lane receives two beats in every 35 cycles at least, which is within
 the 40 cycles that two beats take to consume (S5). Because the pad FIFO holds pads ahead
 of the data, the AES core does not wait in that loop. With one credit the loop would
 have to be 20 cycles, which would depend on the fabric's response time.
@@ -1077,8 +1081,8 @@ A commit replaces the key, the table base and the sequence start.
 1. ``axil_regs`` accepts a COMMIT write only with all six WRITTEN flags set, the core out
    of reset and no commit pending. It raises the commit request.
 2. ``key_commit`` takes the request when no commit is in progress. It copies the key,
-   table base and sequence start into its staging registers and acknowledges. READY and
-   ``ing_cmd_ready`` fall.
+   table base and sequence start into its staging registers and acknowledges. READY falls,
+   and ``ing_cmd_ready`` a cycle later.
 3. Once every lane's in-flight count is 0, the dispatcher sends a purge descriptor to
    every lane. The counter unit walks all 256 entries. It writes each dirty entry back to
    the old table, waits for the acknowledgement and writes the entry invalid (S1). The
@@ -1111,12 +1115,14 @@ Ingress, Counter table and AXI4-Lite registers. The design places them as follow
 
 * An illegal length is refused in the dispatcher. The command is stamped, no read is
   issued, and a refused-record descriptor makes the lane write an error trailer with
-  status 1 (R15). The dispatcher sets LENGTH_ERROR.
-* A counter of all ones is never incremented. The counter unit leaves the entry as it was
-  and the record gets status 3.
+  status 1 (R15). The egress merger sets LENGTH_ERROR when that trailer leaves.
+* A counter of all ones is never incremented. On a hit the counter unit leaves the entry as
+  it was. On a miss the page is installed clean with that counter. The record gets status 3,
+  and the egress merger sets COUNTER_EXHAUSTED when its trailer leaves.
 * An error response from the counter table ends the operation with the entry as it was.
   A victim stays valid and dirty, and error data is never installed. The record gets
-  status 2 (R9).
+  status 2 (R9). The counter-table port sets TABLE_ERROR at the error response, and the
+  egress merger sets it again when a trailer with status 2 leaves.
 * A record with an error trailer sends no ciphertext, and the lane drops its data beats
   while returning their credits.
 * ``axil_regs`` answers SLVERR by the rules of the interface specification, section
@@ -1158,25 +1164,25 @@ AXI4-Lite reset alone
 ~~~~~~~~~~~~~~~~~~~~~
 
 * Every ``axil_clk`` flop is reset. The key, table base and sequence start registers,
-  WRITTEN, the sticky bits and any request not yet taken by the core are cleared.
-* The core is not disturbed. Its staged key stays in use, and a commit that
-  ``key_commit`` has already taken runs to the end.
+  WRITTEN and the sticky bits are cleared.
+* The core is not disturbed. Its staged key stays in use, and an accepted commit runs to
+  the end.
 * The AXI4-Lite master must be reset with ``axil_rst_n``.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
 
-``rst_n`` is asserted for at least 300 ``clk`` cycles. The logic needs at most 8, along
+``rst_n`` is asserted for at least 300 ``clk`` cycles. The logic needs at most 7, along
 two paths that run side by side:
 
 ============================================================================ =======
 Step                                                                         Cycles
 ============================================================================ =======
 synchronizer output falls, its first sampling edge may resolve late           2
-reset pipeline to the lanes                                                  4
+reset pipeline to the lanes                                                  3
 lane's own input register on ``rst_n``                                       1
 every lane and top flop resets, gated ones too because the gate opens        1
-**core logic, total**                                                        **8**
+**core logic, total**                                                        **7**
 core reset level registered for the register block                           2
 sampled on the next ``axil_clk`` edge                                        2
 request cancelled and CORE_RESET shown on the following edge                 2
@@ -1184,7 +1190,7 @@ request cancelled and CORE_RESET shown on the following edge                 2
 ============================================================================ =======
 
 The bus stations and credit counts at the top reset from the same synchronized reset
-within the core's 8 cycles. No pipeline has to drain. The AES, GHASH and lookup
+within the core's 7 cycles. No pipeline has to drain. The AES, GHASH and lookup
 pipelines, the credit links and the handshakes to ``axil_clk`` all lose their state at
 the reset edges above, because their valid bits and counts are reset. The counter caches
 are written invalid after the release, so they add nothing here. The remaining margin
@@ -1194,7 +1200,7 @@ which the register block answers with SLVERR.
 ``axil_rst_n`` is asserted for at least 16 ``axil_clk`` cycles. The logic needs at most 4:
 2 for the synchronizer and its first sampling edge, 1 for every ``axil_clk`` flop and the
 slave's channel outputs to reset, and 1 for the core to see the register block in reset
-and cancel a request that it has not taken.
+and drop its pending status events.
 
 Signalling between the clocks
 -----------------------------
@@ -1224,12 +1230,13 @@ The rules for a reset of one domain are these (S2):
   therefore at rest when both are out of reset, and no event is seen.
 * The minimum lengths above let each side see the other's reset before it ends.
 
-No false commit follows a reset of one domain:
+No false commit follows a reset of one domain. The core takes an accepted COMMIT at the first
+``clk`` edge after the write's handshake, so an AXI4-Lite reset never finds one that it has not
+taken.
 
 ============== ============================ ================================================
 Reset          Commit state                 Outcome
 ============== ============================ ================================================
-AXI4-Lite      requested, not taken         request cleared, core never takes it
 AXI4-Lite      taken by the core            commit completes from the staging registers
 core           requested, not taken         request cancelled, WRITTEN cleared
 core           taken by the core            staged key lost, request cancelled, WRITTEN
