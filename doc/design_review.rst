@@ -324,8 +324,8 @@ resets, the table address and the ingress credits.
        while either is in reset. The four-phase level handshake comes back to rest
        without an event. A commit is accepted only with all WRITTEN flags set.
      - Covered. ``+test=sweep``: each reset alone in each of 16 cycles of a COMMIT write and
-       its transfer. After a core reset no commit follows without a new key, and a commit
-       that an AXI4-Lite reset cancelled never takes effect. ``+test=resets`` ends with an
+       its transfer. After a core reset no commit follows without a new key, and a COMMIT
+       write that an AXI4-Lite reset interrupts before its handshake never takes effect. ``+test=resets`` ends with an
        AXI4-Lite reset alone and no commit after it.
    * - S3
      - Engines sharing one counter table overwrote each other's counters.

@@ -78,7 +78,8 @@ committed and every lane holds its GHASH key, while a commit is pending, while t
 read request queue is full, while the command's lane already holds 64 records in
 flight, and while 16 records of the command's lane wait to be handed to the lane. A
 record is in flight from the cycle its command is taken until its trailer leaves at the
-egress port. A record waits to be handed to its lane until the lane has room for its descriptor.
+egress port. It waits to be handed to its lane until the lane has room for its
+descriptor.
 
 ``ing_cmd_ready`` falls 2 ``clk`` cycles after the edge that takes a COMMIT write, and a
 command taken until then uses the old key and sequence.
