@@ -253,7 +253,7 @@ Reset          Clock        Minimum assertion  Reset with it
 The engine itself needs 7 ``clk`` cycles of ``rst_n`` and 4 ``axil_clk`` cycles of ``axil_rst_n``
 (specification, section Minimum lengths). The peers on the core's ports must be reset with the
 core and drop every transfer in flight, because the engine's credit counts start from zero and
-its lanes cannot tell a stale counter-table response for a page from a fresh one.
+it cannot tell a stale counter-table response for a page from a fresh one.
 
 The credit links carry a level from each side that says it is out of reset:
 
@@ -362,8 +362,8 @@ Offset bits  Content
 
 The offset is added to TABLE_BASE, so each of the four engines of the DPU has its own 2**55
 bytes behind one base, which the fabric can map sparsely. The table must be reset with the core
-and drop every request and response in flight, because a lane cannot tell a stale response for
-the same page from a fresh one (interface specification, section Counter table). Software must
+and drop every request and response in flight, because the engine cannot tell a stale response
+for the same page from a fresh one (interface specification, section Counter table). Software must
 zero the table of a key before the key is first committed, and must never commit again a key
 that was in use at a core reset.
 
