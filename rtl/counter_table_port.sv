@@ -136,6 +136,36 @@ module counter_table_port (
     ctr_req_data  <= stage_counter;
   end
 
+  // RESPONSE PORT REGISTER
+  logic        port_valid;
+  logic [54:0] port_tag;
+  logic [63:0] port_data;
+  logic        port_error;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_valid  <= 1'b0;
+      table_error <= 1'b0;
+    end else begin
+      port_valid  <= ctr_rsp_valid;
+      table_error <= ctr_rsp_valid && ctr_rsp_error;
+    end
+  end
+
+  clock_gate u_response_gate (
+    .clk       (clk),
+    .enable    (ctr_rsp_valid),
+    .scan_en   (scan_en),
+    .rst_n     (rst_n),
+    .gated_clk (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    port_tag   <= ctr_rsp_tag;
+    port_data  <= ctr_rsp_data;
+    port_error <= ctr_rsp_error;
+  end
+
   // OUTSTANDING REQUESTS
   // A lane's page is kept from the request's staging, because the lane sends no other request
   // before it has the answer.
@@ -143,6 +173,7 @@ module counter_table_port (
   logic [7:0][51:0] awaited_page;
   logic [7:0]       response_match;
   logic             response_awaited;
+  logic             forward_clk;
 
   for (genvar lane = 0; lane < 8; lane++) begin : outstanding
     logic page_clk;
@@ -152,7 +183,7 @@ module counter_table_port (
         awaited[lane] <= 1'b0;
       end else if (ctr_req_valid && ctr_req_ready && (ctr_req_tag[54:52] == 3'(lane))) begin
         awaited[lane] <= 1'b1;
-      end else if (response_awaited && (ctr_rsp_tag[54:52] == 3'(lane))) begin
+      end else if (response_awaited && (port_tag[54:52] == 3'(lane))) begin
         awaited[lane] <= 1'b0;
       end
     end
@@ -169,36 +200,35 @@ module counter_table_port (
       awaited_page[lane] <= stage_page;
     end
 
-    assign response_match[lane] = awaited[lane] && (awaited_page[lane] == ctr_rsp_tag[51:0]);
+    assign response_match[lane] = awaited[lane] && (awaited_page[lane] == port_tag[51:0]);
   end
 
-  // RESPONSE PORT REGISTER
+  // RESPONSE TO THE LANES
   // Only the response that its lane awaits goes on, so a stale one can never take the lane's
-  // holding register in the dispatcher.
-  assign response_awaited = ctr_rsp_valid && response_match[ctr_rsp_tag[54:52]];
+  // holding register in the dispatcher. The match takes a cycle of its own behind the port
+  // register, since the tag arrives late at the pins.
+  assign response_awaited = port_valid && response_match[port_tag[54:52]];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rsp_valid   <= 1'b0;
-      table_error <= 1'b0;
+      rsp_valid <= 1'b0;
     end else begin
-      rsp_valid   <= response_awaited;
-      table_error <= ctr_rsp_valid && ctr_rsp_error;
+      rsp_valid <= response_awaited;
     end
   end
 
-  clock_gate u_response_gate (
+  clock_gate u_forward_gate (
     .clk       (clk),
-    .enable    (ctr_rsp_valid),
+    .enable    (response_awaited),
     .scan_en   (scan_en),
     .rst_n     (rst_n),
-    .gated_clk (response_clk)
+    .gated_clk (forward_clk)
   );
 
-  always_ff @(posedge response_clk) begin
-    rsp_tag   <= ctr_rsp_tag;
-    rsp_data  <= ctr_rsp_data;
-    rsp_error <= ctr_rsp_error;
+  always_ff @(posedge forward_clk) begin
+    rsp_tag   <= port_tag;
+    rsp_data  <= port_data;
+    rsp_error <= port_error;
   end
 
 endmodule

@@ -391,9 +391,45 @@ module dispatcher (
       assign queue_entry[entry] = slot_command;
     end
 
-    assign queue_head = queue_entry[queue_read];
+    // lane queue head
+    // The head is a register of its own, loaded with the entry that will be at the head next
+    // cycle, so that the lane bus sees a register and not a select after the read pointer. A
+    // command written into that entry comes straight from the pins, and the late pop selects last.
+    logic [LANE_POINTER_BITS-1:0] read_step;
+    logic                         stay_from_command;
+    logic                         step_from_command;
+    logic [71:0]                  command_entry;
+    logic [71:0]                  step_entry;
+    logic [63:10]                 step_sequence_high;
+    logic [71:0]                  stay_head;
+    logic [63:10]                 stay_sequence_high;
+    logic [71:0]                  step_head;
+
+    assign command_entry     = {cmd_page, sequence_next[9:0], cmd_len[11:4] - 8'd1, cmd_kind, cmd_legal};
+    assign read_step         = queue_read + 1'b1;
+    assign stay_from_command = queue_push && (queue_write == queue_read);
+    assign step_from_command = queue_push && (queue_write == read_step);
+    assign step_entry        = queue_entry[read_step];
+    assign step_sequence_high = (step_entry[19:10] < sequence_next[9:0]) ? sequence_next[63:10] : sequence_high_previous;
+
+    assign stay_head          = stay_from_command ? command_entry : queue_head;
+    assign stay_sequence_high = stay_from_command ? sequence_next[63:10] : head_sequence_high;
+    assign step_head          = step_from_command ? command_entry : step_entry;
+
+    always_ff @(posedge clk) begin
+      if (queue_pop) begin
+        queue_head         <= step_head;
+        head_sequence_high <= step_from_command ? sequence_next[63:10] : step_sequence_high;
+      end else begin
+        queue_head         <= stay_head;
+        head_sequence_high <= stay_sequence_high;
+      end
+    end
+
+    lane_head_matches_queue: assert property (@(posedge clk) disable iff (!rst_n)
+      (lane_waiting[lane] != '0) |-> (queue_head == queue_entry[queue_read]));
+
     assign {head_page, head_sequence_low, head_size, head_kind, head_legal} = queue_head;
-    assign head_sequence_high = (head_sequence_low < sequence_next[9:0]) ? sequence_next[63:10] : sequence_high_previous;
     assign head_desc = {head_sequence_high, head_sequence_low, head_page, head_size, head_kind,
                         head_legal ? OP_RECORD : OP_REFUSED};
 
