@@ -15,14 +15,16 @@ in green, repeaters and the clock tree in black.
 
 ## Targets and results
 
-Every figure below comes from engine run 30 and lane run 10 (runs/engine_run30_make_signoff.rst)
-unless the row names another run. Run 30 is one uninterrupted `make signoff SIGNOFF_RECORD=1` of
-commit e1f7238 from a clean checkout with an empty build folder (16,191 s, `failed steps: none`,
-`signoff: 20 passed, 0 failed`). Both levels are signed off: SIGNOFF PASS mee_lane with 27 checks
-and SIGNOFF PASS mee_engine with 28 checks, with `signoff/pending` empty, and every own check
-passes. The commits after e1f7238 change records and documents, add a diagnostic case for flat
-timing, and add a credit check to the latency bench, which the lane's sign-off now also runs as
-an extra bench (its function checks rerun on run 30's build, below).
+The design at this commit is not signed off. Release 1.1 (commit e1f7238) is the last signed-off
+build, and every layout figure below is its figure: engine run 30 and lane run 10
+(runs/engine_run30_make_signoff.rst), one uninterrupted `make signoff SIGNOFF_RECORD=1` of
+e1f7238 from a clean checkout with an empty build folder (16,191 s, `failed steps: none`,
+SIGNOFF PASS mee_lane with 27 checks and SIGNOFF PASS mee_engine with 28). Since e1f7238 the
+top's RTL has changed (the dispatcher's lane queues and read queue, and the counter-table
+port's response filter, both in the specification), and so have the flow's clock tree
+defaults (release 1.2 in progress, below). No `make signoff` of the present RTL and flow has
+run to its end, so no sign-off, layout or power figure exists for them yet. Rows that come
+from the present commit's bench say so.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -119,7 +121,7 @@ Closed:
   checks; lane run 7 also with 28 under the release bars): the input bus with 70% of the period
   outside and an earliest arrival of 40 ps, views at the 150 ps input edge that the top
   guarantees, derived in the specification (Lane views), with that limit on every input pin.
-- The engine, signed off: one uninterrupted `make signoff` of commit e1f7238 (engine run 30 with
+- Release 1.1 signed off: one uninterrupted `make signoff` of commit e1f7238 (engine run 30 with
   lane run 10) rebuilt both levels from their sources to GDS with the ECO, read SIGNOFF PASS at
   both levels with nothing pending, and passed every own check and the hand-off, in 4 h 30 min.
 - The engine routed to GDS nine times (runs 17, 20, 22, 25, 26, 28, 29, 30), with 17 scan chains
@@ -234,8 +236,12 @@ hand after the recorded build rather than within it): SIGNOFF PASS mee_lane with
 SIGNOFF PASS mee_engine with 29, the figures compared with those of the recorded runs. The
 hand-off folder of that build holds 66 files with their manifest, which names commit e1f7238
 without local changes (the hand-off was built a second time on the same build for that, with
-the same view files, record). The commits after e1f7238 change no RTL, constraint or flow
-script.
+the same view files, record). Release 1.1 is built again by checking out e1f7238, or on later
+commits with `ENGINE_CLOCK_TREE=shared ENGINE_SCAN_ENABLE_TREE=0 ENGINE_HOLD_CELLS=` for its
+clock tree, though those commits also carry the later RTL. The scripts that serve only that tree
+(flow/engine/tree_branches.tcl and the register part of clock_balance.tcl) and only the grouped
+trial tree (lane_trunk.tcl, lane_spine.tcl, clock_groups.tcl) stay in the flow behind those
+options and are not run by default.
 
 Release 1.0 was commit 4069b94 (engine run 26), which went out from its best routed database
 with the engine not signed off: its release run read SIGNOFF FAIL with 24 checks passed.
