@@ -67,7 +67,8 @@
       "+test=credits",
       "+test=races",
       "+test=status_sweep",
-      "+test=busy_lane"
+      "+test=busy_lane",
+      "+test=dispatch"
     ]
   },
   "spec": "doc/specification.rst",

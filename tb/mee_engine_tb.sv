@@ -28,6 +28,7 @@ module mee_engine_tb;
       "races":    test_races();
       "status_sweep": test_status_sweep();
       "busy_lane":    test_busy_lane();
+      "dispatch":     test_dispatch();
       default: begin
         bench_fail($sformatf("unknown test %s", test_name));
         $finish;

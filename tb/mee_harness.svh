@@ -3,6 +3,8 @@
   longint unsigned cycle;
   int              fail_count;
   longint unsigned watchdog_cycles = 200000;
+  int              stall_cycles;           // 0 leaves the stall watchdog off
+  longint unsigned last_progress_cycle;
 
   function automatic void bench_fail(input string message);
     $display("BENCH FAIL %s (cycle %0d, time %0t)", message, cycle, $time);
@@ -221,6 +223,7 @@
     logic [63:0]  previous_counter;
     int           blocks_out;
     logic [127:0] hash;
+    longint unsigned offered_cycle;
     longint unsigned taken_cycle;
   endclass
 
@@ -236,6 +239,7 @@
     logic [63:0]     data;
     bit              error;
     bit              stale;
+    bit              aligned;
   endclass
 
   // SCOREBOARD STATE
@@ -285,6 +289,8 @@
   command_entry command_queue [$];
   bit           hold_commands;
   int           command_gap_percent;
+  bit           command_offered;
+  longint unsigned command_offer_cycle;
 
   function automatic void push_command(input logic [51:0] id, input logic [12:0] length, input logic kind);
     command_entry entry;
@@ -330,6 +336,19 @@
   int              stale_delivered;
   bit              hold_next_write [8];
   table_response   held_response [8];
+
+  // responses placed against a data beat of one lane
+  bit              align_armed;
+  int              align_lane;
+  bit              align_with_real;
+  logic [51:0]     align_page;
+  table_response   align_real;
+  bit              align_held;
+  int              align_real_offset;
+  int              align_stale_offset;
+  logic [51:0]     align_stale_page;
+  longint unsigned align_beat_cycle;
+  int              aligned_delivered;
 
   function automatic logic [63:0] table_read(input logic [63:0] address);
     if (table_mem.exists(address)) return table_mem[address];
@@ -447,6 +466,10 @@
       hold_next_write[lane] = 1'b0;
       held_response[lane] = null;
     end
+    align_armed = 1'b0;
+    align_held = 1'b0;
+    align_real = null;
+    command_offered = 1'b0;
     if (keep_stale_at_reset) begin
       while (table_pending.size() > 0) begin
         response = table_pending.pop_front();
@@ -529,6 +552,7 @@
     record.key = epoch_key;
     record.hash_key = epoch_hash_key;
     record.engine = engine_id;
+    record.offered_cycle = command_offer_cycle;
     record.taken_cycle = cycle;
     sequence_next = sequence_next + 64'd1;
     commands_total++;
@@ -719,6 +743,11 @@
         mark_table_error(int'(lane));
       end
     end
+    if (align_armed && align_with_real && !ctr_req_write && page === align_page && !align_held) begin
+      align_real = response;
+      align_held = 1'b1;
+      return;
+    end
     if (ctr_req_write && hold_next_write[lane]) begin
       hold_next_write[lane] = 1'b0;
       held_response[lane] = response;
@@ -761,6 +790,52 @@
     end
   endfunction
 
+  // ALIGNED RESPONSES
+
+  // At the next beat of the lane, the held read of the page (if any) and a stale response of the
+  // lane for another page go out the set number of cycles after the cycle the beat enters
+  function automatic void arm_aligned(input int lane, input bit with_real, input logic [51:0] page,
+                                      input int real_offset, input int stale_offset,
+                                      input logic [51:0] stale_page);
+    align_armed = 1'b1;
+    align_lane = lane;
+    align_with_real = with_real;
+    align_page = page;
+    align_held = 1'b0;
+    align_real = null;
+    align_real_offset = real_offset;
+    align_stale_offset = stale_offset;
+    align_stale_page = stale_page;
+  endfunction
+
+  function automatic void fire_aligned(input longint unsigned beat_cycle);
+    table_response stale;
+    stale = new;
+    stale.tag = {3'(align_lane), align_stale_page};
+    stale.data = 64'h5a5a_0000_0000_0004;
+    stale.error = 1'b0;
+    stale.stale = 1'b1;
+    stale.aligned = 1'b1;
+    stale.due = beat_cycle + longint'(align_stale_offset);
+    if (align_with_real) begin
+      align_real.aligned = 1'b1;
+      align_real.due = beat_cycle + longint'(align_real_offset);
+    end
+
+    // the later one first, so that the earlier one leads the queue
+    if (align_with_real && align_real_offset < align_stale_offset) begin
+      table_pending.push_front(stale);
+      table_pending.push_front(align_real);
+    end else begin
+      if (align_with_real) table_pending.push_front(align_real);
+      table_pending.push_front(stale);
+    end
+    align_beat_cycle = beat_cycle;
+    align_armed = 1'b0;
+    align_held = 1'b0;
+    align_real = null;
+  endfunction
+
   // MONITOR
 
   always @(posedge clk) begin
@@ -769,6 +844,15 @@
       bench_fail("watchdog");
       $finish;
     end
+    if (stall_cycles > 0 && rst_n && trailer_queue.size() != 0 &&
+        cycle > last_progress_cycle + longint'(stall_cycles)) begin
+      bench_fail($sformatf("stall watchdog: nothing moved for %0d cycles with %0d records in flight", stall_cycles,
+                           trailer_queue.size()));
+      $finish;
+    end
+    if (egr_valid === 1'b1 || ing_valid || (ing_cmd_valid && ing_cmd_ready === 1'b1) ||
+        (ctr_req_valid === 1'b1 && ctr_req_ready) || ctr_rsp_valid || trailer_queue.size() == 0)
+      last_progress_cycle = cycle;
 
     // core reset
     if (!rst_n) begin
@@ -877,6 +961,12 @@
 
       // counter table response delivered this cycle
       if (response_driven != null) begin
+        if (response_driven.aligned) begin
+          aligned_delivered++;
+          if (response_driven.due != cycle)
+            bench_fail($sformatf("bench: aligned response for page %h at cycle %0d, planned %0d",
+                                 response_driven.tag[51:0], cycle, response_driven.due));
+        end
         if (!response_driven.stale) table_outstanding[response_driven.tag[54:52]] = 1'b0;
         else stale_delivered++;
         response_driven = null;
@@ -922,7 +1012,14 @@
           bench_fail("ing_cmd_ready with no committed key");
         end
       end
+      if (ing_cmd_valid !== 1'b1) begin
+        command_offered = 1'b0;
+      end else if (!command_offered) begin
+        command_offered = 1'b1;
+        command_offer_cycle = cycle;
+      end
       if (ing_cmd_valid && ing_cmd_ready === 1'b1) begin
+        command_offered = 1'b0;
         // A command taken while ready is still 1 in the grace cycles after a COMMIT write
         // belongs to the old key
         if (!epoch_valid || (pending_valid && cycle > pending_grace_end))
@@ -987,6 +1084,8 @@
               fabric_beat[lane] = beat + 1;
             end
             fabric_next_lane = (lane + 1) % 8;
+            if (align_armed && lane == align_lane && (!align_with_real || align_held))
+              fire_aligned(cycle + 1);
             break;
           end
         end

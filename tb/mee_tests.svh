@@ -1,13 +1,42 @@
   // WORKLOAD
 
-  // One 4 KiB page per lane, repeated, so every record after the first round hits in the cache
-  task automatic test_workload();
-    logic [51:0] page [8];
+  // Balanced: one 4 KiB page per lane, repeated, so every record after the first round hits in
+  // the cache. Random-lane: the same eight pages in an order drawn once from a fixed generator,
+  // so that every run offers the same sequence.
+  localparam int          BALANCED_ROUNDS = 5;
+  localparam int          RANDOM_PAGES = 320;
+  localparam logic [31:0] RANDOM_LANE_SEED = 32'hcb18_55ff;
+  localparam real         THROUGHPUT_FLOOR = 102.0;
+
+  // Ciphertext rate in Gb/s between two totals of blocks
+  task automatic measure_gbps(input longint unsigned first, input longint unsigned last, input int limit,
+                              output real gbps);
     longint unsigned first_blocks;
     realtime first_time;
-    longint unsigned last_blocks;
-    realtime last_time;
-    real gbps;
+    wait_blocks(first, limit);
+    first_blocks = cipher_blocks_total;
+    first_time = $realtime;
+    wait_blocks(last, limit);
+    gbps = real'(cipher_blocks_total - first_blocks) * 128.0 / ($realtime - first_time);
+  endtask
+
+  function automatic int draw_lane(inout logic [31:0] state);
+    state = state ^ (state << 13);
+    state = state ^ (state >> 17);
+    state = state ^ (state << 5);
+    return int'(state[31:29]);
+  endfunction
+
+  task automatic test_workload();
+    logic [51:0] page [8];
+    logic [31:0] draw;
+    int lane_pages [8];
+    int lane;
+    longint unsigned base;
+    longint unsigned total;
+    real balanced;
+    real random_lane;
+    real lowest;
 
     fabric_delay_min = 24;
     fabric_delay_max = 24;
@@ -15,24 +44,38 @@
     table_delay_max = 20;
     table_ready_percent = 100;
     egress_limit = 48;
-    watchdog_cycles = 40000;
+    watchdog_cycles = 260000;
     power_on();
     start_fresh_key();
 
-    for (int lane = 0; lane < 8; lane++) page[lane] = in_lane(52'h00042_0000_0000 + 52'(lane * 8'h51) << 15, lane);
-    for (int round = 0; round < 5; round++) begin
-      for (int lane = 0; lane < 8; lane++) push_command(page[lane], 13'd4096, 1'b0);
+    // balanced, measured from the end of the first round to the end of the fourth
+    for (int index = 0; index < 8; index++) page[index] = in_lane(52'h00042_0000_0000 + 52'(index * 8'h51) << 15, index);
+    for (int round = 0; round < BALANCED_ROUNDS; round++) begin
+      for (int index = 0; index < 8; index++) push_command(page[index], 13'd4096, 1'b0);
     end
+    measure_gbps(8 * 256, 4 * 8 * 256, 20000, balanced);
+    wait_drain(20000);
 
-    wait_blocks(8 * 256, 20000);
-    first_blocks = cipher_blocks_total;
-    first_time = $realtime;
-    wait_blocks(4 * 8 * 256, 20000);
-    last_blocks = cipher_blocks_total;
-    last_time = $realtime;
-    gbps = real'(last_blocks - first_blocks) * 128.0 / (last_time - first_time);
-    $display("FIGURE throughput_gbps %0.2f", gbps);
-    if (gbps < 102.0) bench_fail($sformatf("throughput %0.2f Gb/s below 102", gbps));
+    // random lanes, measured between 1/8 and 7/8 of the blocks
+    draw = RANDOM_LANE_SEED;
+    for (int i = 0; i < RANDOM_PAGES; i++) begin
+      lane = draw_lane(draw);
+      lane_pages[lane]++;
+      push_command(page[lane], 13'd4096, 1'b0);
+    end
+    base = cipher_blocks_total;
+    total = RANDOM_PAGES * 256;
+    measure_gbps(base + total / 8, base + 7 * total / 8, 200000, random_lane);
+
+    $display("random-lane pages a lane: %0d %0d %0d %0d %0d %0d %0d %0d", lane_pages[0], lane_pages[1], lane_pages[2],
+             lane_pages[3], lane_pages[4], lane_pages[5], lane_pages[6], lane_pages[7]);
+    $display("balanced %0.2f Gb/s, random-lane %0.2f Gb/s", balanced, random_lane);
+    lowest = balanced < random_lane ? balanced : random_lane;
+    $display("FIGURE throughput_gbps %0.2f", lowest);
+    if (balanced < THROUGHPUT_FLOOR)
+      bench_fail($sformatf("balanced throughput %0.2f Gb/s below %0.0f", balanced, THROUGHPUT_FLOOR));
+    if (random_lane < THROUGHPUT_FLOOR)
+      bench_fail($sformatf("random-lane throughput %0.2f Gb/s below %0.0f", random_lane, THROUGHPUT_FLOOR));
     if (table_reads_total != 8)
       bench_fail($sformatf("workload made %0d counter reads, expected 8 first misses", table_reads_total));
     finish_run();
@@ -1306,5 +1349,135 @@
     if (rate < BUSY_RATE_SHARE * alone)
       bench_fail($sformatf("64 B records at %0.4f a cycle beside a busy lane, below %0.4f", rate,
                            BUSY_RATE_SHARE * alone));
+    finish_run();
+  endtask
+
+  // COMMAND DISPATCH
+
+  // Twenty 4 KiB pages of one lane offered back to back fill the lane's four descriptors and
+  // the sixteen places in front of it. A page of another lane follows them.
+  localparam int BURST_LANE = 6;
+  localparam int BURST_OTHER_LANE = 1;
+  localparam int BURST_PAGES = 20;
+  localparam int BURST_TAKE_CYCLES = 200;
+  localparam int OTHER_TAKE_CYCLES = 20;
+
+  task automatic one_lane_burst();
+    longint unsigned seen;
+    longint unsigned offered [BURST_PAGES + 1];
+    longint unsigned taken [BURST_PAGES + 1];
+    longint unsigned start;
+    int in_window;
+
+    for (int i = 0; i < BURST_PAGES; i++)
+      push_command(in_lane({32'h0d20_0000 + 32'(i), 4'h0, 8'h90 + 8'(i)}, BURST_LANE), 13'd4096, 1'b0);
+    push_command(in_lane({32'h0d21_0000, 4'h0, 8'h40}, BURST_OTHER_LANE), 13'd4096, 1'b0);
+
+    // take times, one command a cycle at most
+    seen = commands_total;
+    start = cycle;
+    for (int i = 0; i <= BURST_PAGES; i++) begin
+      while (commands_total == seen && cycle - start < 60000) @(negedge clk);
+      if (commands_total == seen) begin
+        bench_fail($sformatf("one-lane burst: %0d of %0d commands taken in 60000 cycles", i, BURST_PAGES + 1));
+        return;
+      end
+      seen = commands_total;
+      offered[i] = trailer_queue[$].offered_cycle;
+      taken[i] = trailer_queue[$].taken_cycle;
+    end
+
+    in_window = 0;
+    for (int i = 0; i < BURST_PAGES; i++) if (taken[i] <= offered[0] + BURST_TAKE_CYCLES) in_window++;
+    $display("one-lane burst: %0d of %0d pages of lane %0d taken within %0d cycles of the first offer, the last after %0d; the page of lane %0d taken %0d cycles after its offer",
+             in_window, BURST_PAGES, BURST_LANE, BURST_TAKE_CYCLES, taken[BURST_PAGES - 1] - offered[0],
+             BURST_OTHER_LANE, taken[BURST_PAGES] - offered[BURST_PAGES]);
+    if (in_window != BURST_PAGES)
+      bench_fail($sformatf("one-lane burst: %0d of %0d pages taken within %0d cycles", in_window, BURST_PAGES,
+                           BURST_TAKE_CYCLES));
+    if (taken[BURST_PAGES] - offered[BURST_PAGES] > OTHER_TAKE_CYCLES)
+      bench_fail($sformatf("one-lane burst: page of lane %0d behind the burst taken %0d cycles after its offer",
+                           BURST_OTHER_LANE, taken[BURST_PAGES] - offered[BURST_PAGES]));
+    wait_drain(60000);
+  endtask
+
+  // A 4 KiB page P1 streams into lane 3 and a 64 B record P2 follows 60 cycles after it. The
+  // table answers P2 in the cycle a beat of P1 enters the ingress port, and a stale response of
+  // lane 3 for a page P3 comes a set number of cycles after (or before) it. Without a real
+  // response the stale one meets a beat while nothing of lane 3 is outstanding.
+  localparam int STALE_LANE = 3;
+  localparam int SECOND_PAGE_DELAY = 60;
+
+  task automatic stale_beside_real(input int variant, input bit with_real, input int real_offset,
+                                   input int stale_offset, input string label);
+    logic [51:0] first_page;
+    logic [51:0] second_page;
+    logic [51:0] stale_page;
+    longint unsigned taken;
+    longint unsigned start;
+    int delivered_before;
+    int expected;
+
+    first_page = in_lane({32'h0d30_0000 + 32'(variant), 4'h0, 8'h20 + 8'(2 * variant)}, STALE_LANE);
+    second_page = in_lane({32'h0d31_0000 + 32'(variant), 4'h0, 8'h21 + 8'(2 * variant)}, STALE_LANE);
+    stale_page = in_lane({32'h0d32_0000 + 32'(variant), 4'h0, 8'h60 + 8'(variant)}, STALE_LANE);
+    delivered_before = aligned_delivered;
+    expected = with_real ? 2 : 1;
+
+    // P1
+    push_command(first_page, 13'd4096, 1'b0);
+    while (command_queue.size() != 0) @(negedge clk);
+    taken = cycle;
+    if (with_real) arm_aligned(STALE_LANE, 1'b1, second_page, real_offset, stale_offset, stale_page);
+
+    // P2, or the stale response alone once P1's counter is in
+    while (cycle < taken + SECOND_PAGE_DELAY - 1) @(negedge clk);
+    if (with_real) begin
+      push_command(second_page, 13'd64, 1'b0);
+    end else begin
+      while (table_outstanding[STALE_LANE] && cycle - taken < 2000) @(negedge clk);
+      arm_aligned(STALE_LANE, 1'b0, '0, 0, stale_offset, stale_page);
+    end
+
+    start = cycle;
+    while (align_armed && cycle - start < 2000) @(negedge clk);
+    if (align_armed) begin
+      bench_fail($sformatf("bench: %s, no beat of lane %0d met the responses", label, STALE_LANE));
+      align_armed = 1'b0;
+      return;
+    end
+    if (fabric_queue[STALE_LANE].size() == 0 || fabric_queue[STALE_LANE][0].id !== first_page)
+      bench_fail($sformatf("bench: %s, P1 no longer streaming when the responses met a beat", label));
+    while (aligned_delivered < delivered_before + expected) @(negedge clk);
+    if (!with_real) push_command(second_page, 13'd64, 1'b0);
+
+    wait_drain(20000);
+    $display("stale counter response %s: P1 and P2 done %0d cycles after the beat", label, cycle - align_beat_cycle);
+  endtask
+
+  task automatic test_dispatch();
+    fabric_delay_min = 1;
+    fabric_delay_max = 1;
+    table_delay_min = 10;
+    table_delay_max = 10;
+    table_ready_percent = 100;
+    egress_limit = 63;
+    stall_cycles = 5000;
+    watchdog_cycles = 100000;
+    power_on();
+    start_fresh_key();
+
+    one_lane_burst();
+
+    stale_beside_real(0, 1'b0, 0, 0, "with nothing outstanding");
+    stale_beside_real(1, 1'b1, 1, 0, "one cycle before the real one");
+    stale_beside_real(2, 1'b1, 0, 3, "three cycles after the real one");
+    stale_beside_real(3, 1'b1, 0, 2, "two cycles after the real one");
+    stale_beside_real(4, 1'b1, 0, 1, "one cycle after the real one");
+
+    // every lane afterwards
+    for (int lane = 0; lane < 8; lane++) push_command(in_lane(52'h0_0d40_0000_0000 + 52'(lane), lane), 13'd64, 1'b0);
+    wait_drain(20000);
+    $display("stale counter-table responses delivered: %0d", stale_delivered);
     finish_run();
   endtask

@@ -15,7 +15,8 @@ RUNS="+test=workload
 +test=credits
 +test=races
 +test=status_sweep
-+test=busy_lane"
++test=busy_lane
++test=dispatch"
 
 # BUILD
 mkdir -p "$build"
