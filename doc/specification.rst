@@ -957,8 +957,9 @@ the 40 cycles that two beats take to consume (S5). Because the pad FIFO holds pa
 of the data, the AES core does not wait in that loop. With one credit the loop would
 have to be 20 cycles, which would depend on the fabric's response time.
 
-The workload run measures ``FIGURE throughput_gbps`` at the 24-cycle bound, with 4 KiB
-pages, every counter hitting and every lane loaded.
+The workload run measures the rate at the 24-cycle bound with 4 KiB pages and every counter
+hitting, once with every lane loaded in turn and once with the pages in a fixed random lane
+order, and reports the lower as ``FIGURE throughput_gbps``.
 
 Latency
 ~~~~~~~

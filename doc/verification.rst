@@ -81,7 +81,9 @@ Plusargs                                  Content
 ========================================= ==========================================================
 ``+test=workload``                        4 KiB pages, one per lane, all eight lanes loaded, counter
                                           hits after the first round, credits answered after 24
-                                          cycles, prints ``FIGURE throughput_gbps`` (fails below 102)
+                                          cycles; then 320 of the same pages in a fixed random lane
+                                          order; prints both rates and ``FIGURE throughput_gbps``
+                                          as the lower (fails below 102)
 ``+test=mixed +engine_id=2``              64 B to 4 KiB, misses and dirty evictions, the same page
                                           twice in flight, flush under traffic and a clean flush,
                                           commits under traffic, keys A, B, A, B with their tables
@@ -119,6 +121,9 @@ Plusargs                                  Content
                                           (R16)
 ``+test=busy_lane``                       64 B records on seven lanes alone, then beside 4 KiB pages
                                           back to back on lane 5, with the rate of both (R14)
+``+test=dispatch``                        twenty 4 KiB pages of lane 6 back to back and a page of
+                                          lane 1 behind them, then stale counter responses of lane 3
+                                          against a held real one and against a data beat
 ========================================= ==========================================================
 
 A command taken while ``ing_cmd_ready`` is still 1 in the six cycles after the response to a
@@ -153,6 +158,31 @@ in the 2,570 cycles of a page. Even with the lanes at the AES bound of 50 cycles
 records a cycle) that is 93% of the rate alone, so the run fails below 80%. A window of 64
 records for the whole engine would allow 63 records a page, below 20%.
 
+The random-lane phase of the workload run starts once the balanced phase has drained. Its 320
+commands take the eight pages of the balanced phase in an order drawn by a 32-bit xorshift from
+a fixed seed, so the lane of every command is its page's lane, every counter still hits, and
+every run offers the same sequence (49, 39, 41, 40, 38, 41, 35 and 37 pages on lanes 0 to 7).
+The rate is taken between 1/8 and 7/8 of its ciphertext blocks. Commands are taken in order, so
+a lane that holds all the records it may take stops the commands of every lane behind it. The
+seed was picked among thirteen with a queue model of the lanes: with sixteen places in front of
+each lane the model gives it 112 Gb/s, and with the four-entry command queue 89 Gb/s, as the RTL
+in the working tree measures. Some other seeds give the model below 102 Gb/s even with the
+sixteen places, from the imbalance of the tail.
+
+The dispatch run offers twenty 4 KiB pages of lane 6 from one cycle, then a page of lane 1. All
+twenty must be taken within 200 cycles of the first offer, which the lane's four descriptors and
+sixteen records waiting in front of it allow, and the page of lane 1 within 20 cycles of its
+offer. The stale cases put a 4 KiB page P1 on lane 3 with the fabric answering every credit
+after one cycle, and a 64 B record P2 of lane 3 taken 60 cycles after it. The counter table
+holds the answer to P2's read until the next beat of lane 3 enters the ingress port and sends
+it in that cycle, so the top has to hold it while the lane's bus carries the beat. A response
+tagged lane 3 with a page P3 that nothing has requested comes 1, 2 or 3 cycles after it, or
+one cycle before it. A further case sends the stale response against a beat while lane 3 has
+nothing outstanding. The bench checks that each response reaches the pins in its planned
+cycle. Every record must complete with the model's ciphertext and trailer, and the run has a
+stall watchdog: it fails when records are in flight and nothing moves at any port for 5,000
+cycles.
+
 The reset runs start from the state that random traffic leaves, and from the
 simulator's random initial state where the run enables it. The sweep fails unless the
 AXI4-Lite reset both cancels some commits and meets others already taken by the core,
@@ -183,23 +213,29 @@ Results on the RTL in the working tree, Verilator 5.046, ``+period_ns=0.909``:
 ========================================= ======== ==========================================
 Run                                       Time (s) Result
 ========================================= ======== ==========================================
-``+test=workload``                        0.9      pass, 112.09 Gb/s
-``+test=mixed +engine_id=2``              1.5      pass
-``+test=resets +seed=1``                  1.2      pass (57 writes, 49 SLVERR in the reset,
+``+test=workload``                        11.3     fail: balanced 112.09 Gb/s, random-lane
+                                                   88.84 Gb/s
+``+test=mixed +engine_id=2``              1.9      pass
+``+test=resets +seed=1``                  1.3      pass (57 writes, 49 SLVERR in the reset,
                                                    first OKAY 6 cycles after the release)
-``+test=resets +seed=2 +engine_id=3``     0.9      pass
-``+test=sweep``                           2.2      pass (AXI4-Lite reset: 14 taken, 2 cancelled)
-``+test=axi``                             0.4      pass
-``+test=errors +engine_id=1``             0.6      pass (8 stale responses dropped)
-``+test=credits``                         1.8      pass
+``+test=resets +seed=2 +engine_id=3``     1.0      pass
+``+test=sweep``                           3.4      pass (AXI4-Lite reset: 14 taken, 2 cancelled)
+``+test=axi``                             0.5      pass
+``+test=errors +engine_id=1``             0.9      pass (8 stale responses dropped)
+``+test=credits``                         2.0      pass
 ``+test=races``                           1.3      pass
-``+test=status_sweep``                    6.0      pass (AXI4-Lite reset: 16 flushes taken)
-``+test=busy_lane``                       1.8      pass, 0.1321 records a cycle alone and
+``+test=status_sweep``                    6.2      pass (AXI4-Lite reset: 16 flushes taken)
+``+test=busy_lane``                       1.9      pass, 0.1321 records a cycle alone and
                                                    0.1057 beside the pages (80.0%)
+``+test=dispatch``                        2.8      fail: 10 of 20 pages taken in 200 cycles,
+                                                   the last after 25,779 and the page of lane 1
+                                                   2,569 cycles after its offer; stall with the
+                                                   stale response 2 cycles after the real one
 latency run                               1.3      pass, ingress 5 and egress 3 on every lane
 ========================================= ======== ==========================================
 
-The eleven bench runs take about 19 s together, depending on the load of the machine. Before the
+The twelve bench runs take about 34.5 s together, depending on the load of the machine (the
+eleven before the random-lane phase and the dispatch run took 25.5 s on the same machine). Before the
 runs for R7, R9, R14, R16 and S4 were added, we also ran
 the first eight from random initial state (``+verilator+rand+reset+2``, two seeds) on a build without assertions, and all
 passed. With assertions, assertions in ``trailer_queue``, ``counter_unit`` and
@@ -234,6 +270,19 @@ bench with one expectation changed:
   the W1C outcome inverted, a sticky bit expected after an AXI4-Lite reset, and a write-back
   expected with no FLUSH
 * the busy-lane rate required at 120% of the rate alone
+
+On the RTL in the working tree the workload and dispatch runs fail. The dispatcher keeps one
+four-entry command queue in command order in front of lanes that hold four descriptors each, so
+after ten commands of one lane ``ing_cmd_ready`` stays 0 until that lane finishes a page, and the
+commands of every other lane wait behind them. In the random-lane phase clusters of one lane stall
+the others in the same way. The dispatcher's counter-response register of a lane takes a second
+response before the first has left, so a stale response that arrives while the real one waits
+for a data beat to pass replaces it; the lane drops the stale one and waits for its counter for
+ever. With the stale response 3 cycles after the real one, or one cycle before it, the real one
+still reaches the lane. On private copies of the RTL the stale cases passed with responses whose
+page is not the lane's last request dropped at the counter-table port, and the burst with a
+32-entry command queue. That queue leaves the random-lane phase at 88.84 Gb/s, because a lane
+that holds all it may take still stops the commands behind it.
 
 Mutation testing by signoff catches 46 of 50 mutants of the engine's draw (``signoff run
 signoff/mee_engine.toml --only mutants``, in CI) and 46 of 50 of the lane's draw (``signoff run

@@ -79,7 +79,7 @@ only add what it does not judge.
 | Target | What it does |
 |---|---|
 | `make test` | the checks above, as CI runs them |
-| `make bench` | the eleven engine bench runs in Verilator, without `signoff` |
+| `make bench` | the twelve engine bench runs in Verilator, without `signoff` |
 | `make latency` | worst ingress and egress latency of every lane |
 | `make model` | both Murphi models (outside CI, about 2.5 minutes) |
 | `make lane-place`, `lane-final`, `lane-abstract` | the lane flow to GDS and its abstract and timing views |
@@ -113,8 +113,11 @@ only add what it does not judge.
 
 Closed:
 
-- RTL of every unit at full size, the testbench (eleven runs, built with assertions), the
-  latency run, the reference model and both Murphi models, all passing. Coverage runs in CI.
+- RTL of every unit at full size, the testbench (twelve runs, built with assertions), the
+  latency run, the reference model and both Murphi models, all passing except two bench runs:
+  the workload's random-lane phase and the dispatch run fail on the present dispatcher, which
+  lets one lane's burst stop the commands of every lane and loses a held counter response to a
+  stale one (doc/verification.rst, Results). Coverage runs in CI.
 - The lane, signed off at the budgets of the routed top (lane runs 8 and 9, SIGNOFF PASS with 27
   checks; lane run 7 also with 28 under the release bars): the input bus with 70% of the period
   outside and an earliest arrival of 40 ps, views at the 150 ps input edge that the top
