@@ -165,9 +165,10 @@ every run offers the same sequence (49, 39, 41, 40, 38, 41, 35 and 37 pages on l
 The rate is taken between 1/8 and 7/8 of its ciphertext blocks. Commands are taken in order, so
 a lane that holds all the records it may take stops the commands of every lane behind it. The
 seed was picked among thirteen with a queue model of the lanes: with sixteen places in front of
-each lane the model gives it 112 Gb/s, and with the four-entry command queue 89 Gb/s, as the RTL
-in the working tree measures. Some other seeds give the model below 102 Gb/s even with the
-sixteen places, from the imbalance of the tail.
+each lane the model gives it 112 Gb/s, and with one four-entry command queue for all lanes
+89 Gb/s (88.84 Gb/s measured on such RTL). The RTL gives 112.10 Gb/s. Some other seeds give the
+model below 102 Gb/s even with the sixteen places, from the imbalance of the tail, and the bench
+measures only this one draw.
 
 The dispatch run offers twenty 4 KiB pages of lane 6 from one cycle, then a page of lane 1. All
 twenty must be taken within 200 cycles of the first offer, which the lane's four descriptors and
@@ -208,13 +209,15 @@ one. The run ends with ``BENCH PASS``, so that signoff can run it as the lane's 
 Results
 -------
 
-Results on the RTL in the working tree, Verilator 5.046, ``+period_ns=0.909``:
+Results at commit ae0e1b5, Verilator 5.046, ``+period_ns=0.909``, on a machine running a layout
+beside the bench:
 
 ========================================= ======== ==========================================
 Run                                       Time (s) Result
 ========================================= ======== ==========================================
-``+test=workload``                        11.3     fail: balanced 112.09 Gb/s, random-lane
-                                                   88.84 Gb/s
+``+test=workload``                        12.6     pass: balanced 112.09 Gb/s, random-lane
+                                                   112.10 Gb/s (49, 39, 41, 40, 38, 41, 35
+                                                   and 37 pages on lanes 0 to 7)
 ``+test=mixed +engine_id=2``              1.9      pass
 ``+test=resets +seed=1``                  1.3      pass (57 writes, 49 SLVERR in the reset,
                                                    first OKAY 6 cycles after the release)
@@ -227,15 +230,15 @@ Run                                       Time (s) Result
 ``+test=status_sweep``                    6.2      pass (AXI4-Lite reset: 16 flushes taken)
 ``+test=busy_lane``                       1.9      pass, 0.1321 records a cycle alone and
                                                    0.1057 beside the pages (80.0%)
-``+test=dispatch``                        2.8      fail: 10 of 20 pages taken in 200 cycles,
-                                                   the last after 25,779 and the page of lane 1
-                                                   2,569 cycles after its offer; stall with the
-                                                   stale response 2 cycles after the real one
+``+test=dispatch``                        2.9      pass: 20 of 20 pages taken, the last 35
+                                                   cycles after the first offer, the page of
+                                                   lane 1 2 cycles after its offer; every stale
+                                                   case completes with 5 stale responses sent
 latency run                               1.3      pass, ingress 5 and egress 3 on every lane
 ========================================= ======== ==========================================
 
-The twelve bench runs take about 34.5 s together, depending on the load of the machine (the
-eleven before the random-lane phase and the dispatch run took 25.5 s on the same machine). Before the
+The twelve bench runs took 41.3 s together on that loaded machine. The workload run's
+random-lane phase is most of it. Before the
 runs for R7, R9, R14, R16 and S4 were added, we also ran
 the first eight from random initial state (``+verilator+rand+reset+2``, two seeds) on a build without assertions, and all
 passed. With assertions, assertions in ``trailer_queue``, ``counter_unit`` and

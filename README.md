@@ -28,7 +28,7 @@ from the present commit's bench say so.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, 4 KiB pages on counter hits | at least 102 Gb/s | 112.09 Gb/s | bench `+test=workload` in `signoff run`, engine run 30 |
+| Throughput, 4 KiB pages on counter hits | at least 102 Gb/s | 112.09 Gb/s, the lower of 112.09 with the lanes in turn and 112.10 with a fixed random lane order of 320 pages | bench `+test=workload` at commit ae0e1b5 (`make bench`; `signoff run --only bench` in CI). Engine run 30's bench, without the random-lane phase: 112.09 |
 | Ingress latency, every lane | at most 5 cycles | 5 (4 without a beat ahead) | `make latency`, engine run 30 |
 | Egress latency, every lane | at most 5 cycles | 3 | `make latency`, engine run 30 |
 | Lane sign-off, every check | SIGNOFF PASS | SIGNOFF PASS mee_lane: 27 passed (setup +40.4 ps, hold +14.8 ps, power 27.9 mW, die 15,729 um2 against 15,730) | `signoff run signoff/mee_lane.toml --record`, lane run 10 (the same databases as lane runs 8 and 9) |
@@ -116,10 +116,8 @@ only add what it does not judge.
 Closed:
 
 - RTL of every unit at full size, the testbench (twelve runs, built with assertions), the
-  latency run, the reference model and both Murphi models, all passing except two bench runs:
-  the workload's random-lane phase and the dispatch run fail on the present dispatcher, which
-  lets one lane's burst stop the commands of every lane and loses a held counter response to a
-  stale one (doc/verification.rst, Results). Coverage runs in CI.
+  latency run, the reference model and both Murphi models, all passing on the present RTL
+  (doc/verification.rst, Results). Coverage runs in CI.
 - The lane, signed off at the budgets of the routed top (lane runs 8 and 9, SIGNOFF PASS with 27
   checks; lane run 7 also with 28 under the release bars): the input bus with 70% of the period
   outside and an earliest arrival of 40 ps, views at the 150 ps input edge that the top
