@@ -7,8 +7,12 @@ dispatcher, counter-table port, AXI4-Lite registers) and the east zone (egress m
 every signal pin on the west and east edges and its supply pins on M9. It runs ``clk`` at
 909 ps and ``axil_clk`` at 1,818 ps.
 
-The figures here come from engine run 30, one uninterrupted ``make signoff`` of commit e1f7238
-from a clean checkout, with the lane of the same commit (lane run 10, whose databases are those
+These notes describe release 1.1, the last signed-off build. Its RTL differs from the present
+one in the dispatcher and the counter-table port (specification, Units), which changes the top's
+cells, clock tree and timing but no pin and no budget, and adds one cause of ``ing_cmd_ready``
+being 0 (interface specification, Ingress). No layout of the present RTL
+has been signed off, so its figures are not yet known. The figures here come from engine run 30,
+one uninterrupted ``make signoff`` of commit e1f7238 from a clean checkout, with the lane of the same commit (lane run 10, whose databases are those
 of lane runs 8 and 9). Layout figures are read from the routed database by
 ``scripts/integration_pins.tcl``. Clock figures come from ``scripts/integration_clocks.tcl`` in
 OpenSTA with the sign-off parasitics and the lane's timing views, one corner a session.
@@ -451,7 +455,7 @@ view only and no layout. These rest on them and are estimates:
 The port budgets, the insertion at the top's registers and the pin map do not pass through an
 SRAM.
 
-The engine is signed off. Sign-off of engine run 30 reads SIGNOFF PASS mee_engine with 28
+Release 1.1 is signed off. Sign-off of engine run 30 reads SIGNOFF PASS mee_engine with 28
 checks passed and nothing pending, and that of lane run 10 reads SIGNOFF PASS mee_lane with 27
 checks passed. Setup, hold and port skew pass, sign-off's routing check finds no marker, and the
 static drop is within the top's share (Power, above). Every lane input is within the 150 ps of

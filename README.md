@@ -151,7 +151,19 @@ Closed:
   names the run), and the integration notes (doc/integration.rst) cover placement, power,
   clocks, resets, budgets and scan, with engine run 30's figures.
 
-Release 1.2 (power and area recovery at the top's clock tree and scan enable), in progress:
+Release 1.2, in progress: two repairs of the top's RTL, and power and area recovery at the
+top's clock tree and scan enable, laid out together once.
+
+- RTL repairs, in the bench (twelve runs pass): each lane has a 16-entry command queue in the
+  dispatcher, and read requests leave in command order from a read queue of their own, so a
+  lane that is slow to take descriptors no longer stops the commands of the other lanes
+  (`ing_cmd_ready` also falls while 16 records of the command's lane wait for it, interface
+  specification, Ingress); the counter-table port passes on only the response that a lane
+  awaits, so a stale response can no longer overwrite the real one while it waits for the
+  lane's bus. The dispatch run and the random-lane phase of the workload run cover them. The
+  lane's RTL is unchanged.
+- Layout trials of the repaired RTL are in runs/engine_run33_lane_queues.rst. The top gains
+  about 9,200 queue flops, and no trial has reached global route yet.
 
 - Done: the testbench is locked for the job and `signoff run --only lock` passes at both levels;
   the design review has the clock revision's cases C1 to C4 (planned, not run yet); the
