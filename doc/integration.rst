@@ -17,7 +17,7 @@ of lane runs 8 and 9). Layout figures are read from the routed database by
 ``scripts/integration_pins.tcl``. Clock figures come from ``scripts/integration_clocks.tcl`` in
 OpenSTA with the sign-off parasitics and the lane's timing views, one corner a session.
 Sign-off figures are those of ``signoff run signoff/mee_engine.toml --record`` on run 30
-(signoff 1.6d). The engine is signed off. The estimates and what sign-off does not cover are
+(signoff 1.6d). Release 1.1 is signed off. The estimates and what sign-off does not cover are
 listed at the end.
 
 Outline and placement
