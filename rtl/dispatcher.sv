@@ -175,8 +175,12 @@ module dispatcher (
   // SEQUENCE RECOVERY
   // Lane queues keep the low ten bits of a sequence number. Every command taken after a queued
   // one is still in flight, because trailers leave in sequence order, so at most 512 numbers
-  // lie between the two and the high bits are those of sequence_next or one less.
+  // lie between the two, the low bits wrap at most once in between, and the high bits are those
+  // of sequence_next or one less.
   logic [63:10] sequence_high_previous;
+  logic         sequence_wrap;
+
+  assign sequence_wrap = cmd_taken && !seq_load && (&sequence_next[9:0]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -352,13 +356,21 @@ module dispatcher (
     end
 
     // lane queue
-    assign queue_push = cmd_taken && (cmd_lane == 3'(lane));
-    assign queue_pop  = send_head;
+    // Each entry keeps a flag of its own that says whether the low sequence bits have wrapped
+    // since it was written, so that the high bits come from a register select at send.
+    logic [LANE_DEPTH-1:0]         queue_wrapped;
+    logic [LANE_DEPTH-1:0]         read_next;
+    logic [71:0]                   command_entry;
+
+    assign queue_push    = cmd_taken && (cmd_lane == 3'(lane));
+    assign queue_pop     = send_head;
+    assign command_entry = {cmd_page, sequence_next[9:0], cmd_len[11:4] - 8'd1, cmd_kind, cmd_legal};
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         queue_write        <= '0;
         queue_read         <= '0;
+        read_next          <= LANE_DEPTH'(2);
         lane_waiting[lane] <= '0;
       end else begin
         if (queue_push) begin
@@ -366,6 +378,7 @@ module dispatcher (
         end
         if (queue_pop) begin
           queue_read <= queue_read + 1'b1;
+          read_next  <= {read_next[LANE_DEPTH-2:0], read_next[LANE_DEPTH-1]};
         end
         lane_waiting[lane] <= lane_waiting[lane] + LANE_COUNT_BITS'(queue_push) - LANE_COUNT_BITS'(queue_pop);
       end
@@ -373,10 +386,13 @@ module dispatcher (
 
     for (genvar entry = 0; entry < LANE_DEPTH; entry++) begin : queue_slot
       logic slot_clk;
+      logic slot_write;
+
+      assign slot_write = queue_push && (queue_write == LANE_POINTER_BITS'(entry));
 
       clock_gate u_slot_gate (
         .clk       (clk),
-        .enable    (queue_push && (queue_write == LANE_POINTER_BITS'(entry))),
+        .enable    (slot_write),
         .scan_en   (scan_en),
         .rst_n     (rst_n),
         .gated_clk (slot_clk)
@@ -385,7 +401,17 @@ module dispatcher (
       logic [71:0] slot_command;
 
       always_ff @(posedge slot_clk) begin
-        slot_command <= {cmd_page, sequence_next[9:0], cmd_len[11:4] - 8'd1, cmd_kind, cmd_legal};
+        slot_command <= command_entry;
+      end
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          queue_wrapped[entry] <= 1'b0;
+        end else if (slot_write) begin
+          queue_wrapped[entry] <= sequence_wrap;
+        end else if (sequence_wrap) begin
+          queue_wrapped[entry] <= 1'b1;
+        end
       end
 
       assign queue_entry[entry] = slot_command;
@@ -395,40 +421,39 @@ module dispatcher (
     // The head is a register of its own, loaded with the entry that will be at the head next
     // cycle, so that the lane bus sees a register and not a select after the read pointer. A
     // command written into that entry comes straight from the pins, and the late pop selects last.
-    logic [LANE_POINTER_BITS-1:0] read_step;
-    logic                         stay_from_command;
-    logic                         step_from_command;
-    logic [71:0]                  command_entry;
-    logic [71:0]                  step_entry;
-    logic [63:10]                 step_sequence_high;
-    logic [71:0]                  stay_head;
-    logic [63:10]                 stay_sequence_high;
-    logic [71:0]                  step_head;
+    logic        stay_from_command;
+    logic        step_from_command;
+    logic [71:0] step_entry;
+    logic        step_wrapped;
+    logic        head_wrapped;
 
-    assign command_entry     = {cmd_page, sequence_next[9:0], cmd_len[11:4] - 8'd1, cmd_kind, cmd_legal};
-    assign read_step         = queue_read + 1'b1;
     assign stay_from_command = queue_push && (queue_write == queue_read);
-    assign step_from_command = queue_push && (queue_write == read_step);
-    assign step_entry        = queue_entry[read_step];
-    assign step_sequence_high = (step_entry[19:10] < sequence_next[9:0]) ? sequence_next[63:10] : sequence_high_previous;
+    assign step_from_command = queue_push && (queue_write == queue_read + 1'b1);
 
-    assign stay_head          = stay_from_command ? command_entry : queue_head;
-    assign stay_sequence_high = stay_from_command ? sequence_next[63:10] : head_sequence_high;
-    assign step_head          = step_from_command ? command_entry : step_entry;
+    always_comb begin
+      step_entry   = '0;
+      step_wrapped = 1'b0;
+      for (int entry = 0; entry < LANE_DEPTH; entry++) begin
+        step_entry   = step_entry | (queue_entry[entry] & {72{read_next[entry]}});
+        step_wrapped = step_wrapped | (queue_wrapped[entry] & read_next[entry]);
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (queue_pop) begin
-        queue_head         <= step_head;
-        head_sequence_high <= step_from_command ? sequence_next[63:10] : step_sequence_high;
+        queue_head   <= step_from_command ? command_entry : step_entry;
+        head_wrapped <= (step_wrapped && !step_from_command) || sequence_wrap;
       end else begin
-        queue_head         <= stay_head;
-        head_sequence_high <= stay_sequence_high;
+        queue_head   <= stay_from_command ? command_entry : queue_head;
+        head_wrapped <= (head_wrapped && !stay_from_command) || sequence_wrap;
       end
     end
 
     lane_head_matches_queue: assert property (@(posedge clk) disable iff (!rst_n)
-      (lane_waiting[lane] != '0) |-> (queue_head == queue_entry[queue_read]));
+      (lane_waiting[lane] != '0) |->
+        ({queue_head, head_wrapped} == {queue_entry[queue_read], queue_wrapped[queue_read]}));
 
+    assign head_sequence_high = head_wrapped ? sequence_high_previous : sequence_next[63:10];
     assign {head_page, head_sequence_low, head_size, head_kind, head_legal} = queue_head;
     assign head_desc = {head_sequence_high, head_sequence_low, head_page, head_size, head_kind,
                         head_legal ? OP_RECORD : OP_REFUSED};
