@@ -181,10 +181,13 @@ command goes into two queues:
   holds back no other lane. An illegal command is sent as a refused record.
 
 A lane queue entry keeps the page, the length field, the kind, the legal bit and the low
-10 bits of the sequence number (72 bits). The high 54 bits are recovered at send from
-``sequence_next``, or from a register that holds its high part minus one when the low bits
-have wrapped since. This is exact because every command taken after a queued one is still
-in flight (trailers leave in sequence order), so at most 512 numbers lie between the two.
+10 bits of the sequence number (72 bits), and a flag that is set when the low bits of
+``sequence_next`` wrap after the entry was written. The high 54 bits are chosen at send by
+that flag, from ``sequence_next`` or from a register that holds its high part minus one. This
+is exact because every command taken after a queued one is still in flight (trailers leave in
+sequence order), so at most 512 numbers lie between the two and the low bits wrap at most once.
+Each lane queue loads a head register the cycle before, through a one-hot read pointer, so that
+the lane bus register sees a register and not the 16-way select.
 Each lane has a 7-bit in-flight count, raised when a command is taken and lowered when
 the merger reports that lane's trailer at the egress port.
 

@@ -170,7 +170,9 @@ each lane the model gives it 112 Gb/s, and with one four-entry command queue for
 model below 102 Gb/s even with the sixteen places, from the imbalance of the tail, and the bench
 measures only this one draw.
 
-The dispatch run offers twenty 4 KiB pages of lane 6 from one cycle, then a page of lane 1. All
+The dispatch run offers twenty 4 KiB pages of lane 6 from one cycle, then a page of lane 1,
+with a sequence start of 0x7_0001_03f6, so that the low ten sequence bits wrap while most of
+the burst waits in the lane's queue. All
 twenty must be taken within 200 cycles of the first offer, which the lane's four descriptors and
 sixteen records waiting in front of it allow, and the page of lane 1 within 20 cycles of its
 offer. The stale cases put a 4 KiB page P1 on lane 3 with the fabric answering every credit

@@ -69,6 +69,28 @@ Trial B: placement of ae0e1b5
 ``make engine-place`` of ae0e1b5 (4a8f8ee's RTL with the new bench) in a clean clone, with the
 lane's views of trial A (``ENGINE_LANE_VIEWS``), at 8 threads.
 
+Its placement repair ended at::
+
+    worst slack max -7.79
+    tns max -174.79
+
+with 79,307 top cells and 13,515 um2 of cell area, taps and macros left out (release 1.1's
+routed top, engine run 30: 61,152 cells, 8,879.4 um2). Every violator was a lane queue's head
+register at SS (``lane_bus[4].queue_head[48]`` -7.8 ps, ``head_sequence_high`` bits of lanes 0,
+3, 4 and 6 from -4.9 ps): the binary read step, its 16-way select and the sequence recovery's
+10-bit compare lay in one path. The response filter's paths no longer appear among them.
+
+Commit 13a4619 loads the head through a one-hot read pointer, and each entry keeps a flag
+that is set when the low sequence bits wrap after it was written, so that the head chooses the
+high bits at send from two registers. The bench was seen to fail with the high bits taken from
+``sequence_next`` alone (credits, status_sweep, busy_lane and dispatch runs: wrong trailer
+sequence numbers), and the dispatch run now starts its burst ten numbers before such a wrap.
+
+Trial C: placement of 13a4619
+-----------------------------
+
+``make engine-place`` of 13a4619 in a clean clone with trial A's lane views, at 12 threads.
+
 PLACEHOLDER
 
 What was not run

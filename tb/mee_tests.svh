@@ -1465,8 +1465,9 @@
     stall_cycles = 5000;
     watchdog_cycles = 100000;
     power_on();
-    start_fresh_key();
 
+    // the low ten sequence bits wrap in the middle of the burst, while its commands wait in the lane queue
+    start_key(fresh_key(), fresh_table_base(), 64'h0000_0007_0001_03f6, 1'b1);
     one_lane_burst();
 
     stale_beside_real(0, 1'b0, 0, 0, "with nothing outstanding");
