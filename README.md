@@ -162,8 +162,13 @@ top's clock tree and scan enable, laid out together once.
   awaits, so a stale response can no longer overwrite the real one while it waits for the
   lane's bus. The dispatch run and the random-lane phase of the workload run cover them. The
   lane's RTL is unchanged.
-- Layout trials of the repaired RTL are in runs/engine_run33_lane_queues.rst. The top gains
-  about 9,200 queue flops, and no trial has reached global route yet.
+- Layout trials of the repaired RTL (runs/engine_run33_lane_queues.rst), placement only: the
+  first missed setup by 212.9 ps at SS on the response filter's compare behind the pins; after
+  the filter moved behind the port register, 79,307 top cells and 13,515 um2 placed (run 30
+  routed: 61,152 and 8,879.4 um2) at -7.8 ps, all on the lane queues' head registers, which
+  commit 13a4619 then shortened. No trial of the repaired RTL has reached the tree stage's
+  figures, global route or sign-off, and the lane queues' 9,200 flops make the top's area,
+  power and hold figures of release 1.1 and of trial 8 below no guide to release 1.2's.
 
 - Done: the testbench is locked for the job and `signoff run --only lock` passes at both levels;
   the design review has the clock revision's cases C1 to C4 (planned, not run yet); the
@@ -199,10 +204,13 @@ top's clock tree and scan enable, laid out together once.
 - The clock census gives `clk` arrival by register group and the unshared clock path of each
   crossing kind with its hold buffers; its "before" table, on a rebuild of release 1.1 that
   repeats run 30, is in runs/engine_run31_tree_trials.rst (flow extraction, not sign-off's).
-- Open: the release build (`make signoff` of one commit from a clean checkout, then `--release`
-  at both levels and `make handoff`) and its before-and-after table against run 30 (until then
-  release 1.1 at e1f7238 is the signed-off release, and the figures above the release sections
-  are run 30's); the flat timing report of each lane pin's edge against its view (review C3);
+- Open: the release build of the repaired RTL with the revised tree (`make signoff` of one
+  commit from a clean checkout, then `--release` at both levels and `make handoff`) and its
+  before-and-after table against run 30 (until then release 1.1 at e1f7238 is the signed-off
+  release, the design at this commit is not signed off, and the figures above the release
+  sections are run 30's); the bench's twelve runs take about 44 s together on a loaded machine,
+  over the 40 s that keeps gatesim and mutants quick; the random-lane phase measures one fixed
+  draw, and a queue model gives some other draws below 102 Gb/s (doc/verification.rst); the flat timing report of each lane pin's edge against its view (review C3);
   the integration notes' rule for `scan_en` from the release build's measured arrival.
 
 Open, by class (engine run 30):
