@@ -80,6 +80,13 @@ register at SS (``lane_bus[4].queue_head[48]`` -7.8 ps, ``head_sequence_high`` b
 3, 4 and 6 from -4.9 ps): the binary read step, its 16-way select and the sequence recovery's
 10-bit compare lay in one path. The response filter's paths no longer appear among them.
 
+.. image:: engine_run33_placed.png
+
+The placed top of trial B (``make engine-image ENGINE_STAGE=3_place``): the lane queues sit with
+the dispatcher in the west zone's fence (blue), which they fill from edge to edge, and some
+dispatcher cells lie in the spine beside the lane docks. Whether that zone routes was not
+judged, since no trial reached global route.
+
 Commit 13a4619 loads the head through a one-hot read pointer, and each entry keeps a flag
 that is set when the low sequence bits wrap after it was written, so that the head chooses the
 high bits at send from two registers. The bench was seen to fail with the high bits taken from

@@ -112,3 +112,5 @@ engine_run31,mee_engine,cts_baseline,147.1,,14.2,,,,,65447,,engine_run31_tree_tr
 engine_run32,mee_engine,cts_merged_trial6,0.03,,9.9,,,,,,,engine_run32_tree_trials.rst
 engine_run32,mee_engine,grt_merged_trial8,,,,0,,,,61708,,engine_run32_tree_trials.rst
 engine_run32,mee_engine,signoff_trial8,9.6,0.0,9.9,0,0,8449,,53514,,engine_run32_tree_trials.rst
+engine_run33,mee_engine,placed_trial_a,-212.9,-1778.4,,,,,,,,engine_run33_lane_queues.rst
+engine_run33,mee_engine,placed_trial_b,-7.8,-174.8,,,,13515,,79307,,engine_run33_lane_queues.rst
