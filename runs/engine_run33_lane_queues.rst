@@ -2,8 +2,8 @@ Engine run 33: layout trials of the lane-queue RTL
 ==================================================
 
 Two defects of the top's RTL were repaired for release 1.2, and the repaired top was laid out in
-trials ahead of the release build. None of these trials has been signed off, and none reached
-global route.
+trials ahead of the release build. None of these trials has been signed off, and none of the
+repaired RTL reached the tree stage or global route.
 
 Cause
 -----
@@ -97,8 +97,15 @@ Trial C: placement of 13a4619
 -----------------------------
 
 ``make engine-place`` of 13a4619 in a clean clone with trial A's lane views, at 12 threads.
+Its placement repair ended at::
 
-PLACEHOLDER
+    worst slack max -7.25
+    tns max -18.50
+
+with 67,070 top cells and 12,693 um2 of cell area (trial B: 79,307 and 13,515 um2). The eight
+violators left at SS are lane queue heads again (``lane_bus[0].queue_head[67]`` -7.3 ps, seven
+bits of lane 5's head from -2.1 to -0.7 ps), on placement parasitics and ideal clocks; the tree
+stage's repair and useful skew were not run on it.
 
 What was not run
 ----------------

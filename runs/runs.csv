@@ -114,3 +114,4 @@ engine_run32,mee_engine,grt_merged_trial8,,,,0,,,,61708,,engine_run32_tree_trial
 engine_run32,mee_engine,signoff_trial8,9.6,0.0,9.9,0,0,8449,,53514,,engine_run32_tree_trials.rst
 engine_run33,mee_engine,placed_trial_a,-212.9,-1778.4,,,,,,,,engine_run33_lane_queues.rst
 engine_run33,mee_engine,placed_trial_b,-7.8,-174.8,,,,13515,,79307,,engine_run33_lane_queues.rst
+engine_run33,mee_engine,placed_trial_c,-7.3,-18.5,,,,12693,,67070,,engine_run33_lane_queues.rst

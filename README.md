@@ -165,8 +165,9 @@ top's clock tree and scan enable, laid out together once.
 - Layout trials of the repaired RTL (runs/engine_run33_lane_queues.rst), placement only: the
   first missed setup by 212.9 ps at SS on the response filter's compare behind the pins; after
   the filter moved behind the port register, 79,307 top cells and 13,515 um2 placed (run 30
-  routed: 61,152 and 8,879.4 um2) at -7.8 ps, all on the lane queues' head registers, which
-  commit 13a4619 then shortened. No trial of the repaired RTL has reached the tree stage's
+  routed: 61,152 and 8,879.4 um2) at -7.8 ps (TNS -174.8 ps), all on the lane queues' head
+  registers; commit 13a4619 shortened those paths and placed at -7.3 ps (TNS -18.5 ps), 67,070
+  cells and 12,693 um2, its last violators again on the heads. No trial of the repaired RTL has reached the tree stage's
   figures, global route or sign-off, and the lane queues' 9,200 flops make the top's area,
   power and hold figures of release 1.1 and of trial 8 below no guide to release 1.2's.
 
