@@ -46,7 +46,6 @@ module counter_table_port (
   logic        stage_move;
   logic        stage_clk;
   logic        output_clk;
-  logic        response_clk;
 
   // REQUEST VIEW
   // The dock's valid is copied here so that the round robin runs on local flops. A
@@ -152,15 +151,9 @@ module counter_table_port (
     end
   end
 
-  clock_gate u_response_gate (
-    .clk       (clk),
-    .enable    (ctr_rsp_valid),
-    .scan_en   (scan_en),
-    .rst_n     (rst_n),
-    .gated_clk (response_clk)
-  );
-
-  always_ff @(posedge response_clk) begin
+  // Sampled every cycle and used only with port_valid, so that no clock gate takes its enable
+  // from the pin.
+  always_ff @(posedge clk) begin
     port_tag   <= ctr_rsp_tag;
     port_data  <= ctr_rsp_data;
     port_error <= ctr_rsp_error;
@@ -168,12 +161,28 @@ module counter_table_port (
 
   // OUTSTANDING REQUESTS
   // A lane's page is kept from the request's staging, because the lane sends no other request
-  // before it has the answer.
+  // before it has the answer. The handshake is registered first, since ctr_req_ready comes from
+  // the pin; the flag is then set at the edge at which the earliest answer enters the port
+  // register, one cycle before it is compared.
+  logic             request_handshake;
+  logic [2:0]       request_lane;
   logic [7:0]       awaited;
   logic [7:0][51:0] awaited_page;
   logic [7:0]       response_match;
   logic             response_awaited;
   logic             forward_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_handshake <= 1'b0;
+    end else begin
+      request_handshake <= ctr_req_valid && ctr_req_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    request_lane <= ctr_req_tag[54:52];
+  end
 
   for (genvar lane = 0; lane < 8; lane++) begin : outstanding
     logic page_clk;
@@ -181,7 +190,7 @@ module counter_table_port (
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         awaited[lane] <= 1'b0;
-      end else if (ctr_req_valid && ctr_req_ready && (ctr_req_tag[54:52] == 3'(lane))) begin
+      end else if (request_handshake && (request_lane == 3'(lane))) begin
         awaited[lane] <= 1'b1;
       end else if (response_awaited && (port_tag[54:52] == 3'(lane))) begin
         awaited[lane] <= 1'b0;

@@ -45,7 +45,6 @@ module ingress_port (
   input  logic [7:0]   credit_return
 );
 
-  logic beat_clk;
   logic read_clk;
 
   // CONTROL REGISTERS
@@ -86,15 +85,9 @@ module ingress_port (
   end
 
   // DATA BEAT
-  clock_gate u_beat_gate (
-    .clk       (clk),
-    .enable    (ing_valid),
-    .scan_en   (scan_en),
-    .rst_n     (rst_n),
-    .gated_clk (beat_clk)
-  );
-
-  always_ff @(posedge beat_clk) begin
+  // Sampled every cycle and used only with beat_valid. A clock gate opened by ing_valid would
+  // take its enable straight from the pin, ahead of the gate's own early clock.
+  always_ff @(posedge clk) begin
     beat_lane <= ing_lane;
     beat_data <= ing_data;
     beat_last <= ing_last;

@@ -57,6 +57,9 @@ export ENGINE_WEST_UNITS = u_core_reset|u_axil_reset|u_ingress_port|u_dispatcher
 export ENGINE_EAST_UNITS = u_egress_merger
 export ENGINE_DOCKS = dock.[0-7]..u_lane_dock
 export ENGINE_STRIP = 6
+# The west zone's strip is wider: every lane bus leaves the zone there and turns into the spine's
+# height, between the zone's densest cells and the first lane column.
+export ENGINE_WEST_STRIP = 20
 export ENGINE_DOCK_HEIGHT = 8
 export ENGINE_FENCE_DENSITY = 0.5
 export PRE_FLOORPLAN_TCL = $(ENGINE_FLOW)/scan_swap.tcl

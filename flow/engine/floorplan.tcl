@@ -72,6 +72,7 @@ set west_edge [lindex $columns 0]
 set east_edge [expr {[lindex $columns 3] + $lane_width}]
 set spine_low [expr {$south_row + $lane_height}]
 set strip $::env(ENGINE_STRIP)
+set west_strip $::env(ENGINE_WEST_STRIP)
 set dock_height $::env(ENGINE_DOCK_HEIGHT)
 
 set units {}
@@ -98,7 +99,7 @@ dict for {unit cells} $units {
 
 # zone fences
 set spine_middle [expr {($spine_low + $north_row) / 2}]
-set west_width [expr {$west_edge - $strip}]
+set west_width [expr {$west_edge - $west_strip}]
 set west_height [expr {[cell_area $west_cells $micron] / $west_width / $::env(ENGINE_FENCE_DENSITY)}]
 region $block $micron west_zone 0 [expr {$spine_middle - $west_height / 2}] $west_width [expr {$spine_middle + $west_height / 2}] $west_cells
 set east_width [expr {$core_width - $east_edge - $strip}]
