@@ -165,7 +165,10 @@ Unit                   Job
 ``key_commit``         Staging registers on ``clk``, the commit and flush sequences
 ====================== ==============================================================
 
-``ingress_port`` registers every ``ing_`` port. It keeps a count of credits owed to the
+``ingress_port`` registers every ``ing_`` port. The command and the data beat are sampled
+every cycle and used only with their valid registers, so that no clock gate takes its enable
+from a pin (a gate's clock arrives before the registers behind it, which leaves a pin's enable
+too little of the cycle). It keeps a count of credits owed to the
 fabric for each lane (at most two), adds the lane's credit pulses to it, and pulses
 ``ing_credit[L]`` while the count is above zero and ``ing_up`` is 1 (S4).
 
@@ -213,10 +216,13 @@ port. Each station passes the request that is already on the chain before taking
 from its own two lanes. A lane has at most one request outstanding, so no lane waits
 behind more than seven others. The port adds the table base to the entry offset in a
 stage before the ``ctr_req_*`` registers and returns the lane's request credit when the
-table takes the request. A response is registered at the port and routed by tag bits
+table takes the request. A response is registered at the port every cycle, without a clock
+gate, and routed by tag bits
 54:52 to that lane's counter-response register in the dispatcher. The port keeps each
 lane's outstanding page from the request's staging until its answer arrives and passes on
-only a response whose tag matches it. A stale response (for another page, or one that comes
+only a response whose tag matches it. The request handshake is registered before it marks the
+lane as awaiting, since ``ctr_req_ready`` comes from a pin; the mark is then set at the edge at
+which the earliest possible answer enters the port register, a cycle before it is compared. A stale response (for another page, or one that comes
 while nothing is outstanding) is dropped there, so the lane's counter-response register
 never holds more than the one answer that the lane awaits. The port also sets
 TABLE_ERROR for every response with ``ctr_rsp_error``. It grants a lane's first request

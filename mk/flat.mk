@@ -107,6 +107,41 @@ flat-timing-fails: $(FLAT_TOP_INPUTS)
 	fi; \
 	exit $$status
 
+# LANE CLOCK PINS
+# Each lane pin's rising edge and the latency inside each lane in flat timing (func, SS and FF), against
+# the lane's views (scripts/lane_clock_pins.tcl). Not part of make signoff; run after it.
+LANE_CLOCK_OUT = $(FLAT_OUT)/lane_clock_pins
+LANE_CLOCK_VIEWS = $(if $(ENGINE_LANE_VIEWS),$(abspath $(ENGINE_LANE_VIEWS)),$(LANE_WORK)/abstract)
+LANE_CLOCK_STA = FLAT_MODE=func ENGINE_MODE=func ENGINE_SCAN_EN=free FLAT_SDC=$(CURDIR)/constraints/mee_engine_func.sdc \
+	FLAT_CASE=$(CURDIR)/scripts/lane_clock_pins.tcl LANE_CLOCK_VIEWS=$(LANE_CLOCK_VIEWS) \
+	LANE_CLOCK_SDC=$(CURDIR)/constraints/mee_lane.sdc $(FLAT_STA)
+
+.PHONY: lane-clock-pins lane-clock-pins-fails
+lane-clock-pins: $(FLAT_TOP_INPUTS)
+	@status=0; pids=""; \
+	for corner in slow fast; do \
+	  mkdir -p $(LANE_CLOCK_OUT)/$$corner; rm -f $(LANE_CLOCK_OUT)/$$corner/lane_clock_pins.txt; \
+	  FLAT_CORNER=$$corner FLAT_REPORTS=$(LANE_CLOCK_OUT)/$$corner $(LANE_CLOCK_STA) > $(LANE_CLOCK_OUT)/$$corner/sta.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid; done; \
+	for corner in slow fast; do \
+	  report=$(LANE_CLOCK_OUT)/$$corner/lane_clock_pins.txt; \
+	  if [ ! -f $$report ]; then echo "LANE CLOCK FAIL $$corner: no report, see $(LANE_CLOCK_OUT)/$$corner/sta.log"; status=1; \
+	  else cat $$report; [ "$$(tail -n 1 $$report)" = "LANE CLOCK PASS" ] || status=1; fi; \
+	done; \
+	exit $$status
+
+# The failing case: 60 fF on each lane pin's net at SS
+lane-clock-pins-fails: $(FLAT_TOP_INPUTS)
+	@mkdir -p $(LANE_CLOCK_OUT)/case_load; rm -f $(LANE_CLOCK_OUT)/case_load/lane_clock_pins.txt
+	@FLAT_CORNER=slow FLAT_REPORTS=$(LANE_CLOCK_OUT)/case_load LANE_CLOCK_BAD=load $(LANE_CLOCK_STA) \
+	  > $(LANE_CLOCK_OUT)/case_load/sta.log 2>&1; \
+	report=$(LANE_CLOCK_OUT)/case_load/lane_clock_pins.txt; \
+	if [ ! -f $$report ]; then echo "no report on the failing case, see $(LANE_CLOCK_OUT)/case_load/sta.log"; exit 1; fi; \
+	cat $$report; \
+	if grep -q "^LANE CLOCK FAIL u_lane_[0-9]*/clk edge" $$report; then echo "the lane clock check fails on 60 fF at the lane pins, as it must"; \
+	else echo "the lane clock check did not fail on the pins' edges with 60 fF at the lane pins"; exit 1; fi
+
 # DESIGN FIGURES
 # Vt share, outline and clocks of the lane and the top, one openroad session for each level and corner.
 # The top's lane views are those its flow reads.

@@ -124,11 +124,13 @@ export SLEW_MARGIN = 30
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
-# Five rounds, then routes kept with any overflow (pre_grt.tcl), because the router counts no
-# capacity over the lanes and routes on the reserved M6 tracks show as overflow.
+# Fifty rounds (the router's default), then routes kept with any overflow (pre_grt.tcl), so that a
+# congested floorplan is judged from its map. The incremental routes after the repairs reroute
+# only the nets that the repairs touched, so any overflow left by this route ends the stage
+# (GRT-0116): it has to end at zero.
 # No resistance-aware layer assignment, since its incremental route after the repair can end in
 # congestion (GRT-0116), which only the first route is allowed.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -verbose
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(ENGINE_FLOW)/pre_grt.tcl
 # Hold repair with the kit's largest delay cell (hold_cells.tcl); empty for the platform's list
 export ENGINE_HOLD_CELLS ?= HB4xp67_ASAP7_75t_R
