@@ -115,3 +115,7 @@ engine_run32,mee_engine,signoff_trial8,9.6,0.0,9.9,0,0,8449,,53514,,engine_run32
 engine_run33,mee_engine,placed_trial_a,-212.9,-1778.4,,,,,,,,engine_run33_lane_queues.rst
 engine_run33,mee_engine,placed_trial_b,-7.8,-174.8,,,,13515,,79307,,engine_run33_lane_queues.rst
 engine_run33,mee_engine,placed_trial_c,-7.3,-18.5,,,,12693,,67070,,engine_run33_lane_queues.rst
+engine_run34,mee_engine,cts_trial_d,-32.3,-469.3,9.8,,,,,74940,,engine_run34_port_gates.rst
+engine_run34,mee_engine,grt_trial_d,,,,555,,,,,,engine_run34_port_gates.rst
+engine_run34,mee_engine,cts_8c9f3d2,-8.9,,9.9,,,,,,,engine_run34_port_gates.rst
+engine_run34,mee_engine,grt_8c9f3d2,,,,11,,,,,,engine_run34_port_gates.rst
