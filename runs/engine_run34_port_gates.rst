@@ -79,3 +79,20 @@ instead of five: zero overflow after ten rounds::
     Total         16827170       3052545           18.14%             0 /  0 /  0
 
 Commit 21d20da sets fifty rounds. The release build of 21d20da is engine run 35.
+
+Trial E: release 1.1's tree on the repaired RTL
+------------------------------------------------
+
+``make engine-grt ENGINE_CLOCK_TREE=shared ENGINE_HOLD_CELLS=`` of 21d20da from the placement of
+the trial above (which had built the ``scan_en`` tree), with the lane views of trial A, at 4
+threads, to learn whether release 1.1's tree could serve as the fallback. The lane queues' slots
+are gated, so 17,514 flops sit behind clock gates at 954.2 ps at SS, and the 2,104 free ones at
+654.8 ps had to be delayed to them (12 buffers, 966.2 ps; FLW-0966, FLW-0962). The port
+registers came out 114.3 to 100.4 ps from the mean at SS (101.4 to 80.6 ps at FF), more than
+twice the 45.45 ps that sign-off allows, and the tree stage ended at::
+
+    worst slack max -117.77   tns max -13765.31   worst slack min 5.56
+
+on the queue slots' clock gate enables, whose gates take the clock about 300 ps before their
+flops. The trial was stopped in global route. Release 1.1's tree does not serve the repaired RTL,
+so the revised tree stays the flow's default.

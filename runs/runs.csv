@@ -119,3 +119,4 @@ engine_run34,mee_engine,cts_trial_d,-32.3,-469.3,9.8,,,,,74940,,engine_run34_por
 engine_run34,mee_engine,grt_trial_d,,,,555,,,,,,engine_run34_port_gates.rst
 engine_run34,mee_engine,cts_8c9f3d2,-8.9,,9.9,,,,,,,engine_run34_port_gates.rst
 engine_run34,mee_engine,grt_8c9f3d2,,,,11,,,,,,engine_run34_port_gates.rst
+engine_run34,mee_engine,cts_trial_e_shared,-117.8,-13765.3,5.6,,,,,,,engine_run34_port_gates.rst
