@@ -405,13 +405,21 @@ overflowed its global route by 520,473 over the first lane column (engine runs 1
 The fence of 94.0 x 89.4 um placed at -2.9 ps (engine run 14), and -4.5 ps in the taller
 spine (engine run 16).
 
+The lane queues of release 1.2 made the west zone's cells about four times as many (49,051 in
+the fence), so at the same density its fence is now 80.0 x 237.6 um, taller than the spine.
+The fence stops 20 um short of the first lane column (``ENGINE_WEST_STRIP``; the east zone
+keeps 6 um), because every lane bus leaves the zone through that strip and turns to the spine's
+height: with 6 um the strip's global route overflowed by 555 (engine run 34, trial D), with
+20 um it routes without overflow (engine run 35).
+
 ================= ============================ =============================================
 Zone              Extent (um, engine run 16)   Contents
 ================= ============================ =============================================
 West zone         x 0 to 100.032               ``ingress_port``, ``dispatcher``,
                                                ``counter_table_port``, ``axil_regs``,
                                                ``key_commit``, reset synchronizers, in a
-                                               fence of 94.0 x 89.6 um about the spine
+                                               fence of 80.0 x 237.6 um about the spine
+                                               (engine run 35)
 South row         y 0.320 to 153.952           Four lanes, ``MX``
 Spine             y 153.952 to 243.968         Docks, repeaters
 North row         y 243.968 to 397.600         Four lanes, ``N``

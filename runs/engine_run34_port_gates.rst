@@ -93,6 +93,6 @@ twice the 45.45 ps that sign-off allows, and the tree stage ended at::
 
     worst slack max -117.77   tns max -13765.31   worst slack min 5.56
 
-on the queue slots' clock gate enables, whose gates take the clock about 300 ps before their
-flops. The trial was stopped in global route. Release 1.1's tree does not serve the repaired RTL,
+with the setup repair's last worst endpoint on a queue slot's clock gate enable
+(``u_dispatcher/lane_bus[0].queue_slot[14].u_slot_gate/u_icg/ENA``). The trial was stopped in global route. Release 1.1's tree does not serve the repaired RTL,
 so the revised tree stays the flow's default.
