@@ -92,6 +92,7 @@ only add what it does not judge.
 | `make flat-timing`, `flat-timing-fails` | flat timing of the top with its eight lanes in OpenSTA, both modes, slow and fast |
 | `make figures`, `figures-fails` | SLVT share, lane utilization and aspect, clock insertion and skew, the top's clock roots against the die's middle |
 | `make engine-bus-plan` | repeaters, routed length by layer and worst slack of each lane bus; with `FLAT=1` also each bus's worst slack in flat timing |
+| `make lane-clock-pins`, `lane-clock-pins-fails` | each lane clock pin's edge and arrival, and the latency from it to the lane's registers, in flat timing at SS and FF against the lane's views (after `make flat-timing`; not part of `make signoff`) |
 | `make lane-boundary` | each lane's worst boundary setup and hold with the lanes' timing views, as the top's sign-off reads them, beside flat timing (after `make flat-timing`) |
 | `make engine-floorplan-check`, `engine-floorplan-check-fails` | reads the eight lane placements back from the placed top: orientation, M5 pins and M6 shapes on the top's tracks, slots and channels |
 | `make engine-ir-map` | drop maps of the east zone (PNG, `scripts/ir_map.py`) from the voltage tables of the top's last sign-off run, with its worst pins |
@@ -162,6 +163,18 @@ top's clock tree and scan enable, laid out together once.
   awaits, so a stale response can no longer overwrite the real one while it waits for the
   lane's bus. The dispatch run and the random-lane phase of the workload run cover them. The
   lane's RTL is unchanged.
+- No clock gate takes its enable from a pin (commit 8c9f3d2): the ingress port samples the
+  command and the beat every cycle, the counter-table port's response registers are loaded every
+  cycle, and the request handshake is registered before it marks a lane as awaiting its answer
+  (specification, Units). Trial D of engine run 34 had missed setup by 32.3 ps after the tree
+  stage on such a gate's enable behind `ing_valid`. The west zone's fence now stops 20 um short
+  of the first lane column, where trial D's global route overflowed by 555.
+- The release build of 8c9f3d2 stopped in global route: its first route ended with 11 overflow
+  after five rounds, and the incremental route after the repair, which reroutes only the nets
+  that the repair touched, refused it (GRT-0116). With fifty rounds the same route ends at zero
+  (commit 21d20da). Trial E put release 1.1's tree on the repaired RTL: -117.8 ps after the tree
+  stage and port registers up to 114.3 ps from the mean at SS, so release 1.1's tree cannot be
+  the fallback for this RTL (runs/engine_run34_port_gates.rst).
 - Layout trials of the repaired RTL (runs/engine_run33_lane_queues.rst), placement only: the
   first missed setup by 212.9 ps at SS on the response filter's compare behind the pins; after
   the filter moved behind the port register, 79,307 top cells and 13,515 um2 placed (run 30
@@ -211,7 +224,7 @@ top's clock tree and scan enable, laid out together once.
   release, the design at this commit is not signed off, and the figures above the release
   sections are run 30's); the bench's twelve runs take about 44 s together on a loaded machine,
   over the 40 s that keeps gatesim and mutants quick; the random-lane phase measures one fixed
-  draw, and a queue model gives some other draws below 102 Gb/s (doc/verification.rst); the flat timing report of each lane pin's edge against its view (review C3);
+  draw, and a queue model gives some other draws below 102 Gb/s (doc/verification.rst); the check of each lane clock pin's edge and in-lane latency against the lane's views in flat timing (`make lane-clock-pins`, review C3) is written, but has run only on a placed top, where it fails for want of the lane clock nets, and not on a routed one;
   the integration notes' rule for `scan_en` from the release build's measured arrival.
 
 Open, by class (engine run 30):
