@@ -120,7 +120,7 @@ engine_run34,mee_engine,grt_trial_d,,,,555,,,,,,engine_run34_port_gates.rst
 engine_run34,mee_engine,cts_8c9f3d2,-8.9,,9.9,,,,,,,engine_run34_port_gates.rst
 engine_run34,mee_engine,grt_8c9f3d2,,,,11,,,,,,engine_run34_port_gates.rst
 engine_run34,mee_engine,cts_trial_e_shared,-117.8,-13765.3,5.6,,,,,,,engine_run34_port_gates.rst
-lane_run11,mee_lane,signoff,40.4,0.0,14.8,0,,5106,,,,engine_run35_make_signoff.rst
+lane_run11,mee_lane,signoff,40.4,0.0,14.8,,,5106,,,,engine_run35_make_signoff.rst
 engine_run35,mee_engine,placed,-6.7,-102.1,,,,,,,,engine_run35_make_signoff.rst
 engine_run35,mee_engine,cts,-8.9,-149.3,9.9,,,,,,,engine_run35_make_signoff.rst
 engine_run35,mee_engine,grt,-28.3,,,0,,,,,,engine_run35_make_signoff.rst

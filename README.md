@@ -22,8 +22,10 @@ e1f7238 from a clean checkout with an empty build folder (16,191 s, `failed step
 SIGNOFF PASS mee_lane with 27 checks and SIGNOFF PASS mee_engine with 28). Since e1f7238 the
 top's RTL has changed (the dispatcher's lane queues and read queue, and the counter-table
 port's response filter, both in the specification), and so have the flow's clock tree
-defaults (release 1.2 in progress, below). No `make signoff` of the present RTL and flow has
-run to its end, so no sign-off, layout or power figure exists for them yet. Rows that come
+defaults (release 1.2 in progress, below). The one `make signoff` of the present RTL and flow
+(commit 21d20da, engine run 35 with lane run 11) signed the lane off but lost the top in
+detailed routing, which the machine's out-of-memory handler killed, so no sign-off, layout or
+power figure exists for the top yet. Rows that come
 from the present commit's bench say so.
 
 | Target | Specification | Measured | Run |
@@ -218,9 +220,21 @@ top's clock tree and scan enable, laid out together once.
 - The clock census gives `clk` arrival by register group and the unshared clock path of each
   crossing kind with its hold buffers; its "before" table, on a rebuild of release 1.1 that
   repeats run 30, is in runs/engine_run31_tree_trials.rst (flow extraction, not sign-off's).
-- Open: the release build of the repaired RTL with the revised tree (`make signoff` of one
-  commit from a clean checkout, then `--release` at both levels and `make handoff`) and its
-  before-and-after table against run 30 (until then release 1.1 at e1f7238 is the signed-off
+- The release build of 21d20da (runs/engine_run35_make_signoff.rst): `make signoff
+  SIGNOFF_RECORD=1 SIGNOFF_RELEASE=1` from a clean checkout, 17,062 s, `signoff: 11 passed, 10
+  failed`. Lane run 11 read SIGNOFF PASS mee_lane with 28 checks and passed its release run
+  (setup +40.4 ps, hold +14.8 ps, 29.057 mW). The top: zero overflow at its first global route,
+  -8.9 ps after the tree stage and -28.3 ps after the repair at global route (387 endpoints under
+  its 20 ps margin), then 25 rounds of detailed routing ending at 63 markers, after which the
+  router was killed in post-processing at 49.0 GB resident on this 47 GB machine. Every step
+  that reads the routed top failed for want of it; the engine's bench (112.09 Gb/s, the lower
+  of the balanced and random-lane phases), coverage (99.5% lines, 98.8% branches) and mutants
+  (90.0%, control 85.0%) passed. The paths that limit setup run from the ingress command
+  registers through the page hash to the lane queues' slot clock gates and heads, which take
+  the clock 160 to 284 ps before those registers (record).
+- Open: a release build of the repaired RTL that reaches sign-off (it needs a detailed route
+  within this machine's memory and the setup paths above mended), then `--release` at both
+  levels and `make handoff`, and its before-and-after table against run 30 (until then release 1.1 at e1f7238 is the signed-off
   release, the design at this commit is not signed off, and the figures above the release
   sections are run 30's); the bench's twelve runs take about 44 s together on a loaded machine,
   over the 40 s that keeps gatesim and mutants quick; the random-lane phase measures one fixed
