@@ -137,6 +137,11 @@ export ENGINE_HOLD_CELLS ?= HB4xp67_ASAP7_75t_R
 # Repair at global route (pre_grt.tcl)
 export SKIP_INCREMENTAL_REPAIR = 0
 export ENGINE_GRT_SETUP_MARGIN = 20
+# Then every net timed from its global route, with repair rounds while setup is under this margin
+# (post_grt.tcl); engine run 36's detailed route took 43 ps more than that reading.
+export POST_GLOBAL_ROUTE_TCL = $(ENGINE_FLOW)/post_grt.tcl
+export ENGINE_GRT_CHECK_MARGIN = 30
+export ENGINE_GRT_CHECK_ROUNDS = 2
 export ENGINE_MAX_FANOUT = 24
 # No antenna repair, as the kit has no diode and the repair drops the routes that the extraction
 # reads
@@ -147,11 +152,16 @@ export DETAILED_ROUTE_END_ITERATION = 25
 # Supply vias under the ECO route's last M3 markers go, as those markers sit against supply via
 # stacks (pdn_via_repair.tcl, after the router, from its report). Not the router's own
 # -repair_pdn_vias: its check of the whole die after the route took the session over the
-# machine's 47 GB (engine run 35). The first detailed route keeps its markers, since the ECO routes
-# every signal net again.
+# machine's 47 GB (engine run 35). Both routes end with it and with cleanup rounds.
 export ENGINE_PDN_VIA_LAYER = M3
+export POST_DETAIL_ROUTE_TCL = $(ENGINE_FLOW)/post_drt.tcl
 
 # ECO
+# None where the first route meets these margins on the ECO's extraction, with no router marker
+# and no slew, load or lane input miss; sign-off's fast corner read hold 2.9 ps under this
+# extraction on engine run 17.
+export ENGINE_ECO_SKIP_SETUP = 5
+export ENGINE_ECO_SKIP_HOLD = 5
 # Repair on the routed extraction (eco.tcl), with margins for what the new route takes back. Hold
 # stays at 15 ps, since at 25 ps the repair runs on for long without converging.
 export ENGINE_ECO_SLEW_MARGIN = 30

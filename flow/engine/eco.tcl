@@ -55,8 +55,29 @@ extract_and_constrain $results/5_4_eco_before.spef
 slack_line 990 "routed"
 report_check_types -max_slew -max_capacitance -violators > $reports/eco_before_electrical.rpt
 
-# REPAIR
+# ROUTED TIMING MET
+# A top that meets the ECO's own margins on its first route, with no marker left by that route's
+# cleanup (post_drt.tcl), keeps its wires: no repair and no second route.
 set block [ord::get_db_block]
+source $::env(ENGINE_FLOW)/lane_input_repeaters.tcl
+source $::env(ENGINE_FLOW)/route_cleanup.tcl
+set routed_setup [worst_slack -max]
+set routed_hold [worst_slack -min]
+set slew_count [sta::max_slew_violation_count]
+set cap_count [sta::max_capacitance_violation_count]
+set lane_slew [engine_lane_input_slew_worst $block]
+set first_markers [lindex [engine_route_markers $reports/5_route_drc.rpt] 0]
+utl::info FLW 998 [format "routed: setup %.1f ps, hold %.1f ps, %d slew and %d load violations, lane inputs up to %.1f ps, %d router markers" \
+  $routed_setup $routed_hold $slew_count $cap_count $lane_slew $first_markers]
+if {$routed_setup >= $::env(ENGINE_ECO_SKIP_SETUP) && $routed_hold >= $::env(ENGINE_ECO_SKIP_HOLD) \
+  && $slew_count == 0 && $cap_count == 0 && $lane_slew <= $::env(ENGINE_ECO_LANE_INPUT_SLEW) && $first_markers == 0} {
+  utl::info FLW 999 "routed top within the ECO's margins: the first route stays"
+  write_db $results/5_route.odb
+  write_sdc -no_timestamp $results/5_route.sdc
+  exit 0
+}
+
+# REPAIR
 remove_fillers
 source $::env(ENGINE_FLOW)/east_straps.tcl
 source $::env(ENGINE_FLOW)/sweep.tcl

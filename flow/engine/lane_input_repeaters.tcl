@@ -15,6 +15,23 @@ proc engine_pin_slew {pin} {
   return $worst
 }
 
+proc engine_lane_input_slew_worst {block} {
+  set worst 0.0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "mee_lane"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+        continue
+      }
+      set worst [expr {max($worst, [engine_pin_slew [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]])}]
+    }
+  }
+  return $worst
+}
+
 proc engine_lane_input_repeaters {block threshold master} {
   set groups {}
   set slews {}
