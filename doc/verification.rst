@@ -276,7 +276,7 @@ bench with one expectation changed:
   expected with no FLUSH
 * the busy-lane rate required at 120% of the rate alone
 
-Mutation testing by signoff catches 45 of 50 mutants of the engine's draw (27 of 30, and 18
+Mutation testing by signoff catches 44 of 50 mutants of the engine's draw (27 of 30, and 17
 of 20 in control logic; ``signoff run signoff/mee_engine.toml --only mutants``, in CI) and 46
 of 50 of the lane's draw (``signoff run signoff/mee_lane.toml --only mutants``, in ``make
 signoff``) on the present benches and RTL. The lane's draw runs the engine bench and, as an
@@ -284,32 +284,33 @@ extra bench, the latency bench, which taps the lanes' ports inside the engine. I
 ``mee_lane`` replaces the module in all eight lanes, not only in ``u_lane_0``, so each mutant
 acts on every lane.
 
-The five survivors of the engine's draw change nothing that the ports can show, so no test can
-catch them. Each was also applied by hand to a copy of the RTL, and every bench run's port
-activity, recorded cycle by cycle, matched the unmutated run's:
+The six survivors of the engine's draw change nothing that the ports can show, so no test can
+catch them:
 
 * Mutant 2, the purge case match of lane 7's ``counter_unit`` stuck at 1 in the logic of
   ``desc_done``, changes only the answer to operation codes 4 to 7. The mutated netlist still
   decodes code 1 ahead of the stuck match, so refused records are answered as before. The
-  dispatcher sends only codes 0 to 3, built from constants (``dispatcher.sv``, the descriptor
-  and the FLUSH and PURGE messages).
+  dispatcher sends only codes 0 to 3 (``dispatcher.sv`` lines 459, 534 and 536).
 * Mutant 8, bit 20 of the merger's ``next_seq`` stuck at 0, is never read, because the merger
-  compares only bits 9:0 (``egress_merger.sv`` line 107) and a carry never runs downward. The
-  sweep and status sweep runs already load start numbers with bit 20 set.
+  compares only bits 9:0 (``egress_merger.sv`` line 107) and a carry never runs downward.
 * Mutant 15 clocks slot 5 of lane 7's command queue on the falling edge. The slot's inputs
   come from registers of the rising edge, so in a simulation without delays the slot holds
-  the same command either way, and a command written into the next entry to be read reaches
-  the head straight from the write stage.
-* Mutant 97, ``rsp_held`` stuck at 0 in lane 3's ``send_key_lower``, would let a KEY half go
+  the same command either way (``dispatcher.sv`` lines 393 to 417).
+* Mutant 92 opens the write of slot 14 of lane 6's command queue whenever the write pointer
+  is at 14, with or without a command. The slot then takes the registered command until its
+  own command comes. In that time the slot holds either nothing or, with the queue full, the
+  entry that the head register already holds, which is not read from the slot again
+  (``dispatcher.sv`` lines 389 to 417).
+* Mutant 98, ``rsp_held`` stuck at 0 in lane 3's ``send_key_lower``, would let a KEY half go
   with a counter response in the same cycle. A response reaches the dispatcher only when the
   lane awaits it, and a KEY is sent only at the end of a commit, after the purge has taken
-  every lane's last answer, so the two never meet (``dispatcher.sv``, ``send_key_lower``).
-* Mutant 104, ``key_credit[4]`` stuck at 1 in the dispatcher, removes two waits for lane 4. A
+  every lane's last answer, so the two never meet (``dispatcher.sv`` lines 500 to 502).
+* Mutant 105, ``key_credit[4]`` stuck at 1 in the dispatcher, removes two waits for lane 4. A
   KEY is sent only at the end of a commit, at least one purge of more than 1,500 cycles after
   the last KEY or reset, and the lane returns its key credit about 20 cycles after either, so
   the wait before sending never holds. READY can rise before lane 4 has H, but the dispatcher
-  sends lane 4's KEY ahead of any later descriptor, and the lane computes H before it starts
-  the pads of that descriptor.
+  sends lane 4's KEY ahead of any later descriptor (``dispatcher.sv`` lines 501 and 502), and
+  the lane computes H before it starts the pads of that descriptor.
 
 Mutant 15 of the lane's draw, ``cache_ready`` stuck at 1, survived the engine bench. It grants
 the descriptor credits before the cache is written invalid after a reset (``lane_input.sv`` line
