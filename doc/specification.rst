@@ -180,13 +180,11 @@ command goes into two queues:
   ``ing_rd_*`` as soon as the read register is free, so reads keep command order whatever
   the lanes do.
 * A 16-entry queue of the command's own lane, written one cycle after the command is taken,
-  from a write stage that holds the decoded lane (one-hot) and the queue entry. The page hash
-  and the lane decode thus lie between the port registers and the write stage. Each queue
-  keeps its write pointer one-hot as well, so a slot's clock gate enable is a single AND of
-  two registers, because the gate takes the clock well ahead of the registers behind it. Its
-  head is sent to the lane as a descriptor whenever the lane has a descriptor credit, so a
-  lane that is slow to take descriptors holds back no other lane. An illegal command is sent
-  as a refused record.
+  from a write stage that holds the hashed lane and the queue entry. The page hash thus lies
+  between the port registers and the write stage, and the lane decode between the write stage
+  and the queue slots, each within one cycle of its own. Its head is sent to the lane as a
+  descriptor whenever the lane has a descriptor credit, so a lane that is slow to take
+  descriptors holds back no other lane. An illegal command is sent as a refused record.
 
 A lane queue entry keeps the page, the length field, the kind, the legal bit and the low
 10 bits of the sequence number (72 bits), and a flag that is set when the low bits of
