@@ -194,30 +194,25 @@ module dispatcher (
 
   // LANE QUEUE WRITE STAGE
   // A taken command enters its lane's queue one cycle later, from registers of its own, so that
-  // the page hash and the lane decode lie between the port registers and this stage, and only a
-  // gate lies between this stage and the queue slots' clock gates. The stage holds at most one
-  // command, and the counts below include it. push_lanes holds the command's lane one-hot, and
-  // is zero while the stage is empty.
+  // the page hash lies between the port registers and this stage, and the lane decode between
+  // this stage and the queue slots' clock gates and the queue heads. The stage holds at most one
+  // command, and the counts below include it.
   logic        push_valid;
-  logic [7:0]  push_lanes;
+  logic [2:0]  push_lane;
   logic [71:0] push_entry;
   logic        push_wrap;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       push_valid <= 1'b0;
-      push_lanes <= '0;
     end else begin
       push_valid <= cmd_taken;
-      push_lanes <= cmd_taken ? (8'd1 << cmd_lane) : 8'd0;
     end
   end
 
-  push_lanes_onehot: assert property (@(posedge clk) disable iff (!rst_n)
-    push_valid ? $onehot(push_lanes) : (push_lanes == '0));
-
   // Loaded every cycle and used only with push_valid, like the port registers before them.
   always_ff @(posedge clk) begin
+    push_lane  <= cmd_lane;
     push_entry <= {cmd_page, sequence_next[9:0], cmd_len[11:4] - 8'd1, cmd_kind, cmd_legal};
     push_wrap  <= sequence_wrap;
   end
@@ -236,7 +231,7 @@ module dispatcher (
   logic                         ready_exact;
 
   for (genvar lane = 0; lane < 8; lane++) begin : lane_limit
-    assign lane_pushing[lane] = push_lanes[lane];
+    assign lane_pushing[lane] = push_valid && (push_lane == 3'(lane));
     assign lane_room[lane] = (inflight[lane] <= (RECORDS_MAX - 7'd4)) &&
                              (lane_waiting[lane] <= LANE_COUNT_BITS'(LANE_DEPTH - 4));
     assign lane_full[lane] = ((inflight[lane] + 7'(lane_pushing[lane])) == RECORDS_MAX) ||
@@ -394,7 +389,6 @@ module dispatcher (
     // since it was written, so that the high bits come from a register select at send.
     logic [LANE_DEPTH-1:0]         queue_wrapped;
     logic [LANE_DEPTH-1:0]         read_next;
-    logic [LANE_DEPTH-1:0]         write_at;
     logic [71:0]                   command_entry;
 
     assign queue_push    = lane_pushing[lane];
@@ -406,12 +400,10 @@ module dispatcher (
         queue_write        <= '0;
         queue_read         <= '0;
         read_next          <= LANE_DEPTH'(2);
-        write_at           <= LANE_DEPTH'(1);
         lane_waiting[lane] <= '0;
       end else begin
         if (queue_push) begin
           queue_write <= queue_write + 1'b1;
-          write_at    <= {write_at[LANE_DEPTH-2:0], write_at[LANE_DEPTH-1]};
         end
         if (queue_pop) begin
           queue_read <= queue_read + 1'b1;
@@ -421,16 +413,11 @@ module dispatcher (
       end
     end
 
-    // The write pointer one-hot as well, so that a slot's clock gate enable is one gate after
-    // two registers.
-    lane_write_at_pointer: assert property (@(posedge clk) disable iff (!rst_n)
-      write_at == (LANE_DEPTH'(1) << queue_write));
-
     for (genvar entry = 0; entry < LANE_DEPTH; entry++) begin : queue_slot
       logic slot_clk;
       logic slot_write;
 
-      assign slot_write = queue_push && write_at[entry];
+      assign slot_write = queue_push && (queue_write == LANE_POINTER_BITS'(entry));
 
       clock_gate u_slot_gate (
         .clk       (clk),
