@@ -130,3 +130,7 @@ engine_run36,mee_engine,eco_repaired,-80.7,-18190.5,-8.2,,,,,,,engine_run36_rout
 engine_run37,mee_engine,placed,-2.7,-23.6,,,,,,,,engine_run37_write_stage.rst
 engine_run37,mee_engine,cts,-3.3,-21.2,8.1,,,,,,,engine_run37_write_stage.rst
 engine_run37,mee_engine,grt,11.7,,3.8,0,,,,,,engine_run37_write_stage.rst
+lane_run12,mee_lane,final,,,,,0,,,,,engine_run38_placement_order.rst
+engine_run38,mee_engine,placed_1fd768d,-201.0,-228646.7,,,,,,,,engine_run38_placement_order.rst
+engine_run38,mee_engine,placed_6e4e8ea,-2.7,-23.6,,,,,,,,engine_run38_placement_order.rst
+engine_run38,mee_engine,cts_6e4e8ea,-3.3,-21.2,8.1,,,,,,,engine_run38_placement_order.rst

@@ -28,7 +28,9 @@ detailed routing, which the machine's out-of-memory handler killed. Engine run 3
 that build's top within memory (commit c02f644) and found it 289.7 ps short of setup at SS
 once routed, and commit 6e4e8ea changed the dispatcher's lane queue writes for it (engine run
 37, through global route only). No sign-off, final layout or power figure exists for the top of
-the present RTL yet. Rows that come from the present commit's bench say so.
+the present RTL yet. Engine run 38 tried a one-hot write stage and reverted it, because its
+netlist placed at -201.0 ps where 6e4e8ea's places at -2.72 ps, for a cause in global placement
+(runs/engine_run38_placement_order.rst). Rows that come from the present commit's bench say so.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -261,9 +263,26 @@ top's clock tree and scan enable, laid out together once.
   global route's setup repair +11.7 ps; the stored-route reading that came near run 36's routed
   figure gives -164.2 ps on one path into the register block's clock and -67.9 ps on port paths
   with hold buffers, and 2 queue heads among the 300 worst endpoints (run 35's route: 247).
+- Engine run 38 (runs/engine_run38_placement_order.rst), trials on lane run 12's views: a
+  one-hot write stage with a one-hot write pointer (1fd768d) made each slot gate's enable one
+  AND of two registers and passed the bench, latency and mutants, but its top placed at
+  -201.0 ps (TNS -228.6 ns) against 6e4e8ea's -2.72 ps (TNS -23.64 ps, run 37's figures
+  exactly), so it was reverted. The cause is in global placement: the top-level region, which
+  holds only the port buffers, ended its rounds before the west zone with its HPWL up from
+  1.16e6 to 1.96e6 um, and placement's repair then inserted 14,115 buffers against 5,081, in
+  every unit. A lower overflow target (0.05) did not change that order. The flow since
+  a863122 repairs again on the global routes' own reading after the stage's repairs
+  (`post_grt.tcl`, up to two rounds while setup is under 30 ps), clears the first detailed
+  route's markers in its own session (`post_drt.tcl`), and leaves out the ECO's repair and
+  second route where the first route already meets 5 ps of setup and hold with no electrical
+  miss and no marker; none of these has run in a top build yet. An ECO that keeps the routed
+  wires was tried on the lane: the router kept them but still took its first round through the
+  whole block, and stopped after 14 minutes with DRT-1231 on the untouched `scan_en` net.
 - Open: a release build of the repaired RTL that reaches sign-off (it needs the port paths'
-  hold buffers and the slot gates' enables of engine run 37 mended, and a build short enough
-  to finish in one working session: run 35's build reached the killed route after 4.7 hours,
+  hold buffers and the slot gates' enables of engine run 37 mended, a top placement that does
+  not depend on the order in which the placer's regions finish (engine run 38), and a build
+  short enough to finish in one working session: run 35's build reached the killed route after
+  4.7 hours, lane run 12 alone took 2.0 hours on a slower machine,
   and the ECO, with a second full detailed route (61 minutes on run 30, 5,771 s for run 36's
   first route), the final stage, the top's sign-off and its release run come after it), then `--release` at both
   levels and `make handoff`, and its before-and-after table against run 30 (until then release 1.1 at e1f7238 is the signed-off
