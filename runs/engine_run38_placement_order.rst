@@ -43,7 +43,9 @@ Placement repair, start             -128.0 ps               -752.3 ps
 Placement repair, end (TNS)         -2.72 ps (-23.64 ps)    -201.0 ps (-228.6 ns)
 =================================== ======================= =======================
 
-The 6e4e8ea column equals engine run 37's placement exactly. The change of RTL is small and
+The 6e4e8ea column equals engine run 37's placement exactly, and so does 6e4e8ea placed again
+at 14 threads, the release build's count (same region order and HPWL, 5,081 buffers, -2.72 ps,
+TNS -23.64 ps). The change of RTL is small and
 local, yet the repair buffers doubled in the egress merger, which it does not touch. In the
 pictures the 1fd768d top carries a dense band of repair buffers along the spine's centre line
 and port buffers outside the west zone to the north and south, where 6e4e8ea's spine cells are
