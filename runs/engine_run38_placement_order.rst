@@ -102,3 +102,25 @@ on the ``scan_en`` net, which the trial had not touched. So an ECO that keeps th
 the later rounds, not the first one, and it needs a retry that frees such nets. It was not
 taken further.
 
+6e4e8ea's top with this flow
+----------------------------
+
+From the placement above, ``do-cts`` and ``do-5_1_grt`` of a863122's flow at 14 threads. The
+tree stage repeated engine run 37 exactly: 88 port clock buffers for 1,008 port registers,
+spread 70.2 to 25.2 ps from the mean at SS, lane registers at 724.0 ps against 717.6 ps,
+-3.33 ps (TNS -21.23 ps), hold +8.08 ps, in 996 s. The global route stage then repeated run
+37's first route and repairs: zero overflow after 710 s, ``repair_design`` 2,519 buffers in
+1,717 nets (2,371 s), and the setup repair from -413.8 ps to +11.7 ps by its own table with
+three endpoints under its 20 ps margin. Its hold repair was still in its first round (1,114
+endpoints, -24.8 ps after 860 iterations) when the session had to stop, so the new rounds on
+the global routes' own reading (``FLW-1044`` to ``FLW-1047``), which this trial was to judge,
+were not reached.
+
+What was not done
+-----------------
+
+No detailed route, sign-off or release build. The slot gates' enables, the port paths with
+hold buffers and the path into ``axil_clk`` of run 37 are not mended; ``post_grt.tcl``,
+``post_drt.tcl`` and the ECO skip have not run in a top build; the top's placement still
+depends on the order in which the placer's regions finish, which an RTL change at the top can
+flip.

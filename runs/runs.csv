@@ -134,3 +134,4 @@ lane_run12,mee_lane,final,,,,,0,,,,,engine_run38_placement_order.rst
 engine_run38,mee_engine,placed_1fd768d,-201.0,-228646.7,,,,,,,,engine_run38_placement_order.rst
 engine_run38,mee_engine,placed_6e4e8ea,-2.7,-23.6,,,,,,,,engine_run38_placement_order.rst
 engine_run38,mee_engine,cts_6e4e8ea,-3.3,-21.2,8.1,,,,,,,engine_run38_placement_order.rst
+engine_run38,mee_engine,grt_setup_repair_6e4e8ea,11.7,,,0,,,,,,engine_run38_placement_order.rst
