@@ -11,7 +11,7 @@ Lane run 12
 -----------
 
 ``make lane-final`` and ``make lane-abstract`` of the unchanged lane at 8 threads, on this
-session's machine (15 cores, Xeon at 2.0 GHz): 7,248 s to the final database, of which 5,734 s
+build machine (15 cores, Xeon at 2.0 GHz): 7,248 s to the final database, of which 5,734 s
 was detailed routing (violations 14,892, 2,163 and 1,755 after the first three rounds, none at
 the end). Lane run 11 took 3,364 s for the same target. The top's trials below use these views;
 6e4e8ea's top placed with them to the figure of engine run 37, which used run 11's.
@@ -112,7 +112,7 @@ spread 70.2 to 25.2 ps from the mean at SS, lane registers at 724.0 ps against 7
 37's first route and repairs: zero overflow after 710 s, ``repair_design`` 2,519 buffers in
 1,717 nets (2,371 s), and the setup repair from -413.8 ps to +11.7 ps by its own table with
 three endpoints under its 20 ps margin. Its hold repair was still in its first round (1,114
-endpoints, -24.8 ps after 860 iterations) when the session had to stop, so the new rounds on
+endpoints, -24.8 ps after 860 iterations) when the trial was stopped, so the new rounds on
 the global routes' own reading (``FLW-1044`` to ``FLW-1047``), which this trial was to judge,
 were not reached.
 
